@@ -1,0 +1,186 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the design reviews and their coverage
+.. ----------------------------------------------------------------------------
+
+=====================================
+CSI aggregator design review
+=====================================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work started,
+and again later on a second reading. Each finding below was worked as a
+concrete case. The table gives the failing case, its severity, the fix, and the
+test or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``).
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The FIFO published a whole frame by moving a Gray-coded word pointer
+       by 18 in one lane edge. Several bits change at once, so the core can
+       sample a wrong pointer and read stale words. Stepping one word per
+       edge needs 18 edges, but the clock may stop after four idle cycles.
+     - blocking
+     - A Gray-coded count of good frames steps once per frame, within three
+       lane edges of the last CRC byte. Bit 32 marks frame ends. Word
+       pointers stay in their domain, and the read pointer returns one Gray
+       step per word.
+     - restart run: a frame sent four idle cycles before each stop reaches
+       the core while the clock is stopped
+   * - 2
+     - core_rst_n cleared the FIFO write sides but not the capture and
+       deframer. A short core reset in mid-report let the tail of the report
+       be published as a short frame whose type byte is coefficient data.
+     - serious
+     - core_rst_n clears each whole lane through the lane reset sequence, and
+       after any reset a frame starts only on a low-to-high change of the
+       frame bit.
+     - resets run: core reset at its minimum length at each byte position of
+       a frame on each lane, scoreboard checks that nothing partial is
+       committed or executed
+   * - 3
+     - With requests every 8 cycles the output bus carries a beat in every
+       cycle, so status words never leave, the parser blocks on register
+       reads and lane 0 overflows.
+     - serious
+     - A register read that finds the status queue full is dropped and
+       counted. Status words leave only in cycles without a beat.
+     - review run: back-to-back requests with register reads on one lane and
+       reports at line rate on both
+   * - 4
+     - A commit to user u waited while a request for u was in its read
+       window. Requests for u every 8 cycles keep the windows overlapping, so
+       the commit never runs and both lanes stop.
+     - serious
+     - The commit's write pattern has the shape of the request's read
+       pattern, so only one anchor edge conflicts with a request, and a
+       commit waits at most one cycle.
+     - bank schedule model; review run with a user requested every 8 cycles
+       and reports for it at line rate
+   * - 5
+     - Timestamps wrap at 16 bits. A user silent for 40,000 superframes
+       looked older than its last report and was dropped for the next
+       25,536, and nothing ever expired a user.
+     - serious
+     - Signed 16-bit comparisons, equal timestamps accepted, and a sweep that
+       clears the valid bit of users older than AGE_LIMIT.
+     - review run: a user silent past the age limit with timestamps across
+       the wrap
+   * - 6
+     - Macros turned by 90 degrees have their met4 supply stripes parallel
+       to the met5 straps, so no strap lands on them.
+     - serious
+     - Macros stay in R0 and MX, in two rows of four in the bottom strip with
+       the read faces toward a central channel, and the tracker bank in the
+       west arm.
+     - floorplan check in CI (orientation) and the grid check; grid and
+       drop in the first full sign-off run
+   * - 7
+     - With the macros along the south edge, the planned core_clk pin lay
+       under a macro.
+     - minor
+     - core_clk enters in the south channel between the second and third
+       bank columns.
+     - floorplan check in CI (pin sides); clock tree report
+   * - 8
+     - An 8-bit read tag collided with the status marker in tag bit 7, and
+       the last flag stayed on beat 7 with one rotator.
+     - minor
+     - Read tags are 7 bits, a read with bit 7 set is a type error, and the
+       last flag marks the final beat.
+     - review run: status tags against request tags, last flag; errors run:
+       read tag with bit 7 set
+   * - 9
+     - Lane capture data minus clock came to about -0.8 ns at the slow corner
+       behind a clock mux and a clock buffer, inside the window of plus or
+       minus 1.0 ns with little margin.
+     - minor
+     - Each data input passes a matching delay stage of the clock mux's cell
+       type.
+     - capture-margin table at ss and ff from extracted timing (first full
+       pass)
+
+3. Second review
+================
+
+A second reading of the plan found the cases below. Each was settled in the
+specification, and each has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - The state did not record the serving beam. A report naming a new
+       serving beam over a static channel was taken as a phase jump of the
+       beam difference, and every later request was rotated by it.
+     - serious
+     - The state keeps the 4-bit serving beam. On a change of beam the phase
+       restarts from the measured phase with zero offset, and the rate is
+       kept.
+     - review run: beam change over a static channel
+   * - 11
+     - A lane reset cleared the FIFO read side asynchronously while the
+       parser read it, so the head word could change in the parser's setup
+       window and leave it in an illegal state.
+     - serious
+     - The lane reset is synchronized into core_clk for assertion as well as
+       release. The read side stops and the frame is abandoned first, then
+       both FIFO sides are cleared from a core register.
+     - resets run: lane reset while the parser reads a register write from
+       that lane
+   * - 12
+     - After a reset released while the lane clock was stopped, the lane left
+       reset on its second edge, after the first bytes of the next frame. It
+       then saw the frame bit already high and ignored the frame.
+     - serious
+     - Two stages without reset ahead of the deframer hold the idle level
+       across a stop, so the deframer sees the rising frame bit. Idle lane
+       clocks are required once after power-up.
+     - resets run: core reset while the clock is stopped, then a register
+       write on the first edges after restart
+   * - 13
+     - A report with a timestamp far ahead of the superframe count had a
+       negative age, passed the stale check, and blocked every later report
+       of its user as out of order.
+     - serious
+     - Reports with a negative age are dropped as future reports before the
+       order check.
+     - review run: future timestamp followed by good reports
+   * - 14
+     - The sweep read a user's expired state, a commit then wrote fresh
+       state, and the sweep cleared the valid bit from the old read.
+     - serious
+     - The sweep's clear is cancelled when a commit wrote that user's state
+       after the sweep's read, and a commit's set wins at the same edge.
+     - bank schedule model; review run with a commit timed around the sweep
+   * - 15
+     - A commit that followed the vector reads of a request for the same
+       user took 8 to 16 cycles, so reports for a requested user took 32 to
+       40 cycles each, below the line rate.
+     - serious
+     - The commit waits at most one cycle (finding 4), the CORDIC runs during
+       the buffer fill, and a staging buffer is free again within 55 cycles
+       of the start of its fill.
+     - review run: one user on both lanes at full rate while requested every
+       8 cycles

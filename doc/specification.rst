@@ -1,0 +1,316 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Design specification of the CSI aggregator
+.. ----------------------------------------------------------------------------
+
+=====================================
+CSI aggregator specification
+=====================================
+
+1. Design
+=========
+
+The CSI aggregator collects channel-state reports from the return-link
+demodulator, tracks the carrier phase of 256 terminals, and serves
+phase-predicted channel vectors to the forward-link matrix engine. It is one
+flat block, ``csi_aggregator``, in sky130hd with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is closed at 75 MHz at
+ss_100C_1v60 with 5% on-chip variation, and checked for hold at ff_n40C_1v95.
+The ports, registers, frames and ordering rules are given in the CSI
+aggregator interface document, which this specification does not repeat.
+
+Data flows from west to east. Each of the two receive lanes has a DDR capture
+stage at its pins, a deframer with a CRC-16 check, and a packet FIFO into the
+core clock domain. The parser reads whole frames from the two FIFOs. It sends
+configuration packets to the register file and CSI reports into one of two
+staging buffers, after the epoch aligner has checked their age. The tracker
+measures the phase of the serving beam with a CORDIC, reads the user's state,
+applies the Kalman update, and hands the report to the bank controller, which
+commits the vector and the state. Requests enter on the east edge. For each
+request the predictor reads the tracker state and computes the rotation angle,
+the assembler reads the vector, and the rotators return the rotated
+coefficients on the east edge.
+
+The units are listed below.
+
+====================  ==================================  ==========  ============================================
+Unit                  Modules                             Clock       Function
+====================  ==================================  ==========  ============================================
+Lane receiver (2)     lane_receiver, lane_capture,        rx_clk0/1   DDR capture at the pins, deframing, CRC and
+                      capture_delay, lane_deframer,                   length check, word packing
+                      crc16
+Packet FIFO (2)       packet_fifo, gray_event_crossing    both        64 x 33-bit words, Gray-coded frame count
+Lane reset (2)        lane_reset_control                  core_clk    lane reset sequence
+Parser                frame_parser                        core_clk    lane arbitration by frame, header decode
+Registers             config_registers                    core_clk    configuration, counters, status queue
+Epoch aligner         epoch_aligner                       core_clk    superframe count, age check
+Staging               report_stage                        core_clk    two 512-bit report buffers
+Tracker               phase_tracker, cordic_vectoring     core_clk    measured phase, Kalman update, commit
+Bank control          bank_controller                     core_clk    commit schedule, valid bits, expiry sweep
+Predictor             phase_predictor                     core_clk    rotation angle at the request
+Sine and cosine       sincos_table                        core_clk    quarter-wave table
+Rotators (ROTATORS)   complex_rotator                     core_clk    complex multiply, round, saturate
+Assembler             vector_assembler                    core_clk    bank read sequence, beats, status merge
+Memory banks (9)      sram_512x32                         core_clk    macro and its read registers
+====================  ==================================  ==========  ============================================
+
+Clock gates, clock muxes and synchronizers are instantiated only through the
+wrappers ``clock_gate``, ``clock_mux``, ``reset_synchronizer`` and
+``bit_synchronizer``.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The block has three clocks, asynchronous to each other.
+
+=========  =========  ==========  ============================================
+Clock      Period     Duty        Source
+=========  =========  ==========  ============================================
+core_clk   13.333 ns  50%         chip clock generator
+rx_clk0    20.0 ns    45 to 55%   forwarded clock of lane 0, stops in bursts
+rx_clk1    20.0 ns    45 to 55%   forwarded clock of lane 1, stops in bursts
+=========  =========  ==========  ============================================
+
+Two modes are timed. In ``func``, test_mode and scan_en are 0. In ``shift``,
+both are 1, core_clk runs at 40 ns, and the clock mux at each lane clock pin
+selects core_clk, so that every flip-flop shifts on core_clk. The SRAM chip
+selects are held inactive in test mode.
+
+2.2 Resets
+----------
+
+Each reset asserts asynchronously. core_rst_n is released to the core through
+a two-stage ``reset_synchronizer``, so the core leaves reset on the second
+core_clk edge after the pin rises.
+
+A lane reset pin is synchronized into core_clk by a two-stage
+``bit_synchronizer``, for assertion as well as release. When the synchronized
+reset is seen, the lane's abort signal rises and the parser abandons a frame
+that it is reading from that lane. From the next cycle a core register clears
+the lane asynchronously (deframer, FIFO write side, published frame count, drop
+counters) and the FIFO read side is cleared. After the synchronized reset
+releases, the clear releases one cycle later and the abort stays high three
+more cycles, so that the read side sees the cleared frame count before it
+reads again. The lane side leaves reset through a ``reset_synchronizer`` on
+the second rising edge of its clock. core_rst_n starts the same sequence for
+both lanes. In test mode every synchronized reset is replaced by core_rst_n.
+
+This sequence keeps an asynchronous clear away from everything that the core
+samples. The parser stops before the FIFO's head word and frame count change,
+and the clear itself comes from a core register.
+
+The minimum reset lengths follow from the synchronizers. A pulse of four
+core_clk cycles is sampled low by the two-stage synchronizer at least twice,
+which holds the lane clear for at least two cycles. The lane clock need not
+run during a lane reset.
+
+=========== =================================================  ===============
+Reset       Clears                                             Minimum length
+=========== =================================================  ===============
+core_rst_n  all core logic, valid bits, counters, registers,  4 core_clk
+            and both lanes through the lane reset sequence     cycles
+rx_rst0_n   lane 0, FIFO 0 write and read side                 4 core_clk
+                                                               cycles
+rx_rst1_n   lane 1, FIFO 1 write and read side                 4 core_clk
+                                                               cycles
+=========== =================================================  ===============
+
+The capture flip-flops and the two stages behind them have no reset. They hold
+the idle level across a clock stop. When a lane reset ends while the lane
+clock is stopped, the lane leaves reset on the second edge after the restart,
+and by then the first bytes of a new frame would be lost if the deframer took
+them directly. With the two stages, the deframer still sees the frame bit low
+before the frame, so the frame is received. For the same reason, the lane
+clock must run with the frame bit low for at least four cycles once after
+power-up.
+
+3. Lane receiver
+================
+
+3.1 Capture
+-----------
+
+Each data and frame input passes a ``capture_delay`` stage, a
+``sky130_fd_sc_hd__mux2_2`` like the one in the lane's clock mux, so that the
+data and the clock see the same cell delay at the pins. Nine flip-flops
+capture on the rising edge and nine on the falling edge. At each rising edge
+the first stage registers the pair of bytes of the previous rising and
+falling edges, older byte first. The path from the falling-edge flip-flops to
+the first stage is a half-cycle path, timed for a 9.0 ns half period (45%
+duty). A second stage follows.
+
+3.2 Deframer
+------------
+
+The deframer handles one pair of bytes per lane cycle. It starts a frame on a
+low-to-high change of the frame bit at either byte of a pair, and uses the
+first stage's older frame bit to see the end of a frame whose last byte is the
+newer byte of a pair in the same cycle. It packs four bytes into a 33-bit
+word, first byte in bits 31:24, with bit 32 marking the frame's last word. The
+CRC is computed two bytes per cycle over every byte, the received CRC
+included, and a residue of zero means a good frame. Frame checks and the order
+of the drop counters are given in the interface document.
+
+3.3 Packet FIFO
+---------------
+
+The FIFO holds 64 words of 33 bits in flip-flops in the lane clock domain.
+Each word is loaded through its own clock gate. Word pointers stay inside
+their domain, except the read pointer, which returns to the lane as a Gray
+code that steps once per word read. A good frame is published by stepping a
+six-bit Gray-coded count of good frames by one, which the core synchronizes. A
+bad frame rewinds the write pointer to the frame's first word. The count of
+each drop class crosses to the core as a two-bit Gray code, and the core turns
+each step into a counter increment.
+
+The frame end is seen when the deframer processes the last pair. Counting
+from the edge that carries the last CRC byte, that is the third rising edge
+(capture, first stage, second stage), so the frame is published before the
+demodulator can stop the clock after four idle cycles.
+
+The depth follows from the report rate. A lane delivers one 18-word report
+every 740 ns, or every 55.5 core cycles. The parser takes a report in 18 to 20
+cycles, but it may wait for the other lane's frame and for a free staging
+buffer. 64 words hold three and a half reports, so a lane can receive a frame
+while up to two earlier frames wait.
+
+4. Report path
+==============
+
+4.1 Parser and staging
+----------------------
+
+The parser reads one word per cycle and alternates between the lanes by frame
+when both have one. A report needs a free staging buffer before its first word
+is read. Its coefficients straddle the FIFO words because of the six-byte
+header, so the parser realigns them with the low half of the previous word.
+K_PHASE, K_RATE, AGE_LIMIT and NOW are stored with the report when its first
+word is read, which gives rule 5 of the interface document for reports already
+in the pipeline.
+
+4.2 Tracker
+-----------
+
+The measured phase is the vectoring CORDIC's angle of the serving beam's
+coefficient. The CORDIC starts as soon as that coefficient is in the staging
+buffer, even while the buffer still fills. The update of the interface
+document, section 6.2, follows the state read.
+
+4.3 Throughput
+--------------
+
+Both lanes together deliver one report every 27.7 core cycles at full line
+rate. Two staging buffers sustain that rate if each buffer is free again within
+55 cycles of the start of its fill. The budget per report is given below.
+
+===============================  =========
+Stage                            Cycles
+===============================  =========
+buffer fill                      18
+CORDIC after the fill            9
+state read                       4
+update                           6
+commit anchor wait               0 to 1
+commit writes after the anchor   13
+total                            51
+===============================  =========
+
+4.4 Bank schedule
+-----------------
+
+Each bank's port 1 serves only requests, so the request path never waits.
+Port 0 serves commits, tracker state reads, BANK_DATA reads and the expiry
+sweep, in that order of priority. A request sampled at edge E has its
+addresses captured by the SRAMs at the edges below, and a commit with anchor
+edge C writes at the edges below.
+
+==========================  =======================  =======================
+Word                        Request read             Commit write
+==========================  =======================  =======================
+bank 8 word A, valid bit    E + 2                    C
+bank 8 word B               E + 3                    C + 1
+bank b, word 2u (beam b)    E + 7 + floor(b / 2)     C + 5 + floor(b / 2)
+bank b, word 2u+1 (b + 8)   E + 11 + floor(b / 2)    C + 9 + floor(b / 2)
+==========================  =======================  =======================
+
+With one rotator, bank b is read at E + 7 + b and E + 15 + b and written at
+C + 5 + b and C + 13 + b. In both cases the write pattern has the same shape
+as the read pattern, two edges earlier. A request sampled at E <= C - 3 reads
+only old words, one sampled at E >= C - 1 only new words, and only E = C - 2
+would read a word in the edge in which it is written. The bank controller
+never anchors a commit at C = E + 2 for a request of the same user. A commit
+therefore waits at most one cycle, however often its user is requested. One
+commit runs at a time.
+
+A state read requested while a commit is pending is served after that
+commit's bank 8 word B write, so every update starts from the committed state
+of the report before it.
+
+4.5 Expiry sweep
+----------------
+
+In cycles in which port 0 of bank 8 is otherwise idle, the sweep reads word A
+of the next user. If the user is valid and NOW - t_last lies outside 0 to
+AGE_LIMIT, its valid bit is cleared two cycles later. The clear is cancelled
+when a commit wrote that user's word A after the sweep's read, and a commit's
+set wins over a clear at the same edge. The sweep visits all 256 users within
+a few thousand cycles, far within half the timestamp range, so wrap-around
+never inverts a comparison of a valid user.
+
+5. Request path
+===============
+
+A request is sampled at the east pins. The pipeline and its use of the 12
+cycles are given below.
+
+=========  ==================================================================
+Edge       Stage
+=========  ==================================================================
+E          request registered at the east pins, spacing check
+E + 2      bank 8 word A captured on port 1, valid bit sampled
+E + 3      word B captured, word A registered at the macro
+E + 4      dt = NOW - t_last + ROUND_TRIP
+E + 5, 6   rate x dt
+E + 7      angle = offset + product
+E + 8      sine and cosine
+E + 9      transport to the rotators
+E + 7 + j  pair j captured on port 1 (j = 0 to 7)
+E + 8 + j  pair j registered at the macro pins
+E + 9 + j  pair j registered at the rotators
+E + 10 + j complex multiply
+E + 11 + j round and saturate
+E + 12 + j beat j launched from the output registers beside the east pins
+=========  ==================================================================
+
+The SRAM read data appears after the falling edge of the capturing clock, with
+a clock-to-output of about 0.53 ns at the typical corner. That leaves
+6.667 - 0.53 x 1.1 - 0.4 = 5.7 ns to the read register, less its setup, so
+each read register sits at its macro's pins with no logic in front of it.
+
+6. Floorplan
+============
+
+To be completed from the first synthesis.
+
+7. Timing budgets
+=================
+
+The budgets below apply at the slow corner with 0.4 ns setup uncertainty and
+5% derate.
+
+===================================  ===========================================
+Path                                 Budget
+===================================  ===========================================
+core register to register            13.333 ns
+SRAM read data to its register       about 5.5 ns after the falling edge
+me_req_* to the first register       13.333 - 5.3 = 8.0 ns
+last register to me_out_*            13.333 - 6.0 = 7.3 ns
+tu_* to the first register           13.333 - 4.7 = 8.6 ns
+lane pin to capture flip-flop        data minus clock within plus or minus 1.0 ns
+falling-edge capture to first stage  9.0 ns
+crossings and synchronizer inputs    one core_clk period, no hold check
+shift                                40 ns
+===================================  ===========================================
