@@ -191,6 +191,14 @@ K_PHASE, K_RATE, AGE_LIMIT and NOW are stored with the report when its first
 word is read, which gives rule 5 of the interface document for reports already
 in the pipeline.
 
+A register read starts only when both staging buffers are free, so that the
+counters and BANK_DATA include every earlier report. A frame also waits while a
+BANK_DATA read is pending. A read can therefore hold its lane for up to about
+47 cycles, which the FIFO absorbs. Register writes take effect in the cycle
+after their last word is read. When both lanes have frames after reset, lane 0
+goes first, and a frame that waits for a staging buffer is not overtaken by a
+frame of the other lane.
+
 4.2 Tracker
 -----------
 
@@ -199,24 +207,52 @@ coefficient. The CORDIC starts as soon as that coefficient is in the staging
 buffer, even while the buffer still fills. The update of the interface
 document, section 6.2, follows the state read.
 
+The CORDIC is defined exactly, so that the reference model can match it bit
+for bit. I is bits 31:16 and Q bits 15:0 of the coefficient, both signed, and
+an all-zero coefficient gives the angle 0.
+
+1. Normalization: s is the smaller of the redundant sign-bit counts of I and
+   Q (0 to 15), and both are shifted left by s.
+2. Pre-rotation: if I is negative, x = -I, y = -Q and z = 2^19 (half a
+   turn), else x = I, y = Q and z = 0. Then z = z + 8, for rounding.
+3. x and y are 20-bit two's-complement values with two guard bits (the
+   normalized values times 4), and z is a 20-bit angle that wraps.
+4. Sixteen iterations, i = 0 to 15: if y >= 0, x = x + (y >>> i),
+   y = y - (x >>> i) and z = z + A[i], otherwise the signs flip and
+   z = z - A[i]. Both shifts use the values from before the iteration.
+5. The angle is z[19:4].
+
+The arctangent table is A[i] = round(atan(2^-i) / (2 pi) x 2^20), that is
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10 and 5. Two iterations run per cycle, so an angle takes 11 cycles from
+the coefficient's write into the staging buffer. Over 400,000 random
+coefficients the angle lies within 1.27 LSB of the exact atan2.
+
 4.3 Throughput
 --------------
 
 Both lanes together deliver one report every 27.7 core cycles at full line
 rate. Two staging buffers sustain that rate if each buffer is free again within
-55 cycles of the start of its fill. The budget per report is given below.
+55 cycles of the start of its fill. The cycles of one report, with the
+serving beam at the end of the report, are given below.
 
 ===============================  =========
-Stage                            Cycles
+Event, from the first word read  Cycle
 ===============================  =========
-buffer fill                      18
-CORDIC after the fill            9
-state read                       4
-update                           6
-commit anchor wait               0 to 1
-commit writes after the anchor   13
-total                            51
+last word read                   17
+state read requested             20
+state read done                  24
+CORDIC angle, serving beam 15    29
+commit requested                 33
+commit anchor                    34
+last vector write                46
+buffer free again                47
 ===============================  =========
+
+The CORDIC of a report whose serving beam arrives early in the fill finishes
+during the fill, and the update then waits only for the state read. A buffer
+is free again 47 cycles after its fill started, against the limit of 55, so
+two buffers sustain one report every 23.5 cycles.
 
 4.4 Bank schedule
 -----------------
