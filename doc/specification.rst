@@ -300,26 +300,34 @@ never inverts a comparison of a valid user.
 ===============
 
 A request is sampled at the east pins. The pipeline and its use of the 12
-cycles are given below.
+cycles are given below, for two rotators.
 
-=========  ==================================================================
-Edge       Stage
-=========  ==================================================================
-E          request registered at the east pins, spacing check
-E + 2      bank 8 word A captured on port 1, valid bit sampled
-E + 3      word B captured, word A registered at the macro
-E + 4      dt = NOW - t_last + ROUND_TRIP
-E + 5, 6   rate x dt
-E + 7      angle = offset + product
-E + 8      sine and cosine
-E + 9      transport to the rotators
-E + 7 + j  pair j captured on port 1 (j = 0 to 7)
-E + 8 + j  pair j registered at the macro pins
-E + 9 + j  pair j registered at the rotators
-E + 10 + j complex multiply
-E + 11 + j round and saturate
-E + 12 + j beat j launched from the output registers beside the east pins
-=========  ==================================================================
+===========  ================================================================
+Edge         Stage
+===========  ================================================================
+E            request registered at the east pins
+E + 1        spacing check, request context with NOW + ROUND_TRIP
+E + 2        bank 8 word A captured on port 1, valid bit sampled
+E + 3        word B captured, word A in the read register at the macro
+E + 4        age and dt, rate registered
+E + 5        rate x dt as two 16 x 8 half products, offset, expired flag
+E + 6        angle and table index
+E + 7        table magnitudes and quadrant
+E + 8        quadrant fold into the transport register toward the rotators
+E + 7 + j    pair j captured on port 1 (j = 0 to 7)
+E + 8 + j    pair j in the read registers at the macro pins
+E + 9 + j    pair j in the rotator operand registers
+E + 10 + j   eight 16 x 8 partial products
+E + 11 + j   rounded sums
+E + 12 + j   saturation, beat j launched from the output registers
+===========  ================================================================
+
+The commit handshake follows the same edges. The anchor C is taken one cycle
+after the tracker's request at the earliest, the vector is read from the
+staging buffer up to edge C + 11, and the buffer is released at C + 12. A
+state read takes four cycles. It is held while a commit is requested or its
+word B is being written, and a commit waits one cycle behind a state read's
+word B, so a state read can also delay a commit by one cycle.
 
 The SRAM read data appears after the falling edge of the capturing clock, with
 a clock-to-output of about 0.53 ns at the typical corner. That leaves
