@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# global.tcl
+# First timing-driven global placement
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set top       $::env(DESIGN_TOP)
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+check_macros $core_polygon $macro_grid {R0 MX}
+check_supplies [list $power_net $ground_net] $stage_dir 0
+check_constraints $stage_dir/constraints.rpt
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db  $stage_dir/$top.odb
+write_def $stage_dir/$top.def

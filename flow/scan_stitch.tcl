@@ -1,0 +1,245 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placement
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/scan.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set top       $::env(DESIGN_TOP)
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set band      [expr {round($chain_band * $dbu)}]
+
+set channel [open $::env(SYNCHRONIZERS)]
+set synchronizers [split [string trim [read $channel]] \n]
+close $channel
+
+proc is_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A first stage is a synchronizer flop whose data does not come from another
+# flop of the same synchronizer. A chain that ended there would send its
+# unsettled output to a scan port, which the crossing check refuses.
+proc is_first_stage {inst synchronizers} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach prefix $synchronizers {
+    if {[string first "$prefix." $name] != 0} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set source [$driver getInst]
+    set source_name [string map {\\ {}} [$source getName]]
+    return [expr {!([is_flop $source] && [string first "$prefix." $source_name] == 0)}]
+  }
+  return 0
+}
+
+# The tie that held a scan output low, and any buffers behind it, drive
+# nothing once the chain takes the port.
+proc remove_unread {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_unread $input
+  }
+}
+
+proc good_tail {inst synchronizers clock} {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
+    return 0
+  }
+  return [expr {![is_first_stage $inst $synchronizers]}]
+}
+
+# Falling-edge flops are those whose clock pin sees an odd number of
+# inversions back to the clock source, counting a CLK_N pin as one.
+proc is_falling {inst} {
+  set iterm [$inst findITerm CLK]
+  set inverted 0
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK_N]
+    set inverted 1
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {__(clk)?(buf|inv)_} [$master getName] -> clk kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $inverted
+}
+
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Flops in serpentine order
+# ----------------------------------------------------------------------------
+
+set rising  {}
+set falling {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  set entry [list $row $key $inst]
+  if {[is_falling $inst]} {
+    lappend falling $entry
+  } else {
+    lappend rising $entry
+  }
+}
+set order_rising  {}
+set order_falling {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rising]] {
+  lappend order_rising [lindex $entry 2]
+}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $falling]] {
+  lappend order_falling [lindex $entry 2]
+}
+
+# ----------------------------------------------------------------------------
+# Chains of equal length, falling-edge flops at the head
+# ----------------------------------------------------------------------------
+
+set total      [expr {[llength $order_rising] + [llength $order_falling]}]
+set fall_count [llength $order_falling]
+set chains     {}
+set next_rise  0
+set next_fall  0
+for {set i 0} {$i < $chain_count} {incr i} {
+  set length [expr {$total / $chain_count + ($i < $total % $chain_count)}]
+  set heads  [expr {$fall_count / $chain_count + ($i < $fall_count % $chain_count)}]
+  set chain  [lrange $order_falling $next_fall [expr {$next_fall + $heads - 1}]]
+  set rises  [expr {$length - $heads}]
+  lappend chain {*}[lrange $order_rising $next_rise [expr {$next_rise + $rises - 1}]]
+  incr next_fall $heads
+  incr next_rise $rises
+
+  # The tail drives a scan output, which is timed against the core clock
+  # in the functional mode, so it must be a core flop and no first stage.
+  set tail [expr {[llength $chain] - 1}]
+  while {$tail >= $heads && ![good_tail [lindex $chain $tail] $synchronizers $scan_out_clock]} {
+    incr tail -1
+  }
+  if {$tail < $heads} {
+    fail "chain $i has no flop that may end it"
+  }
+  set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+  lappend chains $chain
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set report [open $stage_dir/chains.txt w]
+puts $report [format "%-6s %7s %7s  %-40s %s" chain flops falling head tail]
+
+for {set i 0} {$i < $chain_count} {incr i} {
+  set chain [lindex $chains $i]
+  set net [[$block findBTerm "$scan_in_port\[$i\]"] getNet]
+  foreach inst $chain {
+    [$inst findITerm SCD] connect $net
+    set net [q_net $inst]
+  }
+
+  # The port was tied low. A buffer that drove it now takes the tail of the
+  # chain, else a new one does.
+  set port_net [[$block findBTerm "$scan_out_port\[$i\]"] getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    if {$driver ne "NULL"} {
+      set tie_net [$driver getNet]
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$i"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  if {[info exists tie_net] && $tie_net ne "NULL"} {
+    remove_unread $tie_net
+  }
+  unset -nocomplain tie_net
+
+  set falls 0
+  foreach inst $chain {
+    incr falls [is_falling $inst]
+  }
+  puts $report [format "%-6d %7d %7d  %-40s %s" $i [llength $chain] $falls [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+close $report
+
+set channel [open $stage_dir/chains.txt]
+puts "chains: [llength $chains] stitched over $total flops"
+puts -nonewline [read $channel]
+close $channel
+
+write_db  $stage_dir/$top.odb
+write_def $stage_dir/$top.def
