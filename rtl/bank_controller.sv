@@ -69,6 +69,7 @@ module bank_controller #(
   logic              bank_issue;
   logic              bank_absent;
   logic [3:0]        bank_selected;
+  logic [15:0][31:0] port0_read_padded;
   logic              bank8_free;
   logic              bank8_read;
 
@@ -177,6 +178,9 @@ module bank_controller #(
   assign bank8_free     = ~((commit_request & ~commit_active) | word_b_write | state_pipe[0] | state_issue);
   assign bank_busy      = (|bank_pipe) | bank_read_done;
   assign bank_port_free = (bank_read_bank == 4'd8) ? bank8_free : ~(first_write[bank_read_bank[2:0]] | second_write[bank_read_bank[2:0]]);
+  // Padded to 16 words so that every index of bank_selected is defined
+  assign port0_read_padded = {{7{32'h0}}, port0_read_data};
+
   assign bank_issue     = bank_read_request & ~bank_busy & (bank_read_bank <= 4'd8) & bank_port_free;
   assign bank_absent    = bank_read_request & ~bank_busy & (bank_read_bank > 4'd8);
   assign bank8_read     = bank_issue & (bank_read_bank == 4'd8);
@@ -194,7 +198,7 @@ module bank_controller #(
         bank_selected <= bank_read_bank;
       end
       if (bank_pipe[2]) begin
-        bank_read_data <= port0_read_data[bank_selected];
+        bank_read_data <= port0_read_padded[bank_selected];
       end else if (bank_absent) begin
         bank_read_data <= '0;
       end
