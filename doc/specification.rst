@@ -296,6 +296,34 @@ set wins over a clear at the same edge. The sweep visits all 256 users within
 a few thousand cycles, far within half the timestamp range, so wrap-around
 never inverts a comparison of a valid user.
 
+4.6 Model checking
+------------------
+
+The bank schedule and the tracker's read-modify-write were model-checked in
+Murphi with two users, both lanes and one request stream, including a stream
+that requests one user every 8 edges. The models check port ownership,
+single-version reads, per-user order, the sweep's cancel rule and bounded
+waits. They found or settled the points below.
+
+- A request delays a commit's anchor by at most one edge, also under the
+  every-8 stream. The first plan's rule, under which a commit waited while a
+  request for its user was in its read window, starves under that stream.
+- An anchor comes at most 9 edges after the tracker's hand-over, when a
+  short tracker time follows a long one and the commit waits for the previous
+  commit's last write. The tracker requests a commit only after the previous
+  commit is done, so in the RTL the wait for requests is the only one.
+- Without its cancel rule the sweep clears the valid bit of state committed
+  after its read. The cancel window of two edges also covers a commit at the
+  clear's edge.
+- The sweep may clear a user between the tracker's state read and the
+  commit. The report is handled as its state read found it, and the commit
+  sets the valid bit again.
+
+The models leave out BANK_DATA reads on port 0, timestamp wrap-around and the
+age limit, the lane FIFOs and CRC, configuration packets, lane resets and the
+tracker's arithmetic. The bank model has no sweep. Each model has a variant
+that breaks one rule, and each variant stops on its property.
+
 5. Request path
 ===============
 
