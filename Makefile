@@ -8,8 +8,9 @@ include tools/tools.mk
 DESIGN_TOP := csi_aggregator
 BUILD      := build
 
-DESIGN_FILES ?= $(shell $(PYTHON) flow/design_files.py design.json rtl)
-SDC_FILE     ?= constraints/func.sdc
+DESIGN_FILES  ?= $(shell $(PYTHON) flow/design_files.py design.json rtl)
+SDC_FILE      ?= constraints/func.sdc
+SCAN_SDC_FILE ?= constraints/func_scan.sdc
 
 SDC_PROCEDURE_DIR := /opt/signoff
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/sky130hd
@@ -34,9 +35,9 @@ LIB_SRAM := $(VIEWS_DIR)/sram.lib
 NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 SETTINGS      := $(wildcard flow/settings/*.tcl)
-STAGE_SCRIPTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS)
+STAGE_SCRIPTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SCAN_SDC_FILE)
 
-export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE NETLIST THREADS
+export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
 export FLOW_DIR    := flow
 export OUTLINE_TCL := $(FLOORPLAN_DIR)/outline.tcl
 
@@ -102,7 +103,7 @@ $(EQUIV_DIR)/place/pass: $(PLACE_DIR)/$(DESIGN_TOP).def tools/equivalence_job.ya
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/outline.py \
-  flow/layout_data.py $(SETTINGS)
+  flow/layout_data.py $(SETTINGS) $(SCAN_SDC_FILE)
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
 	$(PYTHON) flow/outline.py --settings flow/settings/floorplan.tcl --netlist $(NETLIST) --lef $(SC_LEF) \
 	  --out $(FLOORPLAN_DIR) | tee $(FLOORPLAN_DIR)/outline.txt
@@ -163,3 +164,5 @@ early: $(PLACE_DIR)/$(DESIGN_TOP).def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOORPLAN_DIR) $(GLOBAL_DIR) $(SCAN_DIR) $(PLACE_DIR)
+
+include scripts/checks.mk

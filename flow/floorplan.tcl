@@ -96,6 +96,7 @@ source $flow_dir/scan_swap.tcl
 # The constraints are read on the scan flops, as pin constraints on a
 # replaced flop would be lost with it.
 read_constraints $::env(SDC_FILE)
+read_constraints $::env(SCAN_SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -13,10 +13,17 @@ set top       $::env(DESIGN_TOP)
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed \
+  -keep_resize_below_overflow 0 -pad_left $place_padding -pad_right $place_padding
 
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
+
+# Setup repair runs only on a miss. On a met clock it still resizes most
+# cells for margin, which costs area and nothing else.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
 
 # The legalizer ignores soft blockages and fills the column channels from
 # the crowded rows at their ends. Hard copies hold the channels empty while
@@ -32,6 +39,12 @@ foreach blockage [$block getBlockages] {
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Legalization moves cells by up to 250 um out of the crowded rows, which
+# breaks slew limits on some of their nets, so they are repaired again.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
 detailed_placement
 foreach copy $copies {
   odb::dbBlockage_destroy $copy

@@ -63,17 +63,24 @@ proc remove_unread {net} {
   }
   set driver [driver_of $net]
   odb::dbNet_destroy $net
-  if {$driver eq "NULL"} {
-    return
+  if {$driver ne "NULL"} {
+    remove_driver $driver
   }
+}
+
+proc remove_driver {driver} {
   set inst [$driver getInst]
+  $driver disconnect
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
     }
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal]} {
       return
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
     }
   }
   odb::dbInst_destroy $inst
@@ -82,12 +89,8 @@ proc remove_unread {net} {
   }
 }
 
-proc good_tail {inst synchronizers clock} {
+proc good_tail {inst synchronizers} {
   if {[$inst findITerm CLK] eq "NULL"} {
-    return 0
-  }
-  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
-  if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
     return 0
   }
   return [expr {![is_first_stage $inst $synchronizers]}]
@@ -118,6 +121,15 @@ proc is_falling {inst} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $inverted
+}
+
+proc overlaps {spans x0 x1} {
+  foreach span $spans {
+    if {[lindex $span 0] < $x1 && $x0 < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc q_net {inst} {
@@ -177,10 +189,8 @@ for {set i 0} {$i < $chain_count} {incr i} {
   incr next_fall $heads
   incr next_rise $rises
 
-  # The tail drives a scan output, which is timed against the core clock
-  # in the functional mode, so it must be a core flop and no first stage.
   set tail [expr {[llength $chain] - 1}]
-  while {$tail >= $heads && ![good_tail [lindex $chain $tail] $synchronizers $scan_out_clock]} {
+  while {$tail >= $heads && ![good_tail [lindex $chain $tail] $synchronizers]} {
     incr tail -1
   }
   if {$tail < $heads} {
@@ -194,6 +204,28 @@ for {set i 0} {$i < $chain_count} {incr i} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+set test_net [[$block findBTerm $test_mode_port] getNet]
+set south    [lindex [$block getRows] 0]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [[$south getBBox] yMin]} {
+    set south $row
+  }
+}
+set site  [[$south getSite] getWidth]
+set row_x [[$south getBBox] xMin]
+set row_y [[$south getBBox] yMin]
+
+# The gates at the scan outputs stand fixed in the bottom row at their pins,
+# on sites that no tap or earlier gate takes. Global placement would else
+# pull them toward the tail flops, and repair would buffer the ports.
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box yMin] == $row_y} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+
 set report [open $stage_dir/chains.txt w]
 puts $report [format "%-6s %7s %7s  %-40s %s" chain flops falling head tail]
 
@@ -205,28 +237,29 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set net [q_net $inst]
   }
 
-  # The port was tied low. A buffer that drove it now takes the tail of the
-  # chain, else a new one does.
-  set port_net [[$block findBTerm "$scan_out_port\[$i\]"] getNet]
-  set driver [driver_of $port_net]
-  if {$driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    if {$driver ne "NULL"} {
-      set tie_net [$driver getNet]
-      $driver disconnect
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$i"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+  # The port was tied low. The tie and its buffers go, and a gate at the
+  # pin passes the chain only in test mode, as scan_out is 0 in the
+  # functional mode and the tail flop may have no reset.
+  set port     [$block findBTerm "$scan_out_port\[$i\]"]
+  set port_net [$port getNet]
+  set driver   [driver_of $port_net]
+  if {$driver ne "NULL"} {
+    remove_driver $driver
   }
-  if {[info exists tie_net] && $tie_net ne "NULL"} {
-    remove_unread $tie_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$i"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_net
+  [$gate findITerm X] connect $port_net
+  set width [[$gate getMaster] getWidth]
+  set x [expr {$row_x + ([[$port getBBox] xMin] - $row_x - $width / 2) / $site * $site}]
+  while {[overlaps $taken $x [expr {$x + $width}]]} {
+    incr x $site
   }
-  unset -nocomplain tie_net
+  $gate setOrient [$south getOrient]
+  $gate setLocation $x $row_y
+  lappend taken [list $x [expr {$x + $width}]]
+  $gate setPlacementStatus FIRM
+  $gate setDoNotTouch 1
 
   set falls 0
   foreach inst $chain {
@@ -235,6 +268,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   puts $report [format "%-6d %7d %7d  %-40s %s" $i [llength $chain] $falls [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report
+global_connect
 
 set channel [open $stage_dir/chains.txt]
 puts "chains: [llength $chains] stitched over $total flops"

@@ -4,3 +4,16 @@ p02_no_placer_repair,place,-1.77,-25.38,-,0.099,-,491946,40460
 p03_placer_repair_late,place,0.19,0.00,-,0.099,-,549511,49904
 p04_placer_repair,place,0.11,0.00,-,0.099,-,550741,50400
 p05_channels_held,place,0.37,0.00,0.30,0.0990,-,553485,50454
+p06_scan_constraints,place,0.71,0.00,0.29,0.0983,-,555751,50444
+p07_density_080,place,-0.02,-0.02,0.29,0.0993,-,548804,49697
+p08_repair_after_placement,place,0.27,0.00,0.46,0.0983,-,491221,40389
+p08_repair_after_placement_seed2,place,0.33,0.00,0.41,0.0992,-,492410,40472
+p08_repair_after_placement_seed3,place,-0.09,-0.18,0.49,0.0992,-,490377,40218
+p09_repair_after_density_070,place,0.47,0.00,0.53,0.0983,-,493092,40542
+p10_repair_after_density_080,place,1.06,0.00,0.49,0.0999,-,486602,39766
+p11_padding_2,place,0.65,0.00,0.54,0.0992,-,493657,40771
+p11_padding_2_seed2,place,0.85,0.00,0.42,0.1000,-,492612,40594
+p11_padding_2_seed3,place,0.37,0.00,0.45,0.0986,-,491129,40384
+p12_padding_4,place,0.21,0.00,0.44,0.0988,-,493628,40783
+p13_size_fixes,place,0.65,0.00,0.54,0.0992,-,493657,40771
+r01_rotators_1,place,0.84,0.00,0.53,0.0999,-,525017,38970

@@ -193,6 +193,18 @@ def driver_of(net, design, lef_pins):
     return None, None
 
 
+def source_net(net, design, lef_pins):
+    """Net that a net is buffered from, looking back through repeaters."""
+    while net is not None:
+        for inst, pin in design['nets'].get(net, []):
+            if inst != 'PIN' and pin == repeater_output(design['components'][inst]['master'], lef_pins):
+                net = design['connections'].get((inst, 'A'))
+                break
+        else:
+            return net
+    return None
+
+
 def scan_loads(net, design, lef_pins):
     """Scan data pins that a net reaches, looking through repeaters."""
     found = []
@@ -209,6 +221,10 @@ def scan_loads(net, design, lef_pins):
             elif pin == 'A' and output:
                 pending.append(design['connections'].get((inst, output)))
     return found
+
+
+def near_pin(component, pin, reach):
+    return abs(component['x'] - pin['x']) + abs(component['y'] - pin['y']) <= reach
 
 
 def check_chains(design, scan, synchronizers, lef_pins, report):
@@ -238,6 +254,7 @@ def check_chains(design, scan, synchronizers, lef_pins, report):
     chains = []
     faults = []
     seen = set()
+    test_net = connections.get(('PIN', scan['test_mode_port']))
     for i in range(scan['chain_count']):
         net = connections.get(('PIN', f'{scan["scan_in_port"]}[{i}]'))
         chain = []
@@ -252,9 +269,14 @@ def check_chains(design, scan, synchronizers, lef_pins, report):
             seen.add(inst)
             chain.append(inst)
             net = connections.get((inst, 'Q'))
-        source, pin = driver_of(connections.get(('PIN', f'{scan["scan_out_port"]}[{i}]')), design, lef_pins)
+        gate, _ = driver_of(connections.get(('PIN', f'{scan["scan_out_port"]}[{i}]')), design, lef_pins)
+        gated = (gate is not None and components[gate]['master'] == scan['scan_out_gate']
+                 and source_net(connections.get((gate, 'B')), design, lef_pins) == test_net)
+        source, pin = driver_of(connections.get((gate, 'A')), design, lef_pins) if gated else (None, None)
         if not chain or source != chain[-1] or pin != 'Q':
-            faults.append(f'chain {i} does not reach {scan["scan_out_port"]}[{i}]')
+            faults.append(f'chain {i} does not reach {scan["scan_out_port"]}[{i}] through a test-mode gate')
+        elif not near_pin(components[gate], design['pins'][f'{scan["scan_out_port"]}[{i}]'][0], scan['scan_out_gate_reach']):
+            faults.append(f'gate of chain {i} stands over {scan["scan_out_gate_reach"]} um from its pin')
         chains.append(chain)
 
     lengths = [len(c) for c in chains]

@@ -234,7 +234,16 @@ def shift_edge(netlist, shift, flop):
 # Chains
 # ----------------------------------------------------------------------------
 
-def next_stage(netlist, net, scan_out):
+# A chain passes an AND gate whose other inputs are 1 in shift mode, such
+# as the test-mode gate in front of each scan output.
+def passes_gate(netlist, shift, name, pin):
+    if re.fullmatch(r'and\d', base_cell(netlist.cells[name])) is None:
+        return False
+    others = [key for key in netlist.pins[name] if key not in OUTPUT_PINS and key != pin]
+    return all(shift.value(netlist.net(name, key)) == 1 for key in others)
+
+
+def next_stage(netlist, shift, net, scan_out):
     found = []
     pending = [(net, False)]
     seen = set()
@@ -253,15 +262,17 @@ def next_stage(netlist, net, scan_out):
                 pending.append((netlist.net(name, 'X'), inverted))
             elif cell in INVERTERS and pin == 'A':
                 pending.append((netlist.net(name, 'Y'), not inverted))
+            elif passes_gate(netlist, shift, name, pin):
+                pending.append((netlist.net(name, 'X'), inverted))
     return found
 
 
-def trace_chain(netlist, index, scan_in, scan_out):
+def trace_chain(netlist, shift, index, scan_in, scan_out):
     flops = []
     inverted = False
     net = f'{scan_in}[{index}]'
     while True:
-        found = next_stage(netlist, net, scan_out)
+        found = next_stage(netlist, shift, net, scan_out)
         if len(found) != 1:
             names = ', '.join(plain_name(item[1]) for item in found) or 'nothing'
             raise SystemExit(f'scan_shift: chain {index} after {len(flops)} flops reaches {names}')
@@ -315,7 +326,7 @@ def plan(arguments):
     orders = []
 
     for index, entry in enumerate(listed):
-        flops, inverted = trace_chain(netlist, index, arguments.scan_in, arguments.scan_out)
+        flops, inverted = trace_chain(netlist, shift, index, arguments.scan_in, arguments.scan_out)
         edges = [shift_edge(netlist, shift, flop) for flop in flops]
         falling = edges.count('fall')
         head_falling = 0

@@ -15,7 +15,7 @@ def   = "build/place/csi_aggregator.def"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
