@@ -452,7 +452,70 @@ cross each macro's met4 supply stripes, which is where the macros join the
 grid. Signals and clocks route on met1 to met4. Static drop must stay
 within 3% of 1.8 V on each rail, with 6 mW in each macro.
 
-7. Timing budgets
+7. Clock trees and scan
+=======================
+
+7.1 Clock trees
+---------------
+
+The core_clk tree starts at the south pin, runs north in the channel between
+the second and third bank columns to the read channel, and branches from
+there toward the banks, the west arm and the lanes' read sides. The SRAM
+clock pins are sinks of this tree. Skew must stay within 0.6 ns and
+insertion delay within 3.5 ns, both over every register and SRAM clock pin.
+
+Each lane clock passes its clock mux at the pin and drives two branches. The
+capture branch is one buffer level feeding the 18 capture flip-flops, which
+stand in a region at the pins. The second branch feeds the deframer and the
+FIFO write side. Capture skew must stay within 0.5 ns and insertion within
+3.0 ns, and for every bit the data delay from the pin to its capture flip-flop
+minus the clock insertion to that flip-flop must lie within plus or minus
+1.0 ns.
+
+7.2 Scan
+--------
+
+Every flip-flop is replaced by its scan equivalent after the floorplan, and
+eight chains are stitched by placement after global placement, all on
+core_clk in shift mode. The falling-edge capture flip-flops stand at the head
+of their chains, and no chain ends on the first stage of a synchronizer. Each
+scan_out passes an AND gate with test_mode at its pin, so it is 0 in
+functional mode. scan_en has its own buffer tree. Clock gates are
+``sky130_fd_sc_hd__sdlclkp_4`` cells with scan_en on their test enable.
+
+In functional mode the chains link flip-flops of all three clocks, and the
+Liberty checks the scan data pin whatever the scan enable. Every path into a
+scan data pin is therefore bounded by one core_clk period in functional mode,
+with its hold check removed. These paths exist only in shift mode, where all
+flip-flops run on core_clk and the chains are timed at 40 ns.
+
+8. Size
+=======
+
+The plan's size was about 36,000 placed cells and the nine macros, with the
+rotator count ROTATORS as the sizing parameter. Both values were taken
+through the same flow, and the counts are given below.
+
+=========================  ==============  ==============
+Figure                     ROTATORS = 2    ROTATORS = 1
+=========================  ==============  ==============
+Run                        p13             r01
+Synthesized cells          31,292          27,898
+Synthesized flip-flops     9,632           9,345
+Placed cells               40,771          38,970
+WNS at ss in func (ns)     +0.65           +0.84
+=========================  ==============  ==============
+
+ROTATORS is set to 1, whose placed count lies nearest 36,000. A vector then
+takes 16 beats, requests are at least 16 edges apart, and the bank schedule
+is the one-rotator column of section 4.4. The design is still above the
+planned figure, so the planned size is corrected to about 39,000 placed
+cells. Slew and load repair of long nets adds about a quarter of the
+synthesized count, because the eight banks span 2,700 um and the logic
+that serves all of them sits in the read channel. The locked cell ceiling
+of 72,000 stays.
+
+9. Timing budgets
 =================
 
 The budgets below apply at the slow corner with 0.4 ns setup uncertainty and
