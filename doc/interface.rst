@@ -327,8 +327,11 @@ by the rules below.
    sweep read its state, in which case the user stays valid.
 5. A register write takes effect for every report whose first word the
    parser reads after the write's last word, and for every request sampled
-   after the write. A register read returns the value after every earlier
-   frame in the parser's order.
+   after the write. A register read returns the configuration registers as
+   every earlier register write left them. Counters and BANK_DATA show every
+   report committed before the read executes. Up to two earlier reports may
+   still be in the staging buffers or the tracker, and whether the read sees
+   their commit is free.
 6. Beats have priority on the output bus. Status words leave only in cycles
    without a beat.
 7. A lane reset discards the lane's frames that have not reached the core. A

@@ -191,10 +191,12 @@ K_PHASE, K_RATE, AGE_LIMIT and NOW are stored with the report when its first
 word is read, which gives rule 5 of the interface document for reports already
 in the pipeline.
 
-A register read starts only when both staging buffers are free, so that the
-counters and BANK_DATA include every earlier report. A frame also waits while a
-BANK_DATA read is pending. A read can therefore hold its lane for up to about
-47 cycles, which the FIFO absorbs. Register writes take effect in the cycle
+A register read does not wait for the staging buffers. With reports at line
+rate, waiting until both were free held a read for up to 47 cycles, and with
+reads on one lane the report rate fell to 2,638 k/s. Counters and BANK_DATA
+therefore show the reports committed when the read executes, and up to two
+earlier reports may still be in the pipeline. A frame waits while a BANK_DATA
+read is pending. Register writes take effect in the cycle
 after their last word is read. When both lanes have frames after reset, lane 0
 goes first, and a frame that waits for a staging buffer is not overtaken by a
 frame of the other lane.

@@ -113,7 +113,6 @@ module csi_aggregator #(
   // --------------------------------------------------------------------------
 
   logic         fill_ready;
-  logic         stage_idle;
   logic         fill_start;
   logic [7:0]   fill_user;
   logic [15:0]  fill_timestamp;
@@ -200,7 +199,6 @@ module csi_aggregator #(
     .lane1_read_word       (lane1_read_word),
     .lane1_read_pop        (lane1_read_pop),
     .fill_ready            (fill_ready),
-    .stage_idle            (stage_idle),
     .fill_start            (fill_start),
     .fill_user             (fill_user),
     .fill_timestamp        (fill_timestamp),
@@ -295,7 +293,6 @@ module csi_aggregator #(
     .fill_complete       (fill_complete),
     .fill_cancel         (fill_cancel),
     .fill_ready          (fill_ready),
-    .stage_idle          (stage_idle),
     .buffer_full         (buffer_full),
     .buffer_busy         (buffer_busy),
     .serving_ready       (serving_ready),

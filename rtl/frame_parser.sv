@@ -16,7 +16,6 @@ module frame_parser (
   output logic        lane1_read_pop,
 
   input  logic        fill_ready,
-  input  logic        stage_idle,
   output logic        fill_start,
   output logic [7:0]  fill_user,
   output logic [15:0] fill_timestamp,
@@ -79,16 +78,10 @@ module frame_parser (
   assign head_abort = lane ? lane1_abort : lane0_abort;
   assign head_type  = head_word[31:24];
 
-  // A report waits for a free staging buffer. A read waits until every
-  // earlier report has committed or been dropped, so that counters and
-  // BANK_DATA show its effects. Nothing starts while a bank read runs.
-  always_comb begin
-    case (head_type)
-      TYPE_REPORT: head_go = fill_ready;
-      TYPE_READ:   head_go = stage_idle;
-      default:     head_go = 1'b1;
-    endcase
-  end
+  // A report waits for a free staging buffer. A read never waits for the
+  // staging buffers, because reports at line rate would hold it for up to
+  // 47 cycles and stall its lane. Nothing starts while a bank read runs.
+  assign head_go = (head_type == TYPE_REPORT) ? fill_ready : 1'b1;
 
   assign pop            = !head_abort && ((parse_state == HEAD && head_go && !register_read_busy) || parse_state == BODY);
   assign lane0_read_pop = pop && !lane;

@@ -23,7 +23,6 @@ module report_stage (
   input  logic         fill_complete,
   input  logic         fill_cancel,
   output logic         fill_ready,
-  output logic         stage_idle,
 
   output logic [1:0]   buffer_full,
   output logic [1:0]   buffer_busy,
@@ -80,7 +79,6 @@ module report_stage (
   end
 
   assign fill_ready = !buffer_busy[fill_buffer];
-  assign stage_idle = buffer_busy == 2'b00;
 
   // --------------------------------------------------------------------------
   // Headers
