@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# clock_tree_report.tcl
+# Skew and insertion delay of the core and lane clocks
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/timing_setup.tcl
+
+# ----------------------------------------------------------------------------
+# Insertion delay of a sink
+# ----------------------------------------------------------------------------
+
+# Late arrival of the active edge at the pin, counted from the edge at the
+# clock's source port. An empty result means that the clock does not reach
+# the pin.
+proc insertion {pin clock} {
+  set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set edge rise
+  if {[string match *_N [get_property $pin name]]} {
+    set edge fall
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  set start [$path start_path]
+  if {[get_full_name [$start pin]] ne $source} {
+    return {}
+  }
+  return [expr {([$path arrival] - [$start arrival]) * 1e9}]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# Registers are grouped by the clocks that reach them in this mode, so the
+# lane flops, which see core_clk only in shift, stay out of the core set.
+# The SRAM macros count as registers too, and form a group of their own.
+set macros       [get_cells -filter "ref_name == $::env(SRAM_MASTER)"]
+set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ clk*"]
+set macro_names  [lmap pin $macro_clocks {get_full_name $pin}]
+
+set clocked [dict create core_clk {} rx_clk0 {} rx_clk1 {}]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name $pin] in $macro_names} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {$clocks eq {}} {
+    lappend unclocked "[get_full_name $pin] (no clock)"
+  }
+  foreach clock $clocks {
+    dict lappend clocked [get_name $clock] $pin
+  }
+}
+
+set groups [list \
+  core_clk registers     [dict get $clocked core_clk] \
+  core_clk {SRAM clocks} $macro_clocks]
+
+set lanes {rx_clk0 u_lane0 rx_clk1 u_lane1}
+foreach {clock lane} $lanes {
+  set capture [get_pins -of_objects [get_cells $lane.capture.*_capture*] -filter "is_register_clock"]
+  set capture_names [lmap pin $capture {get_full_name $pin}]
+  set others {}
+  foreach pin [dict get $clocked $clock] {
+    if {[get_full_name $pin] ni $capture_names} {
+      lappend others $pin
+    }
+  }
+  lappend groups $clock {capture flops} $capture $clock {other registers} $others
+}
+
+# ----------------------------------------------------------------------------
+# Insertion of every sink
+# ----------------------------------------------------------------------------
+
+set sink_file [open $report_dir/clock_sinks_$corner.csv w]
+puts $sink_file "clock,sinks,pin,insertion_ns"
+
+set summary {}
+foreach {clock group pins} $groups {
+  set values {}
+  set earliest {}
+  set latest {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set value [insertion $pin $clock]
+    puts $sink_file [format {%s,%s,%s,%s} $clock $group $name $value]
+    if {$value eq {}} {
+      lappend unclocked "$name ($clock)"
+      continue
+    }
+    if {$values eq {} || $value < [lindex $earliest 0]} {
+      set earliest [list $value $name]
+    }
+    if {$values eq {} || $value > [lindex $latest 0]} {
+      set latest [list $value $name]
+    }
+    lappend values $value
+  }
+  dict set summary $clock $group [list [llength $pins] [llength $values] $earliest $latest]
+}
+close $sink_file
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+set report [open $report_dir/clock_tree_$corner.rpt w]
+
+proc emit {channel line} {
+  puts $line
+  puts $channel $line
+}
+
+emit $report "Clock insertion and skew at $corner, parasitics: $parasitics"
+emit $report ""
+set columns "%-9s %-16s %6s %8s %8s %8s  %s"
+emit $report [format $columns clock sinks count min_ns max_ns skew_ns "latest sink"]
+foreach {clock group pins} $groups {
+  lassign [dict get $summary $clock $group] count reached earliest latest
+  if {$reached == 0} {
+    emit $report [format $columns $clock $group $count - - - -]
+    continue
+  }
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  emit $report [format $columns $clock $group $count \
+    [format %.3f [lindex $earliest 0]] [format %.3f [lindex $latest 0]] [format %.3f $skew] \
+    [lindex $latest 1]]
+}
+emit $report ""
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set failures 0
+
+proc judge {channel what value limit} {
+  upvar failures failures
+  upvar corner corner
+  if {$value eq {} || $value > $limit} {
+    set verdict FAIL
+    incr failures
+  } else {
+    set verdict PASS
+  }
+  set shown [expr {$value eq {} ? "none" : [format "%.3f ns" $value]}]
+  emit $channel [format "%s %-28s %-10s limit %.2f ns at %s" $verdict $what $shown $limit $corner]
+}
+
+# Spread over a list of sink groups of one clock
+proc spread {summary clock groups} {
+  set low {}
+  set high {}
+  foreach group $groups {
+    lassign [dict get $summary $clock $group] count reached earliest latest
+    if {$reached == 0 || $reached != $count} {
+      return {}
+    }
+    if {$low eq {} || [lindex $earliest 0] < $low} {
+      set low [lindex $earliest 0]
+    }
+    if {$high eq {} || [lindex $latest 0] > $high} {
+      set high [lindex $latest 0]
+    }
+  }
+  return [list $low $high]
+}
+
+set core [spread $summary core_clk {registers {SRAM clocks}}]
+judge $report "core_clk skew" [expr {$core eq {} ? {} : [lindex $core 1] - [lindex $core 0]}] \
+  $::env(CORE_SKEW_LIMIT)
+judge $report "core_clk insertion" [lindex $core 1] $::env(CORE_INSERTION_LIMIT)
+
+foreach {clock lane} $lanes {
+  set capture [spread $summary $clock {{capture flops}}]
+  judge $report "$clock capture skew" [expr {$capture eq {} ? {} : [lindex $capture 1] - [lindex $capture 0]}] \
+    $::env(LANE_SKEW_LIMIT)
+  judge $report "$clock capture insertion" [lindex $capture 1] $::env(LANE_INSERTION_LIMIT)
+}
+
+# The capture set and the macro clocks are counted, so that a renamed or
+# missing flop cannot pass unseen.
+foreach {clock lane} $lanes {
+  set count [lindex [dict get $summary $clock {capture flops}] 0]
+  if {$count != 18} {
+    emit $report "FAIL $clock has $count capture flops, not 18"
+    incr failures
+  }
+}
+set macro_count [llength $macros]
+if {$macro_count == 0 || [llength $macro_clocks] != 2 * $macro_count} {
+  emit $report "FAIL [llength $macro_clocks] clock pins on $macro_count SRAM macros"
+  incr failures
+}
+if {$unclocked ne {}} {
+  emit $report "FAIL [llength $unclocked] sinks not reached by a clock, the first of them:"
+  incr failures
+}
+foreach sink [lrange $unclocked 0 9] {
+  emit $report "  $sink"
+}
+close $report
+
+if {$failures > 0} {
+  exit 1
+}

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# timing_checks.mk
+# Clock tree report and lane capture margin
+# ----------------------------------------------------------------------------
+
+TIMING_DIR        = $(BUILD)/timing_checks
+TIMING_LAYOUT    ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_TOP).def) $(PLACE_DIR)/$(DESIGN_TOP).def)
+TIMING_THREADS   ?= 4
+OPENROAD         ?= openroad
+
+# Parasitics: auto, placement, extract, or a SPEF file given for one corner,
+# such as PARASITICS.ss_100C_1v60=build/signoff/csi_aggregator/parasitics/ss_100C_1v60.spef
+TIMING_PARASITICS ?= auto
+
+LIB_FAST  ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+CELL_LIB.ss_100C_1v60    = $(LIB_SLOW)
+CELL_LIB.ff_n40C_1v95    = $(LIB_FAST)
+RC_RULES.ss_100C_1v60    = $(RC_RULES).max.calibre
+RC_RULES.ff_n40C_1v95    = $(RC_RULES).min.calibre
+PARASITICS.ss_100C_1v60 ?= $(TIMING_PARASITICS)
+PARASITICS.ff_n40C_1v95 ?= $(TIMING_PARASITICS)
+
+# The specification's clock and lane targets, in ns
+CORE_SKEW_LIMIT      = 0.6
+CORE_INSERTION_LIMIT = 3.5
+LANE_SKEW_LIMIT      = 0.5
+LANE_INSERTION_LIMIT = 3.0
+LANE_WINDOW          = 1.0
+
+CLOCK_LIMITS = CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) \
+  LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT)
+
+TIMING_SCRIPTS = scripts/timing_setup.tcl scripts/clock_tree_report.tcl scripts/capture_margin.tcl \
+  scripts/capture_margin.py $(SDC_FILE) $(SCAN_SDC_FILE) $(LIB_SRAM)
+
+.PHONY: clock-report clock-report-bad capture-margin capture-margin-bad
+
+# $(call timing_session,script,layout,corner,parasitics,report_dir,environment)
+define timing_session
+	LAYOUT=$(2) CORNER=$(3) PARASITICS=$(4) REPORT_DIR=$(5) CELL_LIB=$(CELL_LIB.$(3)) RC_RULES=$(RC_RULES.$(3)) \
+	SDC_FILES="$(SDC_FILE) $(SCAN_SDC_FILE)" SRAM_MASTER=$(MACRO) $(6) \
+	$(PIN) $(OPENROAD) -threads $(TIMING_THREADS) -no_splash -exit $(1) > $(5)/$(basename $(notdir $(1)))_$(3).log 2>&1
+endef
+
+# $(call clock_tree_report,layout,corner,parasitics,report_dir)
+define clock_tree_report
+	($(call timing_session,scripts/clock_tree_report.tcl,$(1),$(2),$(3),$(4),$(CLOCK_LIMITS)); status=$$?; \
+	cat $(4)/clock_tree_$(2).rpt 2>/dev/null || tail -20 $(4)/clock_tree_report_$(2).log; exit $$status)
+endef
+
+# $(call capture_margin,layout,corner,parasitics,report_dir)
+define capture_margin
+	$(call timing_session,scripts/capture_margin.tcl,$(1),$(2),$(3),$(4),) || (tail -20 $(4)/capture_margin_$(2).log; false)
+endef
+
+# $(call layout_case,case_script,layout,bad_layout)
+define layout_case
+	LAYOUT=$(2) BAD_LAYOUT=$(3) $(OPENROAD) -threads $(TIMING_THREADS) -no_splash -exit $(1) \
+	> $(basename $(3)).log 2>&1 || (tail -20 $(basename $(3)).log; false)
+endef
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+clock-report: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
+	rm -rf $(TIMING_DIR)/clock && mkdir -p $(TIMING_DIR)/clock
+	status=0; \
+	$(call clock_tree_report,$(TIMING_LAYOUT),ss_100C_1v60,$(PARASITICS.ss_100C_1v60),$(TIMING_DIR)/clock) || status=1; \
+	$(call clock_tree_report,$(TIMING_LAYOUT),ff_n40C_1v95,$(PARASITICS.ff_n40C_1v95),$(TIMING_DIR)/clock) || status=1; \
+	exit $$status
+
+# A copy of the layout with u_bank3's port 0 clock hung on the core_clk port
+# net, off the tree. The copy's wires no longer match its nets, so it is
+# timed on placement estimates, and each corner must fail the core skew.
+clock-report-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/sram_clock_on_root.tcl
+	rm -rf $(TIMING_DIR)/clock_bad && mkdir -p $(TIMING_DIR)/clock_bad
+	$(call layout_case,tests/cases/sram_clock_on_root.tcl,$(TIMING_LAYOUT),$(TIMING_DIR)/clock_bad/$(DESIGN_TOP).def)
+	if $(call clock_tree_report,$(TIMING_DIR)/clock_bad/$(DESIGN_TOP).def,ss_100C_1v60,placement,$(TIMING_DIR)/clock_bad); then \
+	  echo "clock-report-bad: the SRAM clock off the tree was not caught at ss_100C_1v60"; exit 1; \
+	fi
+	if $(call clock_tree_report,$(TIMING_DIR)/clock_bad/$(DESIGN_TOP).def,ff_n40C_1v95,placement,$(TIMING_DIR)/clock_bad); then \
+	  echo "clock-report-bad: the SRAM clock off the tree was not caught at ff_n40C_1v95"; exit 1; \
+	fi
+	grep -q '^FAIL core_clk skew' $(TIMING_DIR)/clock_bad/clock_tree_ss_100C_1v60.rpt
+	grep -q '^FAIL core_clk skew' $(TIMING_DIR)/clock_bad/clock_tree_ff_n40C_1v95.rpt
+	@echo "clock-report-bad: the SRAM clock off the tree failed the core_clk skew as expected"
+
+# ----------------------------------------------------------------------------
+# Lane capture margin
+# ----------------------------------------------------------------------------
+
+capture-margin: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
+	rm -rf $(TIMING_DIR)/margin && mkdir -p $(TIMING_DIR)/margin
+	$(call capture_margin,$(TIMING_LAYOUT),ss_100C_1v60,$(PARASITICS.ss_100C_1v60),$(TIMING_DIR)/margin)
+	$(call capture_margin,$(TIMING_LAYOUT),ff_n40C_1v95,$(PARASITICS.ff_n40C_1v95),$(TIMING_DIR)/margin)
+	$(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin/capture_margin_ss_100C_1v60.csv \
+	  $(TIMING_DIR)/margin/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) --layout $(TIMING_LAYOUT) \
+	  --out $(TIMING_DIR)/capture_margin
+
+# A copy of the layout with the delay stage of lane 0 bit 3 moved 2,000 um
+# away from its pin, timed on placement estimates like the clock case. The
+# verdict must fail, and with it the window of that bit's flops.
+capture-margin-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/delay_stage_far.tcl
+	rm -rf $(TIMING_DIR)/margin_bad && mkdir -p $(TIMING_DIR)/margin_bad
+	$(call layout_case,tests/cases/delay_stage_far.tcl,$(TIMING_LAYOUT),$(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def)
+	$(call capture_margin,$(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def,ss_100C_1v60,placement,$(TIMING_DIR)/margin_bad)
+	$(call capture_margin,$(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def,ff_n40C_1v95,placement,$(TIMING_DIR)/margin_bad)
+	if $(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin_bad/capture_margin_ss_100C_1v60.csv \
+	  $(TIMING_DIR)/margin_bad/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) \
+	  --layout $(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def --out $(TIMING_DIR)/margin_bad/capture_margin \
+	  > $(TIMING_DIR)/margin_bad/verdict.txt; then \
+	  cat $(TIMING_DIR)/margin_bad/verdict.txt; echo "capture-margin-bad: the distant delay stage was not caught"; exit 1; \
+	fi
+	cat $(TIMING_DIR)/margin_bad/verdict.txt
+	test $$(grep -c 'u_lane0.capture.*_capture.3.*: window' $(TIMING_DIR)/margin_bad/verdict.txt) -ge 2
+	@echo "capture-margin-bad: the distant delay stage failed the lane window as expected"
