@@ -3,7 +3,7 @@
 // Channel-state aggregator and prediction buffer, top level
 // ----------------------------------------------------------------------------
 module csi_aggregator #(
-  parameter int ROTATORS = 2
+  parameter int ROTATORS = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
