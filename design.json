@@ -78,7 +78,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restart",
+      "+test=resets",
+      "+test=errors",
+      "+test=findings",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",
