@@ -270,8 +270,8 @@ arithmetic, and the results keep their low 16 bits.
 ----------
 
 A request is sampled when me_req_valid is high at edge E. Its first beat is
-launched by edge E + 12, and the following beats by consecutive edges. With
-two rotators a vector has 8 beats, and requests must be at least 8 edges
+launched by edge E + 12, and the following beats by consecutive edges. The
+block is built with one rotator (ROTATORS = 1). With two rotators a vector has 8 beats, and requests must be at least 8 edges
 apart. With one rotator it has 16 beats, and requests must be 16 edges apart.
 A request closer than that to the previous accepted request is dropped,
 produces nothing, and is counted in REQUESTS_DROPPED.
