@@ -166,3 +166,13 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOORPLAN_DIR) $(GLOBAL_DIR) $(SCAN_DIR) $(PLACE_DIR)
 
 include scripts/checks.mk
+include scripts/timing_checks.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

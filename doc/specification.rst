@@ -373,18 +373,18 @@ each read register sits at its macro's pins with no logic in front of it.
 The outline is an L. Its bounding box is 3:2, and the northeast quarter is
 left to the epoch timing unit. Utilization is the area of standard cells,
 taps and macros over the area of the L core, 46% from the first synthesis.
-The first synthesis gave 0.363 mm2 of standard cells, and the nine macros
-take 2.561 mm2. The outline that follows is given below.
+The synthesis with one rotator gives 0.335 mm2 of standard cells, and the
+nine macros take 2.561 mm2. The outline that follows is given below.
 
 =============================  ====================================
 Item                           Value
 =============================  ====================================
-Bounding box                   3,621.12 x 2,415.36 um
-Notch (northeast corner)       x above 1,810.56 um, y above 1,207.68 um
+Bounding box                   3,602.72 x 2,404.48 um
+Notch (northeast corner)       x above 1,801.36 um, y above 1,202.24 um
 Core inset from the die        5.52 um (x), 5.44 um (y)
-L core area                    6.494 mm2
+L core area                    6.431 mm2
 Utilization, synthesis         46.0%
-Utilization, placed (run p05)  48.9%
+Utilization, placed (run r02)  48.8%
 =============================  ====================================
 
 The die is drawn as a rectilinear polygon, so the notch has no rows, cells
@@ -407,19 +407,19 @@ facing north toward the tracker.
 Bank        Origin (um)          Orient  Place
 ==========  ===================  ======  =====================================
 u_bank0     455.40, 46.56        R0      south row, column 0
-u_bank1     455.40, 743.46       MX      north row, column 0
+u_bank1     455.40, 736.56       MX      north row, column 0
 u_bank2     1,218.54, 46.56      R0      south row, column 1
-u_bank3     1,218.54, 743.46     MX      north row, column 1
+u_bank3     1,218.54, 736.56     MX      north row, column 1
 u_bank4     1,981.68, 46.56      R0      south row, column 2
-u_bank5     1,981.68, 743.46     MX      north row, column 2
+u_bank5     1,981.68, 736.56     MX      north row, column 2
 u_bank6     2,744.82, 46.56      R0      south row, column 3
-u_bank7     2,744.82, 743.46     MX      north row, column 3
-u_bank8     1,061.68, 1,267.86   MX      west arm, 60 um from the notch edge
+u_bank7     2,744.82, 736.56     MX      north row, column 3
+u_bank8     1,052.48, 1,260.96   MX      west arm, 60 um from the notch edge
 ==========  ===================  ======  =====================================
 
-The read channel is 280.4 um high and the columns stand 80.04 um apart. The
+The read channel is 273.5 um high and the columns stand 80.04 um apart. The
 strip leaves 449.9 um at its west end for the lanes and the test pins. Gaps
-of 41.1 um along the south edge and 42.2 um below the notch carry the write
+of 41.1 um along the south edge and about 43 um below the notch carry the write
 connections. Each macro top edge lies 0.8 um above a multiple of 6.9 um,
 each macro has a 10 um halo without rows, and soft blockage keeps logic out
 of the column channels.
@@ -433,14 +433,14 @@ edges and on met2 on the south edge.
 =========================================  =====  ==================================
 Pins                                       Count  Place
 =========================================  =====  ==================================
-rx_* of both lanes                         22     west edge, y 1,078.8 to 1,320.2,
-                                                  each clock among its data pins
-me_*                                       90     east edge at the read channel,
-                                                  y 482.5 to 724.5
-tu_*                                       17     notch edge, y 1,227.7 to 1,358.3
-scan_*, test_mode, core_rst_n              19     south edge, x 60.0 to 225.6
-core_clk                                   1      south edge, x 1,941.4, between the
-                                                  second and third columns
+rx_* of both lanes                         22     west edge where the strip meets
+                                                  the arm, each clock among its data
+                                                  pins
+me_*                                       90     east edge at the read channel
+tu_*                                       17     notch edge, near the inside corner
+scan_*, test_mode, core_rst_n              19     south edge, west of the banks
+core_clk                                   1      south edge, between the second
+                                                  and third columns
 =========================================  =====  ==================================
 
 6.4 Power grid

@@ -17,3 +17,4 @@ p11_padding_2_seed3,place,0.37,0.00,0.45,0.0986,-,491129,40384
 p12_padding_4,place,0.21,0.00,0.44,0.0988,-,493628,40783
 p13_size_fixes,place,0.65,0.00,0.54,0.0992,-,493657,40771
 r01_rotators_1,place,0.84,0.00,0.53,0.0999,-,525017,38970
+r02_one_rotator_default,place,1.32,0.00,0.45,0.0988,-,516458,37151

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Checks of every landing, with a closing count
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass, $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL, $((SECONDS - start)) s"
+  fi
+}
+
+# Sign-off verdicts other than FAIL and ERROR pass here, since open items
+# stand in signoff/pending with their reasons.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/csi_aggregator.toml "$@" --out "$out" -j "${CI_CORES:-8}" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+# Function
+step function signoff_step build/ci/function --only lock,design,bench,mutants
+
+# Flow through placement and its checks
+step place make place
+step floorplan make check
+step floorplan-bad make check-bad
+step equivalence make equiv-place
+step scan-shift make scan-sim
+step scan-shift-bad make scan-sim-bad
+step reset make reset-check-place
+step reset-bad make reset-check-bad
+step early signoff_step build/ci/early --early build/place/csi_aggregator.def
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
