@@ -15,7 +15,7 @@ module reset_check_tb;
   localparam int      RESET_CYCLES   = 4;
   localparam int      IDLE_CYCLES    = 300;
   localparam int      REQUEST_CYCLES = 60;
-  localparam int      BEATS          = 8;
+  localparam int      BEATS          = 16;
   localparam int      FIRST_BEAT     = 12;
   localparam int      REQUEST_USER   = 8'h2A;
   localparam int      REQUEST_TAG    = 7'h35;
