@@ -14,7 +14,7 @@ The plan was reviewed against the requirements before design work started,
 and again later on a second reading. Each finding below was worked as a
 concrete case. The table gives the failing case, its severity, the fix, and the
 test or run that covers it. Test names are runs of the top-level testbench
-(``+test=NAME``).
+(``+test=NAME``), whose results are listed in the README.
 
 2. First review
 ===============
@@ -60,7 +60,7 @@ The findings of the first review are listed below.
      - serious
      - A register read that finds the status queue full is dropped and
        counted. Status words leave only in cycles without a beat.
-     - review run: back-to-back requests with register reads on one lane and
+     - findings run: back-to-back requests with register reads on one lane and
        reports at line rate on both
    * - 4
      - A commit to user u waited while a request for u was in its read
@@ -70,8 +70,8 @@ The findings of the first review are listed below.
      - The commit's write pattern has the shape of the request's read
        pattern, so only one anchor edge conflicts with a request, and a
        commit waits at most one cycle.
-     - bank schedule model; review run with a user requested every 8 cycles
-       and reports for it at line rate
+     - bank schedule model; findings run with a user requested at the rated
+       request rate and reports for it at line rate
    * - 5
      - Timestamps wrap at 16 bits. A user silent for 40,000 superframes
        looked older than its last report and was dropped for the next
@@ -79,7 +79,7 @@ The findings of the first review are listed below.
      - serious
      - Signed 16-bit comparisons, equal timestamps accepted, and a sweep that
        clears the valid bit of users older than AGE_LIMIT.
-     - review run: a user silent past the age limit with timestamps across
+     - findings run: a user silent past the age limit with timestamps across
        the wrap
    * - 6
      - Macros turned by 90 degrees have their met4 supply stripes parallel
@@ -103,7 +103,7 @@ The findings of the first review are listed below.
      - minor
      - Read tags are 7 bits, a read with bit 7 set is a type error, and the
        last flag marks the final beat.
-     - review run: status tags against request tags, last flag; errors run:
+     - findings run: status tags against request tags, last flag; errors run:
        read tag with bit 7 set
    * - 9
      - Lane capture data minus clock came to about -0.8 ns at the slow corner
@@ -138,7 +138,7 @@ specification, and each has a directed test.
      - The state keeps the 4-bit serving beam. On a change of beam the phase
        restarts from the measured phase with zero offset, and the rate is
        kept.
-     - review run: beam change over a static channel
+     - cases run: beam change over a static channel
    * - 11
      - A lane reset cleared the FIFO read side asynchronously while the
        parser read it, so the head word could change in the parser's setup
@@ -147,7 +147,7 @@ specification, and each has a directed test.
      - The lane reset is synchronized into core_clk for assertion as well as
        release. The read side stops and the frame is abandoned first, then
        both FIFO sides are cleared from a core register.
-     - resets run: lane reset while the parser reads a register write from
+     - cases run: lane reset while the parser reads a register write from
        that lane
    * - 12
      - After a reset released while the lane clock was stopped, the lane left
@@ -157,8 +157,9 @@ specification, and each has a directed test.
      - Two stages without reset ahead of the deframer hold the idle level
        across a stop, so the deframer sees the rising frame bit. Idle lane
        clocks are required once after power-up.
-     - resets run: core reset while the clock is stopped, then a register
-       write on the first edges after restart
+     - cases run: core reset while the clock is stopped, then a register
+       write on the first edges after restart; resets run: resets while a
+       lane clock is stopped
    * - 13
      - A report with a timestamp far ahead of the superframe count had a
        negative age, passed the stale check, and blocked every later report
@@ -166,14 +167,14 @@ specification, and each has a directed test.
      - serious
      - Reports with a negative age are dropped as future reports before the
        order check.
-     - review run: future timestamp followed by good reports
+     - cases run: future timestamp followed by good reports
    * - 14
      - The sweep read a user's expired state, a commit then wrote fresh
        state, and the sweep cleared the valid bit from the old read.
      - serious
      - The sweep's clear is cancelled when a commit wrote that user's state
        after the sweep's read, and a commit's set wins at the same edge.
-     - bank schedule model; review run with a commit timed around the sweep
+     - bank schedule model; cases run with a commit timed around the sweep
    * - 15
      - A commit that followed the vector reads of a request for the same
        user took 8 to 16 cycles, so reports for a requested user took 32 to
@@ -182,5 +183,5 @@ specification, and each has a directed test.
      - The commit waits at most one cycle (finding 4), the CORDIC runs during
        the buffer fill, and a staging buffer is free again within 55 cycles
        of the start of its fill.
-     - review run: one user on both lanes at full rate while requested every
-       8 cycles
+     - cases run: one user on both lanes at full rate while requested at
+       the rated request rate
