@@ -334,7 +334,8 @@ by the rules below.
    their commit is free.
 6. Beats have priority on the output bus. Status words leave only in cycles
    without a beat.
-7. A lane reset discards the lane's frames that have not reached the core. A
+7. A lane reset discards every frame of that lane that the parser has not
+   finished reading, including good frames that wait in the packet FIFO. A
    frame that the parser is reading from that lane is abandoned without any
    register access or commit, and counted in FRAMES_ABANDONED.
 

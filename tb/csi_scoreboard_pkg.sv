@@ -428,13 +428,17 @@ package csi_scoreboard_pkg;
       foreach (events[i]) begin
         counter_event item;
         bit same_lane_before;
+        bit pipelined;
         item = events[i];
         if (item.counter != counter || item.state == EVENT_NONE)
           continue;
         if (item.lane == read.lane && item.order >= read.order)
           continue;
         same_lane_before = (item.lane == read.lane);
-        if (item.state == EVENT_SURE && (same_lane_before || item.late() < read.t_done))
+        // A read passes reports still in the staging buffers, so an
+        // earlier report's commit counts only once it is surely done
+        pipelined = (counter == COUNTER_REPORTS_COMMITTED || counter == COUNTER_REPORTS_OUT_OF_ORDER);
+        if (item.state == EVENT_SURE && ((same_lane_before && !pipelined) || item.late() < read.t_done))
           low++;
         if (same_lane_before || item.early < read.t_status)
           high++;
