@@ -18,3 +18,7 @@ p12_padding_4,place,0.21,0.00,0.44,0.0988,-,493628,40783
 p13_size_fixes,place,0.65,0.00,0.54,0.0992,-,493657,40771
 r01_rotators_1,place,0.84,0.00,0.53,0.0999,-,525017,38970
 r02_one_rotator_default,place,1.32,0.00,0.45,0.0988,-,516458,37151
+c01_clock_trees,cts,0.05,0.00,0.10,-,-,535482,42948
+g01_global_route_capacity,route,0.30,0.00,0.10,0,17,555399,45597
+e01_routed_clock_balance,eco,0.03,0.00,0.11,0,17,557515,46021
+q01_quick_signoff,eco,0.11,0.00,0.12,0,17,559955,46764

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# backend.mk
+# Clock trees, routing, ECO and GDS of the placed block
+# ----------------------------------------------------------------------------
+
+include tools/backend.mk
+
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR   := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
+QUICK_DIR := $(BUILD)/signoff_quick
+
+SHIFT_SDC_FILE   ?= constraints/shift.sdc
+LIB_FAST         := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_MAX           := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_MIN           := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+SC_GDS           := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS         := $(KIT)/sky130_sram_macros/gds/$(MACRO).gds
+LAYER_TECH       := $(PLATFORM_DIR)/sky130hd.lyt
+LAYER_PROPERTIES := $(PLATFORM_DIR)/sky130hd.lyp
+
+CTS_SCRIPTS   := flow/corners.tcl flow/backend.tcl flow/checks.tcl flow/settings/floorplan.tcl \
+  flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE)
+ROUTE_SCRIPTS := $(CTS_SCRIPTS) flow/settings/route.tcl
+
+export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
+
+.PHONY: cts route eco gds final quick
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_DIR)/$(DESIGN_TOP).def
+
+$(CTS_DIR)/$(DESIGN_TOP).def: $(PLACE_DIR)/$(DESIGN_TOP).def flow/cts.tcl $(CTS_SCRIPTS)
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb $(call layout,flow/cts.tcl,$(CTS_DIR))
+	$(PYTHON) flow/cell_area.py --netlist $(CTS_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
+	  | tee $(CTS_DIR)/cells.txt
+	cat $(CTS_DIR)/slack.rpt $(CTS_DIR)/clocks.rpt
+	tail -1 $(CTS_DIR)/window.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(ROUTE_DIR)/$(DESIGN_TOP).def
+
+$(ROUTE_DIR)/$(DESIGN_TOP).def: $(CTS_DIR)/$(DESIGN_TOP).def flow/route.tcl $(ROUTE_SCRIPTS)
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/$(DESIGN_TOP).odb $(call layout,flow/route.tcl,$(ROUTE_DIR))
+	$(PYTHON) flow/cell_area.py --netlist $(ROUTE_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
+	  | tee $(ROUTE_DIR)/cells.txt
+	cat $(ROUTE_DIR)/slack.rpt $(ROUTE_DIR)/clocks.rpt
+	tail -1 $(ROUTE_DIR)/window.rpt
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+
+eco: $(ECO_DIR)/$(DESIGN_TOP).def
+
+$(ECO_DIR)/$(DESIGN_TOP).def: $(ROUTE_DIR)/$(DESIGN_TOP).def flow/eco.tcl $(ROUTE_SCRIPTS)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb $(call layout,flow/eco.tcl,$(ECO_DIR))
+	$(PYTHON) flow/cell_area.py --netlist $(ECO_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
+	  | tee $(ECO_DIR)/cells.txt
+	cat $(ECO_DIR)/slack.rpt $(ECO_DIR)/clocks.rpt
+	tail -1 $(ECO_DIR)/window.rpt
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(ECO_DIR)/$(DESIGN_TOP).def
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
+	$(call stream,$<,$@,$(FINAL_DIR)/gds.log)
+
+final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/picture.py
+	$(call picture,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Sign-off of timing and limits
+# ----------------------------------------------------------------------------
+
+quick: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(call quick_signoff,$(QUICK_DIR))

@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Last timing, limit and antenna repairs on the routed block
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/settings/cts.tcl
+source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/backend.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set top       $::env(DESIGN_TOP)
+
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $eco_max_slew [current_design]
+  set_max_transition -clock_path $eco_clock_slew [all_clocks]
+}
+set_mode func
+
+# ----------------------------------------------------------------------------
+# Steps of a round
+# ----------------------------------------------------------------------------
+
+# The database is written and the router's markers counted before each
+# extraction, which drops the router's patches, so the last database
+# written is the final layout.
+proc save_layout {stage_dir top} {
+  detailed_route -check_only -output_drc $stage_dir/drc.rpt
+  write_db  $stage_dir/$top.odb
+  write_def $stage_dir/$top.def
+}
+
+# Scenes and limits that miss, and antennas
+proc misses {scenes constants} {
+  set found {}
+  foreach scene $scenes {
+    set object [get_scenes $scene]
+    if {[sta::worst_slack_scene $object max] * 1e9 < 0} {
+      lappend found "$scene setup"
+    }
+    if {[sta::worst_slack_scene $object min] * 1e9 < 0} {
+      lappend found "$scene hold"
+    }
+  }
+  set limits [limit_violations $constants]
+  if {$limits > 0} {
+    lappend found "$limits slew or load"
+  }
+  set antennas [check_antennas]
+  if {$antennas > 0} {
+    lappend found "$antennas antennas"
+  }
+  return $found
+}
+
+# Latest core clock arrival, and the drivers of the leaves that arrive
+# earlier than the skew aim allows, each with its earliest and latest sink
+proc early_leaves {skew} {
+  set latencies [clock_latencies func_slow core_clk [clock_sinks]]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set leaves {}
+  dict for {pin latency} $latencies {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    if {![dict exists $leaves $driver]} {
+      dict set leaves $driver [list $latency $latency]
+    }
+    lassign [dict get $leaves $driver] low high
+    dict set leaves $driver [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+  }
+  set early {}
+  dict for {driver range} $leaves {
+    if {[lindex $range 0] < $latest - $skew} {
+      lappend early $driver {*}$range
+    }
+  }
+  list $latest $early
+}
+
+# One delay cell ahead of each early leaf: the shortest that lifts its
+# earliest sink to the aim, or else the longest that keeps its latest sink
+# no later than the latest of the tree
+proc balance_leaves {skew cells} {
+  set block [ord::get_db_block]
+  lassign [early_leaves $skew] latest early
+  set count 0
+  foreach {driver low high} $early {
+    set need [expr {$latest - $skew - $low}]
+    set room [expr {$latest - $high}]
+    set chosen {}
+    foreach {cell delay} $cells {
+      if {$delay <= $room && ($chosen eq {} || [lindex $chosen 1] < $need)} {
+        set chosen [list $cell $delay]
+      }
+    }
+    if {$chosen eq {}} {
+      continue
+    }
+    set inst [$block findInst $driver]
+    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    lassign [pin_point [$inst findITerm $input]] x y
+    set cell [insert_buffer -buffer_cell [lindex $chosen 0] -load_pins [list $driver/$input] \
+      -location [list $x $y] -buffer_name clock_balance -net_name clock_balance]
+    set_dont_touch [get_cells [get_full_name $cell]]
+    incr count
+  }
+  return $count
+}
+
+# Clock nets whose driver breaks the slew limit get a second driver of the
+# same cell on the same input, which takes the half of the loads beyond the
+# middle of their spread, so that neither half gains a level. The repair of
+# limits leaves clock nets alone.
+set clock_splits 0
+proc split_slow_clock_nets {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [driver_instance $net]
+    if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[pin_point $iterm]]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $index $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set suffix split[incr ::clock_splits]
+    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_$suffix]
+    set clone_net [odb::dbNet_create $block ${name}_$suffix]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    foreach load $moved {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $clone_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
+    place_in_row $clone $x $y
+    set_dont_touch [get_cells [$clone getName]]
+    incr count
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Timing of the routed block
+# ----------------------------------------------------------------------------
+
+save_layout $stage_dir $top
+extract_corners $stage_dir
+report_slacks $stage_dir/slack_routed.rpt $scenes
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set found [misses $scenes $test_constants]
+  set early [llength [lindex [early_leaves $balance_skew] 1]]
+  if {$early > 0} {
+    lappend found "[expr {$early / 3}] early clock leaves"
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  puts "eco round $round: [join $found {, }]"
+
+  remove_fillers
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  puts "eco round $round: [split_slow_clock_nets] clock nets split for slew"
+  if {$early > 0} {
+    puts "eco round $round: [balance_leaves $balance_skew $balance_cells] delay cells in the core tree"
+  }
+  repair_limits $test_constants $repair_slew_margin $repair_cap_margin
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap -few_cells
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  legalize_changed $snapshot
+  set touched [destroy_touched_wires $snapshot]
+  global_route -end_incremental -allow_congestion
+  puts "eco round $round: $touched nets routed again"
+
+  global_connect
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  filler_placement $filler_cells
+  global_connect
+
+  save_layout $stage_dir $top
+  extract_corners $stage_dir
+}
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set faults [check_wiring]
+set markers [drc_count $stage_dir/drc.rpt]
+puts "routing: $markers router violations, $antennas antenna violations, $faults wiring faults"
+
+report_design_area
+report_slacks $stage_dir/slack.rpt $scenes
+report_clocks $stage_dir/clocks.rpt $stage_dir/window.rpt $lanes
+report_checks -scenes func_slow -path_delay max -group_path_count $report_paths -format full -fields {fanout capacitance slew} \
+  > $stage_dir/setup.rpt
+report_checks -scenes func_fast -path_delay min -group_path_count 5 > $stage_dir/hold.rpt
+set_test_constants $test_constants 0
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+set_test_constants $test_constants 1
+write_verilog -remove_cells [concat $tap_master $filler_cells] $stage_dir/$top.v

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree and post-tree repair settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Core clock trunk and branches
+# ----------------------------------------------------------------------------
+
+set core_clock_port     core_clk
+set trunk_cell          sky130_fd_sc_hd__clkbuf_16
+set branch_cell         sky130_fd_sc_hd__clkbuf_16
+set test_clock_cell     sky130_fd_sc_hd__clkbuf_8
+set trunk_pin_rows      2
+set trunk_length        1200.0
+set branch_length       1600.0
+set lane_edge_width     450.0
+
+# ----------------------------------------------------------------------------
+# Lane clocks and capture
+# ----------------------------------------------------------------------------
+
+set lanes               {u_lane0 u_lane1}
+set port_buffer_cell    sky130_fd_sc_hd__buf_4
+set capture_buffer      sky130_fd_sc_hd__clkbuf_4
+set capture_inverter    sky130_fd_sc_hd__clkinv_4
+set lane_root_cell      sky130_fd_sc_hd__clkbuf_8
+
+# ----------------------------------------------------------------------------
+# Trees below the branches
+# ----------------------------------------------------------------------------
+
+set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
+set tree_buffers        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_max_skew       0.20
+set tree_cluster_size   30
+set tree_cluster_span   100
+set gate_cluster_size   34
+set gate_cluster_span   400
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set setup_margin        0.05
+set hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set core_skew_limit     0.6
+set core_latency_limit  3.5
+set lane_skew_limit     0.5
+set lane_latency_limit  3.0
+set lane_window_limit   1.0

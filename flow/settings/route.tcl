@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing, antenna and ECO settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# No capacity is held back. The channel between the first two bank
+# columns, which carries the west arm's wires, and its mouths overflow at
+# any share that leaves the detailed router spare tracks.
+set layer_adjustments   {met1 0.00 met2 0.00 met3 0.00 met4 0.00}
+
+# Timing-driven global routing pulls critical nets straight through the
+# channel mouths and leaves an overflowing edge there, so the nets are
+# routed by congestion alone and timing is repaired on the result.
+set critical_net_share  0
+set route_setup_limit   -0.10
+set route_hold_limit    0.0
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Test pins held by case analysis in each mode, as the constraints set them
+set test_constants {
+  func  {scan_en 0 test_mode 0}
+  shift {scan_en 1 test_mode 1}
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+
+set bottom_layer        met1
+set top_layer           met4
+set filler_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO holds data slews to a tighter limit than the constraints' 0.5 ns,
+# as sign-off's extraction read some routed nets up to 25% slower. Clock
+# nets keep the constraints' limit, as a clock gate cannot be split.
+set eco_max_slew        0.45
+set eco_clock_slew      0.50
+set eco_setup_margin    0.02
+set eco_hold_margin     0.05
+set eco_rounds          6
+
+# Early leaves of the core tree get one delay cell each, chosen from these
+# by their delay at the slow corner, until the core skew is within the aim.
+set balance_skew        0.45
+set balance_cells {
+  sky130_fd_sc_hd__clkbuf_2        0.16
+  sky130_fd_sc_hd__clkbuf_1        0.20
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.36
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.49
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.54
+}
