@@ -168,6 +168,7 @@ clean:
 include scripts/checks.mk
 include scripts/timing_checks.mk
 include model/model.mk
+include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -176,3 +177,16 @@ include model/model.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of the level, from the checkout to GDS
+# ----------------------------------------------------------------------------
+
+# The project's own checks run whatever the sign-off verdict, and the target
+# fails when the verdict is FAIL or any of them fails.
+.PHONY: signoff
+signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
+	for check in scan-sim reset-check-place clock-report capture-margin; do $(MAKE) $$check || status=1; done; \
+	exit $$status

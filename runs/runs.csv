@@ -22,3 +22,4 @@ c01_clock_trees,cts,0.05,0.00,0.10,-,-,535482,42948
 g01_global_route_capacity,route,0.30,0.00,0.10,0,17,555399,45597
 e01_routed_clock_balance,eco,0.03,0.00,0.11,0,17,557515,46021
 q01_quick_signoff,eco,0.11,0.00,0.12,0,17,559955,46764
+r03_one_rotator_routed,eco,-0.03,-0.05,0.10,0,17,563998,40901
