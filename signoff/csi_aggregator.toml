@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/csi_aggregator.v"
-def   = "build/place/csi_aggregator.def"
+def   = "build/final/csi_aggregator.def"
+gds   = "build/final/csi_aggregator.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
