@@ -19,5 +19,5 @@ endef
 
 # $(call quick_signoff,out_dir)
 define quick_signoff
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(THREADS) --out $(1)
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(THREADS) --out $(1)
 endef
