@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # backend.tcl
-# Placement helpers and clock reports of the back-end stages
+# Placement procedures and clock reports of the back-end stages
 # ----------------------------------------------------------------------------
 
 set db [ord::get_db]
@@ -119,15 +119,16 @@ proc fix_cells {insts} {
 # ----------------------------------------------------------------------------
 
 # Latency of the active (rising) edge at each clock pin, midway between the
-# early and late arrival, as {pin latency}.
-proc clock_latencies {scene clock pins} {
+# early and late arrival or the late one alone, as {pin latency}.
+proc clock_latencies {scene clock pins {kind mid}} {
   set period [get_property [get_clocks $clock] period]
   set latencies {}
   foreach pin $pins {
     with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
     foreach {all edge early late} [regexp -all -inline "\\($clock (.)\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text] {
       set offset [expr {$edge eq "^" ? 0.0 : $period / 2.0}]
-      lappend latencies $pin [expr {($early + $late) / 2.0 - $offset}]
+      set arrival [expr {$kind eq "late" ? $late : ($early + $late) / 2.0}]
+      lappend latencies $pin [expr {$arrival - $offset}]
     }
   }
   return $latencies
@@ -275,18 +276,22 @@ proc clock_sinks {} {
 proc report_clocks {file window_file lanes} {
   set sinks [clock_sinks]
 
+  # Nominal latencies, and the latest arrival with the late derate
   set channel [open $file w]
-  puts $channel [format "%-16s %-10s %6s %9s %9s %9s" clock scene sinks min_ns max_ns skew_ns]
+  puts $channel [format "%-16s %-10s %6s %9s %9s %9s %9s" clock scene sinks min_ns max_ns skew_ns late_ns]
   foreach scene {func_slow func_fast} {
+    set groups {}
     foreach clock {core_clk rx_clk0 rx_clk1} {
-      lassign [latency_range [clock_latencies $scene $clock $sinks]] count low high spread
-      puts $channel [format "%-16s %-10s %6d %9.3f %9.3f %9.3f" $clock $scene $count $low $high $spread]
+      lappend groups $clock $clock $sinks
     }
     foreach lane $lanes {
       set clock rx_clk[string index $lane end]
-      set pins [lmap flop [capture_flops $lane] {format %s/CLK [lindex $flop 0]}]
+      lappend groups "$clock capture" $clock [lmap flop [capture_flops $lane] {format %s/CLK [lindex $flop 0]}]
+    }
+    foreach {label clock pins} $groups {
       lassign [latency_range [clock_latencies $scene $clock $pins]] count low high spread
-      puts $channel [format "%-16s %-10s %6d %9.3f %9.3f %9.3f" "$clock capture" $scene $count $low $high $spread]
+      set late [lindex [latency_range [clock_latencies $scene $clock $pins late]] 2]
+      puts $channel [format "%-16s %-10s %6d %9.3f %9.3f %9.3f %9.3f" $label $scene $count $low $high $spread $late]
     }
   }
   close $channel

@@ -27,7 +27,11 @@ the flow, where the repairs change the nets between routes. The route
 stage therefore holds no capacity back and routes by congestion alone, and
 it stops before detailed routing on any overflow or on a setup miss over
 0.1 ns. The placement that crowds the channel is the real cause and
-remains to be relieved.
+remains to be relieved. On a one-rotator placement of 38,970 cells the
+route stage stopped with 181 tracks over on 151 edges even without any
+adjustment, in the same channel and beside the inside corner of the L.
+That was the trial placement r01. The one-rotator default of r02, placed
+with two sites of padding, routed with no overflow (run r03).
 
 Detailed routing then took 26 s on eight threads and left 17 markers, one
 on each timing unit pin. Each pin shape ends on the notch edge of the die,

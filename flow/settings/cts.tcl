@@ -44,13 +44,3 @@ set gate_cluster_span   400
 
 set setup_margin        0.05
 set hold_margin         0.10
-
-# ----------------------------------------------------------------------------
-# Targets
-# ----------------------------------------------------------------------------
-
-set core_skew_limit     0.6
-set core_latency_limit  3.5
-set lane_skew_limit     0.5
-set lane_latency_limit  3.0
-set lane_window_limit   1.0
