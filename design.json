@@ -69,8 +69,11 @@
       "tb/csi_frames_pkg.sv",
       "model/csi_reference.sv",
       "tb/csi_scoreboard_pkg.sv",
+      "tb/csi_lane_if.sv",
+      "tb/csi_core_if.sv",
       "tb/lane_driver.sv",
       "tb/core_port_driver.sv",
+      "tb/csi_tests_pkg.sv",
       "tb/output_monitor.sv",
       "tb/csi_aggregator_tb.sv"
     ],

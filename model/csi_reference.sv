@@ -55,10 +55,13 @@ package csi_reference;
   localparam int USERS = 256;
   localparam int BEAMS = 16;
 
-  // Tolerance of the measured phase in angle LSB. The tracker's CORDIC is
-  // specified only to lie within 2 LSB of atan2, so the model carries error
-  // bounds through every update until the algorithm is fixed.
-  localparam int MEASURED_PHASE_TOLERANCE = 2;
+  // The measured phase follows the specified CORDIC bit for bit, so the
+  // model carries no tolerance. The error bounds below stay at zero unless
+  // this is raised.
+  localparam int MEASURED_PHASE_TOLERANCE = 0;
+
+  localparam int CORDIC_ANGLE[16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                                      652, 326, 163, 81, 41, 20, 10, 5};
 
   typedef enum int {
     FRAME_REPORT,
@@ -127,11 +130,6 @@ package csi_reference;
     if (value < -32768)
       return -32768;
     return int'(value);
-  endfunction
-
-  // Arithmetic right shift of a signed value, rounding toward minus infinity
-  function automatic longint shift_right(longint value, int amount);
-    return value >>> amount;
   endfunction
 
   function automatic int angle_distance(int a, int b, int modulus);
@@ -229,18 +227,75 @@ package csi_reference;
   // --------------------------------------------------------------------------
   // Measured phase
   // --------------------------------------------------------------------------
+  function automatic int redundant_sign_bits(int value);
+    bit [15:0] pattern;
+    int        count;
+    pattern = value[15:0];
+    count = 0;
+    for (int b = 14; b >= 0; b--) begin
+      if (pattern[b] != pattern[15])
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int wrap20(int value);
+    int low;
+    low = value & 'hFFFFF;
+    return (low >= 'h80000) ? low - 'h100000 : low;
+  endfunction
+
+  // Vectoring CORDIC with normalization, pre-rotation into the right half
+  // plane, two guard bits and a 20-bit angle accumulator
   function automatic int measured_phase(bit [31:0] coefficient);
-    real i;
-    real q;
-    real turns;
-    longint angle;
-    i = real'(signed16(coefficient[31:16]));
-    q = real'(signed16(coefficient[15:0]));
-    if (i == 0.0 && q == 0.0)
+    int i;
+    int q;
+    int shift;
+    int x;
+    int y;
+    int z;
+    int x_shifted;
+    int y_shifted;
+    i = signed16(coefficient[31:16]);
+    q = signed16(coefficient[15:0]);
+    if (i == 0 && q == 0)
       return 0;
-    turns = $atan2(q, i) / (2.0 * 3.14159265358979323846);
-    angle = longint'($floor(turns * 65536.0 + 0.5));
-    return unsigned16(angle);
+
+    // normalization
+    shift = redundant_sign_bits(i);
+    if (redundant_sign_bits(q) < shift)
+      shift = redundant_sign_bits(q);
+    i = signed16(i <<< shift);
+    q = signed16(q <<< shift);
+
+    // pre-rotation
+    if (i < 0) begin
+      x = -4 * i;
+      y = -4 * q;
+      z = 1 << 19;
+    end else begin
+      x = 4 * i;
+      y = 4 * q;
+      z = 0;
+    end
+    z += 8;
+
+    // iterations
+    for (int k = 0; k < 16; k++) begin
+      x_shifted = x >>> k;
+      y_shifted = y >>> k;
+      if (y >= 0) begin
+        x = wrap20(x + y_shifted);
+        y = wrap20(y - x_shifted);
+        z = (z + CORDIC_ANGLE[k]) & 'hFFFFF;
+      end else begin
+        x = wrap20(x - y_shifted);
+        y = wrap20(y + x_shifted);
+        z = (z - CORDIC_ANGLE[k]) & 'hFFFFF;
+      end
+    end
+    return (z >> 4) & 'hFFFF;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -379,6 +434,12 @@ package csi_reference;
     next.beam = report.beam;
 
     // error bounds
+    if (tolerance == 0 && state.phase_error == 0 && state.rate_error == 0 && state.offset_error == 0) begin
+      next.phase_error = 0;
+      next.rate_error = 0;
+      next.offset_error = 0;
+      return REPORT_COMMIT;
+    end
     error_pp = state.phase_error + (state.rate_error * dt + 15) / 16 + 1;
     error_e = tolerance + error_pp;
     if (error + error_e > 32767 || error - error_e < -32768) begin
@@ -389,11 +450,6 @@ package csi_reference;
       next.phase_error = (error_pp * (65536 - k_phase) + tolerance * k_phase + 65535) / 65536 + 1;
       next.rate_error = state.rate_error + (k_rate * error_e + 4095) / 4096 + 1;
       next.offset_error = (next.phase_error + tolerance + 15) / 16 + 1;
-      if (state.phase_error == 0 && state.rate_error == 0 && tolerance == 0) begin
-        next.phase_error = 0;
-        next.rate_error = 0;
-        next.offset_error = 0;
-      end
     end
     return REPORT_COMMIT;
   endfunction
@@ -580,14 +636,6 @@ package csi_reference;
       if (bank > 8)
         return 0;
       return memory[bank][word];
-    endfunction
-
-    function bit bank_word_known();
-      int bank;
-      bank = bank_address >> 9;
-      if (bank > 8)
-        return 1;
-      return memory_known[bank][bank_address & 511];
     endfunction
 
     // Lane error counters sit at four per lane

@@ -4,82 +4,82 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
-module core_port_driver (
-  input  logic        core_clk,
-  output logic        me_req_valid,
-  output logic [7:0]  me_req_user,
-  output logic [6:0]  me_req_tag,
-  output logic        tu_epoch,
-  output logic [15:0] tu_superframe
-);
+package core_port_driver_pkg;
   import csi_scoreboard_pkg::*;
 
-  int request_edge = -1000;
-  int epoch_edge   = -1000;
+  class core_port_driver;
+    virtual csi_core_if vif;
+    int request_edge;
 
-  initial begin
-    me_req_valid = 0;
-    me_req_user = 0;
-    me_req_tag = 0;
-    tu_epoch = 0;
-    tu_superframe = 0;
-  end
+    function new(virtual csi_core_if core_pins);
+      vif = core_pins;
+      request_edge = -1000;
+      vif.me_req_valid = 0;
+      vif.me_req_user = 0;
+      vif.me_req_tag = 0;
+      vif.tu_epoch = 0;
+      vif.tu_superframe = 0;
+      -> vif.changed;
+    endfunction
 
-  // --------------------------------------------------------------------------
-  // Requests
-  // --------------------------------------------------------------------------
-  // Inputs change at the falling edge, half a cycle clear of the sampling edge
-  task automatic request(int user, int tag);
-    int sample_edge;
-    @(negedge core_clk);
-    sample_edge = scoreboard.edge_index + 1;
-    me_req_valid = 1;
-    me_req_user = user;
-    me_req_tag = tag;
-    request_edge = sample_edge;
-    @(posedge core_clk);
-    void'(scoreboard.request_sampled(sample_edge, user, tag));
-    fork
-      begin
-        @(negedge core_clk);
-        if (request_edge == sample_edge) begin
-          me_req_valid = 0;
+    // ------------------------------------------------------------------------
+    // Requests
+    // ------------------------------------------------------------------------
+    // Inputs change at the falling edge, half a cycle clear of the sampling edge
+    task request(int user, int tag);
+      int sample_edge;
+      @(negedge vif.core_clk);
+      sample_edge = scoreboard.edge_index + 1;
+      vif.me_req_valid = 1;
+      vif.me_req_user = user;
+      vif.me_req_tag = tag;
+      -> vif.changed;
+      request_edge = sample_edge;
+      @(posedge vif.core_clk);
+      void'(scoreboard.request_sampled(sample_edge, user, tag));
+      fork
+        release_request(sample_edge);
+      join_none
+    endtask
+
+    task release_request(int sample_edge);
+      @(negedge vif.core_clk);
+      if (request_edge == sample_edge) begin
+        vif.me_req_valid = 0;
 `ifdef VERILATOR
-          me_req_user = $urandom;
-          me_req_tag = $urandom;
+        vif.me_req_user = $urandom;
+        vif.me_req_tag = $urandom;
 `else
-          me_req_user = 'x;
-          me_req_tag = 'x;
+        vif.me_req_user = 'x;
+        vif.me_req_tag = 'x;
 `endif
-        end
+        -> vif.changed;
       end
-    join_none
-  endtask
+    endtask
 
-  // Request stream with the given spacing in edges
-  task automatic request_stream(int count, int spacing, int users[$], int tags_from = 0);
-    for (int n = 0; n < count; n++) begin
-      request(users[n % users.size()], (tags_from + n) & 'h7F);
-      repeat (spacing - 1)
-        @(posedge core_clk);
-    end
-  endtask
+    // ------------------------------------------------------------------------
+    // Epochs
+    // ------------------------------------------------------------------------
+    task epoch(int value);
+      int sample_edge;
+      @(negedge vif.core_clk);
+      sample_edge = scoreboard.edge_index + 1;
+      vif.tu_epoch = 1;
+      vif.tu_superframe = value;
+      -> vif.changed;
+      @(posedge vif.core_clk);
+      scoreboard.epoch_sampled(sample_edge, value);
+      fork
+        release_epoch();
+      join_none
+    endtask
 
-  // --------------------------------------------------------------------------
-  // Epochs
-  // --------------------------------------------------------------------------
-  task automatic epoch(int value);
-    int sample_edge;
-    @(negedge core_clk);
-    sample_edge = scoreboard.edge_index + 1;
-    tu_epoch = 1;
-    tu_superframe = value;
-    epoch_edge = sample_edge;
-    @(posedge core_clk);
-    scoreboard.epoch_sampled(sample_edge, value);
-    @(negedge core_clk);
-    tu_epoch = 0;
-    tu_superframe = $urandom;
-  endtask
+    task release_epoch();
+      @(negedge vif.core_clk);
+      vif.tu_epoch = 0;
+      vif.tu_superframe = $urandom;
+      -> vif.changed;
+    endtask
+  endclass
 
-endmodule
+endpackage

@@ -87,6 +87,7 @@ package csi_scoreboard_pkg;
     frame_t        decoded;
     string         label;
     realtime       t_first;
+    int            first_edge;
     realtime       t_done;
     realtime       latest;
     fate_e         fate;
@@ -100,6 +101,7 @@ package csi_scoreboard_pkg;
     int            bank_address;
     bit [31:0]     read_value;
     bit [31:0]     observed;
+    bit            dropped;
 
     function new(byte_queue_t frame_bytes, string name);
       bytes = frame_bytes;
@@ -145,7 +147,6 @@ package csi_scoreboard_pkg;
     int              edge_index;
     realtime         edge_time;
     int              errors;
-    int              notes;
     bit              judging;
     bit              core_in_reset;
     realtime         core_reset_time;
@@ -157,6 +158,7 @@ package csi_scoreboard_pkg;
     realtime         latency_bound;
     realtime         race_window;
     bit              reports_ignore_gains;
+    bit              trace;
 
     frame_record     lane_frames[2][$];
     int              lane_order[2];
@@ -201,12 +203,12 @@ package csi_scoreboard_pkg;
       edge_index = 0;
       edge_time = 0;
       errors = 0;
-      notes = 0;
       judging = 0;
       core_in_reset = 0;
       core_release_edge = -100;
       latency_bound = 4000.0;
       race_window = 300.0;
+      trace = $test$plusargs("trace");
       frame_count = 0;
       lane_order[0] = 0;
       lane_order[1] = 0;
@@ -240,11 +242,6 @@ package csi_scoreboard_pkg;
       errors++;
       if (errors <= ERROR_LIMIT)
         $display("ERROR %0.1f ns edge %0d: %s", $realtime, edge_index, message);
-    endfunction
-
-    function void note(string message);
-      notes++;
-      $display("NOTE  %0.1f ns edge %0d: %s", $realtime, edge_index, message);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -348,10 +345,10 @@ package csi_scoreboard_pkg;
       beat_index.delete();
       last_accepted_edge = -1000;
       for (int lane = 0; lane < 2; lane++) begin
-        foreach (pending_reads[lane][i])
+        for (int i = 0; i < pending_reads[lane].size(); i++)
           pending_reads[lane][i].fate = FATE_LOST;
         pending_reads[lane].delete();
-        foreach (lane_frames[lane][i])
+        for (int i = 0; i < lane_frames[lane].size(); i++)
           if (lane_frames[lane][i].fate == FATE_PENDING && lane_frames[lane][i].started)
             lane_frames[lane][i].fate = FATE_IGNORED;
       end
@@ -371,7 +368,7 @@ package csi_scoreboard_pkg;
     function void lane_reset_assert(int lane);
       lane_in_reset[lane] = 1;
       lane_reset_time[lane] = $realtime;
-      foreach (lane_frames[lane][i]) begin
+      for (int i = 0; i < lane_frames[lane].size(); i++) begin
         frame_record frame;
         frame = lane_frames[lane][i];
         if (frame.fate == FATE_PENDING && frame.started)
@@ -422,27 +419,40 @@ package csi_scoreboard_pkg;
       return item;
     endfunction
 
+    // A read may pass up to two earlier reports that are still in the
+    // staging buffers or the tracker, so their commits count as certain only
+    // beyond that depth or once they are surely done.
     function void counter_bounds(int counter, frame_record read, output int low, output int high);
+      int  same_lane_sure;
+      int  same_lane_done;
+      bit  pipelined;
       low = 0;
       high = 0;
+      same_lane_sure = 0;
+      same_lane_done = 0;
+      pipelined = (counter == COUNTER_REPORTS_COMMITTED || counter == COUNTER_REPORTS_OUT_OF_ORDER);
       foreach (events[i]) begin
         counter_event item;
         bit same_lane_before;
-        bit pipelined;
         item = events[i];
         if (item.counter != counter || item.state == EVENT_NONE)
           continue;
         if (item.lane == read.lane && item.order >= read.order)
           continue;
         same_lane_before = (item.lane == read.lane);
-        // A read passes reports still in the staging buffers, so an
-        // earlier report's commit counts only once it is surely done
-        pipelined = (counter == COUNTER_REPORTS_COMMITTED || counter == COUNTER_REPORTS_OUT_OF_ORDER);
-        if (item.state == EVENT_SURE && ((same_lane_before && !pipelined) || item.late() < read.t_done))
-          low++;
         if (same_lane_before || item.early < read.t_status)
           high++;
+        if (item.state != EVENT_SURE)
+          continue;
+        if (same_lane_before && pipelined) begin
+          same_lane_sure++;
+          if (item.late() < read.t_done)
+            same_lane_done++;
+        end else if (same_lane_before || item.late() < read.t_done) begin
+          low++;
+        end
       end
+      low += (same_lane_sure - 2 > same_lane_done) ? same_lane_sure - 2 : same_lane_done;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -527,7 +537,7 @@ package csi_scoreboard_pkg;
           break;
         if (peer.latest < frame.t_done)
           continue;
-        if (!independent(frame.decoded, peer.decoded))
+        if (frame.bytes != peer.bytes && !independent(frame.decoded, peer.decoded))
           error($sformatf("bench: frames %s and %s of both lanes may reach the parser in either order", frame.label, peer.label));
       end
     endfunction
@@ -761,6 +771,8 @@ package csi_scoreboard_pkg;
       int          position;
       address = data[39:32];
       status_words++;
+      if (trace)
+        $display("status %0.1f ns tag 0x%02x address 0x%02x data %08x", $realtime, tag, address, data[31:0]);
       if (!last || !tag[7] || data[63:40] != 0) begin
         error($sformatf("status word with last %0d tag 0x%02x data %016x", last, tag, data));
         return;
@@ -768,7 +780,7 @@ package csi_scoreboard_pkg;
       lane = -1;
       position = -1;
       for (int l = 0; l < 2 && lane < 0; l++)
-        foreach (pending_reads[l][i]) begin
+        for (int i = 0; i < pending_reads[l].size(); i++) begin
           frame_record candidate;
           candidate = pending_reads[l][i];
           if (candidate.decoded.tag == tag[6:0] && candidate.decoded.address == address) begin
@@ -787,6 +799,7 @@ package csi_scoreboard_pkg;
         frame_record skipped;
         skipped = pending_reads[lane][0];
         void'(pending_reads[lane].pop_front());
+        skipped.dropped = 1;
         if (skipped.fate == FATE_APPLIED) begin
           dropped_reads++;
           check_queue_full(skipped);
@@ -816,7 +829,7 @@ package csi_scoreboard_pkg;
       int waiting;
       waiting = 0;
       for (int lane = 0; lane < 2; lane++)
-        foreach (lane_frames[lane][i]) begin
+        for (int i = 0; i < lane_frames[lane].size(); i++) begin
           frame_record read;
           read = lane_frames[lane][i];
           if (read == skipped || !read.is_read() || read.fate != FATE_APPLIED || read.t_done < 0)
@@ -887,7 +900,7 @@ package csi_scoreboard_pkg;
         return;
       end
       if (alternatives.exists(address)) begin
-        foreach (alternatives[address][i])
+        for (int i = 0; i < alternatives[address].size(); i++)
           if (value == alternatives[address][i]) begin
             model.write_register(address, value);
             alternatives.delete(address);
@@ -1014,19 +1027,9 @@ package csi_scoreboard_pkg;
     // ------------------------------------------------------------------------
     // Quiet state at the end of a test
     // ------------------------------------------------------------------------
-    function int outstanding_reads();
-      int count;
-      count = 0;
-      for (int lane = 0; lane < 2; lane++)
-        foreach (pending_reads[lane][i])
-          if (pending_reads[lane][i].fate == FATE_APPLIED)
-            count++;
-      return count;
-    endfunction
-
     function void check_quiet(string where);
       for (int lane = 0; lane < 2; lane++)
-        foreach (pending_reads[lane][i])
+        for (int i = 0; i < pending_reads[lane].size(); i++)
           if (pending_reads[lane][i].fate == FATE_APPLIED)
             error($sformatf("%s: read %s never answered", where, pending_reads[lane][i].label));
       if (expected.size() != 0)

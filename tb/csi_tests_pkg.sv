@@ -1,0 +1,1622 @@
+// ----------------------------------------------------------------------------
+// csi_tests_pkg.sv
+// Test sequences of the aggregator testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+package csi_tests_pkg;
+  import csi_reference::*;
+  import csi_frames_pkg::*;
+  import csi_scoreboard_pkg::*;
+  import lane_driver_pkg::*;
+  import core_port_driver_pkg::*;
+
+  class csi_tests;
+    virtual csi_core_if vif;
+    virtual csi_lane_if lane_pins[2];
+    lane_driver         lanes[2];
+    core_port_driver    ports;
+    real                core_period;
+    string              test_name;
+    int                 seed;
+    int                 scale;
+
+    function new(virtual csi_core_if core_pins, virtual csi_lane_if lane0_pins, virtual csi_lane_if lane1_pins,
+                 real period, string name, int run_scale);
+      vif = core_pins;
+      lane_pins[0] = lane0_pins;
+      lane_pins[1] = lane1_pins;
+      lanes[0] = new(lane0_pins, 0);
+      lanes[1] = new(lane1_pins, 1);
+      ports = new(core_pins);
+      core_period = period;
+      test_name = name;
+      scale = run_scale;
+    endfunction
+
+    function void set_core_reset_pin(bit value);
+      vif.core_rst_n = value;
+      -> vif.changed;
+    endfunction
+
+    function void set_lane_reset_pin(int lane, bit value);
+      lane_pins[lane].rx_rst_n = value;
+      -> lane_pins[lane].changed;
+    endfunction
+
+    task run();
+      fork
+        lanes[0].run();
+        lanes[1].run();
+      join_none
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      vif.scan_in = 0;
+      -> vif.changed;
+      set_core_reset_pin(1);
+      set_lane_reset_pin(0, 1);
+      set_lane_reset_pin(1, 1);
+      init_channels();
+      now_unwrapped = 0;
+      $display("test %s, core period %0.3f ns", test_name, core_period);
+      case (test_name)
+        "workload": test_workload();
+        "restart":  test_restart();
+        "resets":   test_resets();
+        "errors":   test_errors();
+        "findings": test_findings();
+        "cases":    test_cases();
+        default: scoreboard.error($sformatf("unknown test %s", test_name));
+      endcase
+      finish();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Lane helpers
+    // --------------------------------------------------------------------------
+    int read_tag[2] = '{0, 64};
+
+    function frame_record send(int lane, byte_queue_t bytes, string label, int gap = 2);
+      if (lane == 0)
+        return lanes[0].send(bytes, label, gap);
+      return lanes[1].send(bytes, label, gap);
+    endfunction
+
+    function int queued(int lane);
+      return (lane == 0) ? lanes[0].queued() : lanes[1].queued();
+    endfunction
+
+    function int next_tag(int lane);
+      int tag;
+      tag = read_tag[lane];
+      read_tag[lane] = (lane == 0) ? (tag + 1) % 60 : 64 + (tag - 63) % 60;
+      return tag;
+    endfunction
+
+    function frame_record read(int lane, int address, string label = "");
+      if (label == "")
+        label = $sformatf("read 0x%02x on lane %0d", address, lane);
+      return send(lane, read_bytes(address, next_tag(lane)), label);
+    endfunction
+
+    function frame_record write(int lane, int address, bit [31:0] data, string label = "");
+      if (label == "")
+        label = $sformatf("write 0x%02x=%08x on lane %0d", address, data, lane);
+      return send(lane, write_bytes(address, data), label);
+    endfunction
+
+    task drain(int lane);
+      if (lane == 0)
+        lanes[0].drain();
+      else
+        lanes[1].drain();
+    endtask
+
+    task lane_edges(int lane, int count);
+      if (lane == 0)
+        lanes[0].wait_edges(count);
+      else
+        lanes[1].wait_edges(count);
+    endtask
+
+    task lane_rising(int lane, int count);
+      if (lane == 0)
+        lanes[0].wait_rising(count);
+      else
+        lanes[1].wait_rising(count);
+    endtask
+
+    task stop_lane(int lane, int idle_cycles);
+      if (lane == 0)
+        lanes[0].stop(idle_cycles);
+      else
+        lanes[1].stop(idle_cycles);
+    endtask
+
+    task start_lane(int lane, real delay_ns);
+      if (lane == 0)
+        lanes[0].start(delay_ns);
+      else
+        lanes[1].start(delay_ns);
+    endtask
+
+    function bit lane_running(int lane);
+      return (lane == 0) ? lanes[0].running : lanes[1].running;
+    endfunction
+
+    task wait_low_queue(int lane, int bytes);
+      while (queued(lane) > bytes)
+        lane_edges(lane, 1);
+    endtask
+
+    // A lane takes a frame once its reset sequence is over and its clock ran
+    task wait_lane_ready(int lane);
+      while ($realtime < scoreboard.lane_ready_time[lane])
+        @(negedge vif.core_clk);
+      lane_rising(lane, 2);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Answers and barriers
+    // --------------------------------------------------------------------------
+    task wait_answer(frame_record frame, int cycles = 3000);
+      repeat (cycles) begin
+        if (frame.emitted || frame.dropped || frame.fate == FATE_LOST || frame.fate == FATE_IGNORED)
+          return;
+        @(negedge vif.core_clk);
+      end
+      scoreboard.error($sformatf("no status word for %s", frame.label));
+    endtask
+
+    task read_wait(int lane, int address, output bit [31:0] value);
+      frame_record frame;
+      frame = read(lane, address);
+      wait_answer(frame);
+      value = frame.observed;
+    endtask
+
+    // Every frame sent on the lane before the barrier has taken effect
+    // Waits for the bus to fall idle first, since a read that finds the
+    // status queue full is dropped
+    task barrier(int lane);
+      frame_record frame;
+      while (scoreboard.expected.size() != 0)
+        @(negedge vif.core_clk);
+      cycles(6);
+      frame = read(lane, ADDR_IDENT, $sformatf("barrier on lane %0d", lane));
+      wait_answer(frame);
+    endtask
+
+    task settle();
+      fork
+        barrier(0);
+        barrier(1);
+      join
+      repeat (20)
+        @(posedge vif.core_clk);
+    endtask
+
+    task cycles(int count);
+      repeat (count)
+        @(posedge vif.core_clk);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets
+    // --------------------------------------------------------------------------
+    task release_core_reset(realtime asserted, int length);
+      while ($realtime < asserted + length * core_period)
+        @(negedge vif.core_clk);
+      set_core_reset_pin(1);
+      scoreboard.core_reset_release(scoreboard.edge_index);
+    endtask
+
+    task core_reset(int length = 4);
+      realtime asserted;
+      set_core_reset_pin(0);
+      asserted = $realtime;
+      scoreboard.core_reset_assert();
+      @(negedge vif.core_clk);
+      release_core_reset(asserted, length);
+    endtask
+
+    task lane_reset(int lane, int length = 4);
+      realtime asserted;
+      set_lane_reset(lane, 0);
+      asserted = $realtime;
+      @(negedge vif.core_clk);
+      while ($realtime < asserted + length * core_period)
+        @(negedge vif.core_clk);
+      set_lane_reset(lane, 1);
+    endtask
+
+    function void set_lane_reset(int lane, bit value);
+      set_lane_reset_pin(lane, value);
+      if (!value)
+        scoreboard.lane_reset_assert(lane);
+      else
+        scoreboard.lane_reset_release(lane);
+    endfunction
+
+    task all_resets(int length = 4);
+      realtime asserted;
+      set_core_reset_pin(0);
+      set_lane_reset_pin(0, 0);
+      set_lane_reset_pin(1, 0);
+      asserted = $realtime;
+      scoreboard.core_reset_assert();
+      scoreboard.lane_reset_assert(0);
+      scoreboard.lane_reset_assert(1);
+      @(negedge vif.core_clk);
+      while ($realtime < asserted + length * core_period)
+        @(negedge vif.core_clk);
+      set_core_reset_pin(1);
+      set_lane_reset_pin(0, 1);
+      set_lane_reset_pin(1, 1);
+      scoreboard.lane_reset_release(0);
+      scoreboard.lane_reset_release(1);
+      scoreboard.core_reset_release(scoreboard.edge_index);
+    endtask
+
+    // Request at the third edge after the release, the first that must serve
+    task first_request(int user);
+      cycles(2);
+      ports.request(user, $urandom_range(127, 0));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Stimulus state
+    // --------------------------------------------------------------------------
+    real phase_start[USERS];
+    real phase_speed[USERS];
+    real magnitude[USERS];
+    int  serving_beam[USERS];
+    int  now_unwrapped;
+    bit  traffic_running;
+    bit  engine_paused;
+    bit  independent_reports;
+    int  recent_beams[USERS][$];
+    frame_record first_report[2];
+    frame_record last_report[2];
+    int  engine_users[$];
+    int  no_users[$];
+    int  requests_issued;
+
+    function void init_channels();
+      foreach (phase_start[u]) begin
+        phase_start[u] = real'($urandom_range(65535, 0)) / 65536.0;
+        phase_speed[u] = (real'($urandom_range(600, 0)) - 300.0) / 65536.0;
+        magnitude[u] = 4000.0 + real'($urandom_range(26000, 0));
+        serving_beam[u] = $urandom_range(15, 0);
+      end
+    endfunction
+
+    function bit [31:0] channel_coefficient(int user, int timestamp);
+      real turns;
+      turns = phase_start[user] + phase_speed[user] * real'(timestamp)
+            + (real'($urandom_range(100, 0)) - 50.0) / 65536.0;
+      return polar(magnitude[user], turns);
+    endfunction
+
+    function byte_queue_t channel_report(int user, int timestamp, int beam);
+      bit [31:0] coefficient[BEAMS];
+      foreach (coefficient[b])
+        coefficient[b] = random_coefficient();
+      coefficient[beam] = channel_coefficient(user, timestamp);
+      return report_bytes(user, timestamp & 'hFFFF, beam, coefficient, $urandom_range(255, 0));
+    endfunction
+
+    function void set_independent(bit value);
+      independent_reports = value;
+      scoreboard.reports_ignore_gains = value;
+    endfunction
+
+    // A serving beam unlike the user's last four, so that the report's result
+    // does not depend on which of the reports before it were committed
+    function int fresh_beam(int user);
+      int  beam;
+      bit  used;
+      do begin
+        beam = $urandom_range(15, 0);
+        used = (beam == serving_beam[user]);
+        for (int i = 0; i < recent_beams[user].size(); i++)
+          if (recent_beams[user][i] == beam)
+            used = 1;
+      end while (used);
+      recent_beams[user].push_back(serving_beam[user]);
+      if (recent_beams[user].size() > 4)
+        void'(recent_beams[user].pop_front());
+      serving_beam[user] = beam;
+      return beam;
+    endfunction
+
+    function frame_record report(int lane, int user, int timestamp, int beam = -1);
+      if (beam < 0)
+        beam = serving_beam[user];
+      return send(lane, channel_report(user, timestamp, beam), $sformatf("report user %0d t %0d on lane %0d", user, timestamp & 'hFFFF, lane));
+    endfunction
+
+    task set_now(int value);
+      now_unwrapped = value;
+      ports.epoch(value & 'hFFFF);
+      cycles(2);
+    endtask
+
+    task request(int user, int tag = -1);
+      if (tag < 0)
+        tag = $urandom_range(127, 0);
+      ports.request(user, tag);
+      requests_issued++;
+    endtask
+
+    // Requests spaced by the minimum, then the last vector's beats
+    task request_users(int users[$]);
+      foreach (users[i]) begin
+        request(users[i]);
+        cycles(SPACING - 1);
+      end
+      cycles(LATENCY + BEATS + 2);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Matrix engine and timing unit traffic
+    // --------------------------------------------------------------------------
+    // Requests go out in bursts on every eighth edge, epochs halfway between
+    task engine_traffic(int burst, int pause_slots, int epoch_cycles);
+      int slot;
+      int position;
+      int paused;
+      int since_epoch;
+      slot = 0;
+      position = 0;
+      paused = 0;
+      since_epoch = 0;
+      while (traffic_running) begin
+        if (engine_paused) begin
+          cycles(1);
+        end else if (slot % SPACING == 0 && burst > 0 && engine_users.size() != 0) begin
+          if (paused > 0) begin
+            paused--;
+            cycles(1);
+          end else begin
+            request(engine_users[$urandom_range(engine_users.size() - 1, 0)]);
+            position++;
+            if (position == burst) begin
+              position = 0;
+              paused = pause_slots;
+            end
+          end
+        end else if (slot % SPACING == SPACING / 2 && epoch_cycles > 0 && since_epoch >= epoch_cycles) begin
+          now_unwrapped++;
+          ports.epoch(now_unwrapped & 'hFFFF);
+          since_epoch = 0;
+        end else begin
+          cycles(1);
+        end
+        slot++;
+        since_epoch++;
+      end
+    endtask
+
+    // Reports at line rate for the given users, with an occasional read
+    int reads_on_lane[2];
+    realtime first_report_time;
+    realtime last_report_time;
+
+    // With safe_reads the reads leave out every register that the other
+    // lane may write meanwhile
+    task lane_reports(int lane, int count, int read_every, int users[$], int beam_change_percent = 0, bit safe_reads = 0);
+      int addresses[$] = '{ADDR_IDENT, ADDR_K_PHASE, ADDR_K_RATE, ADDR_ROUND_TRIP, ADDR_AGE_LIMIT, ADDR_NOW,
+                           ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED, ADDR_COUNTERS + COUNTER_REQUESTS_SERVED,
+                           ADDR_BANK_ADDRESS, ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * lane};
+      if (safe_reads)
+        addresses = '{ADDR_IDENT, ADDR_AGE_LIMIT, ADDR_NOW, ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED,
+                      ADDR_COUNTERS + COUNTER_REQUESTS_SERVED, ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * lane};
+      for (int n = 0; n < count; n++) begin
+        frame_record frame;
+        int user;
+        wait_low_queue(lane, 12);
+        user = users[$urandom_range(users.size() - 1, 0)];
+        if (independent_reports)
+          void'(fresh_beam(user));
+        else if ($urandom_range(99, 0) < beam_change_percent)
+          serving_beam[user] = $urandom_range(15, 0);
+        frame = report(lane, user, now_unwrapped);
+        if (n == 0)
+          first_report[lane] = frame;
+        last_report[lane] = frame;
+          if (read_every > 0 && n % read_every == read_every - 1) begin
+          void'(read(lane, addresses[$urandom_range(addresses.size() - 1, 0)]));
+          reads_on_lane[lane]++;
+        end
+      end
+      drain(lane);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Counter checks
+    // --------------------------------------------------------------------------
+    // After settle() every counter read is exact
+    task read_all_counters(int lane);
+      frame_record frames[$];
+      for (int c = 0; c < COUNTERS; c++)
+        frames.push_back(read(lane, ADDR_COUNTERS + c, $sformatf("counter 0x%02x", ADDR_COUNTERS + c)));
+      foreach (frames[i])
+        wait_answer(frames[i]);
+    endtask
+
+    task expect_register(int lane, int address, bit [31:0] value, string what);
+      bit [31:0] seen;
+      read_wait(lane, address, seen);
+      if (seen != value)
+        scoreboard.error($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x", what, address, seen, value));
+    endtask
+
+    // ==========================================================================
+    // Start-up
+    // ==========================================================================
+    function real random_duty();
+      return 0.45 + real'($urandom_range(100, 0)) / 1000.0;
+    endfunction
+
+    task start_lanes();
+      fork
+        start_lane(0, real'($urandom_range(200, 0)) / 10.0);
+        start_lane(1, real'($urandom_range(200, 0)) / 10.0);
+      join
+    endtask
+
+    // Lanes run idle with frame low while every reset is held
+    task power_up(bit random_start = 0);
+      if (!random_start) begin
+        set_core_reset_pin(0);
+        set_lane_reset_pin(0, 0);
+        set_lane_reset_pin(1, 0);
+        scoreboard.core_reset_assert();
+        scoreboard.lane_reset_assert(0);
+        scoreboard.lane_reset_assert(1);
+      end
+      start_lanes();
+      if (random_start) begin
+        cycles(20);
+        all_resets(4);
+        first_request($urandom_range(255, 0));
+      end else begin
+        cycles(10);
+        @(negedge vif.core_clk);
+        set_lane_reset_pin(0, 1);
+        set_lane_reset_pin(1, 1);
+        set_core_reset_pin(1);
+        scoreboard.lane_reset_release(0);
+        scoreboard.lane_reset_release(1);
+        scoreboard.core_reset_release(scoreboard.edge_index);
+      end
+      fork
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+    endtask
+
+    function void pick_users(ref int users[$], input int count, input int parity, input int exclude[$]);
+      users.delete();
+      while (users.size() < count) begin
+        int u;
+        bit taken;
+        u = 2 * $urandom_range(127, 0) + parity;
+        taken = 0;
+        foreach (users[i])
+          if (users[i] == u)
+            taken = 1;
+        foreach (exclude[i])
+          if (exclude[i] == u)
+            taken = 1;
+        if (!taken)
+          users.push_back(u);
+      end
+    endfunction
+
+    // ==========================================================================
+    // Workload
+    // ==========================================================================
+    task line_rate_run(int reports_per_lane, int read_every_0, int read_every_1, int burst, int pause_slots,
+                                 int users_0[$], int users_1[$], output int committed, output real kps);
+      realtime   window_start;
+      realtime   window_end;
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      read_wait(0, ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED, count_before);
+      first_report[0] = null;
+      first_report[1] = null;
+      traffic_running = 1;
+      fork
+        engine_traffic(burst, pause_slots, 75);
+        begin
+          fork
+            lane_reports(0, reports_per_lane, read_every_0, users_0, 3);
+            lane_reports(1, reports_per_lane, read_every_1, users_1, 3);
+          join
+          traffic_running = 0;
+        end
+      join
+      window_start = (first_report[0].t_first < first_report[1].t_first) ? first_report[0].t_first : first_report[1].t_first;
+      window_end = (last_report[0].t_done > last_report[1].t_done) ? last_report[0].t_done : last_report[1].t_done;
+      settle();
+      read_wait(0, ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED, count_after);
+      committed = (count_after - count_before) & 'hFFFF;
+      kps = real'(committed) / (window_end - window_start) * 1.0e6;
+    endtask
+
+    task test_workload();
+      int  users_0[$];
+      int  users_1[$];
+      int  others[$];
+      int  committed;
+      real kps;
+      int  reports;
+      lanes[0].configure(20.0 * (1.0 + 80.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      power_up();
+      set_now(65470);
+      void'(write(0, ADDR_ROUND_TRIP, 3));
+      barrier(0);
+
+      pick_users(users_0, 24, 0, no_users);
+      pick_users(users_1, 24, 1, no_users);
+      pick_users(others, 8, 0, users_0);
+      engine_users = {users_0, users_1, others};
+      reports = 150 * scale / 100;
+      line_rate_run(reports, 16, 16, 40, 2, users_0, users_1, committed, kps);
+
+      request_users(users_0);
+      request_users(users_1);
+      read_all_counters(0);
+      read_all_counters(1);
+      if (committed != 2 * reports)
+        scoreboard.error($sformatf("%0d reports committed of %0d sent", committed, 2 * reports));
+      $display("FIGURE report_kps %0d", int'(kps));
+      $display("FIGURE vector_cycles %0d", scoreboard.back_to_back_pairs == 0 ? 0 :
+               (scoreboard.back_to_back_cycles + scoreboard.back_to_back_pairs / 2) / scoreboard.back_to_back_pairs);
+      $display("FIGURE request_latency %0d", scoreboard.latency_max);
+      $display("FIGURE cycles %0d", scoreboard.edge_index);
+      if (scoreboard.latency_min != LATENCY || scoreboard.latency_max != LATENCY)
+        scoreboard.error($sformatf("request latency %0d to %0d edges, expected %0d", scoreboard.latency_min, scoreboard.latency_max, LATENCY));
+      if (kps < 2650.0)
+        scoreboard.error($sformatf("report rate %0.1f k/s is below the goal of 2650", kps));
+    endtask
+
+    // ==========================================================================
+    // Lane clock stop and restart
+    // ==========================================================================
+    int restart_misses;
+
+    task restart_lane(int lane, int count, int users[$]);
+      int register_address;
+      register_address = (lane == 0) ? ADDR_BANK_ADDRESS : ADDR_ROUND_TRIP;
+      for (int n = 0; n < count; n++) begin
+        frame_record last;
+        realtime     stopped;
+        int          frames;
+        frames = $urandom_range(3, 1);
+        for (int f = 0; f < frames; f++)
+          case ($urandom_range(2, 0))
+            0: void'(report(lane, users[$urandom_range(users.size() - 1, 0)], now_unwrapped));
+            1: void'(write(lane, register_address, $urandom & ((lane == 0) ? 'h1FFF : 'hFFFF)));
+            default: void'(read(lane, register_address));
+          endcase
+        if ($urandom_range(1, 0))
+          void'(write(lane, register_address, $urandom));
+        last = read(lane, register_address, $sformatf("read before stop %0d on lane %0d", n, lane));
+        stop_lane(lane, 4);
+        stopped = $realtime;
+        #(400.0 + real'($urandom_range(600, 0)));
+        while (!last.emitted && $realtime < stopped + 3000.0)
+          @(negedge vif.core_clk);
+        if (!last.emitted) begin
+          restart_misses++;
+          scoreboard.error($sformatf("%s (last byte at %0.1f ns) did not reach the core in %0.1f ns with the lane clock stopped", last.label, last.t_done, $realtime - stopped));
+        end
+        if ($urandom_range(3, 0) == 0)
+          if (lane == 0)
+            lanes[0].configure(lanes[0].period_ns, random_duty());
+          else
+            lanes[1].configure(lanes[1].period_ns, random_duty());
+        start_lane(lane, real'($urandom_range(100, 0)) / 10.0);
+      end
+    endtask
+
+    task test_restart();
+      int users_0[$];
+      int users_1[$];
+      lanes[0].configure(20.0 * (1.0 - 100.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 + 100.0e-6), random_duty());
+      power_up();
+      set_now(100);
+      pick_users(users_0, 16, 0, no_users);
+      pick_users(users_1, 16, 1, no_users);
+      fork
+        restart_lane(0, 100 * scale / 100, users_0);
+        restart_lane(1, 100 * scale / 100, users_1);
+      join
+      settle();
+      request_users(users_0);
+      request_users(users_1);
+      read_all_counters(0);
+      $display("restarts: %0d per lane, %0d frames not through while stopped", 100 * scale / 100, restart_misses);
+    endtask
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+    // Frames that would start between a reset and the lane's ready time are
+    // held back, since the lane may take or ignore them.
+    function void hold_lane(int lane, bit value);
+      if (lane == 0)
+        lanes[0].hold_frames = value;
+      else
+        lanes[1].hold_frames = value;
+    endfunction
+
+    task resume_lane(int lane);
+      if (lane_running(lane))
+        wait_lane_ready(lane);
+      hold_lane(lane, 0);
+    endtask
+
+    task core_reset_in_traffic(int length = 4);
+      engine_paused = 1;
+      hold_lane(0, 1);
+      hold_lane(1, 1);
+      fork
+        core_reset(length);
+        begin
+          cycles(1);
+          request($urandom_range(255, 0));
+        end
+      join
+      now_unwrapped = 0;
+      fork
+        first_request($urandom_range(255, 0));
+        resume_lane(0);
+        resume_lane(1);
+      join
+      cycles(SPACING);
+      engine_paused = 0;
+    endtask
+
+    task lane_reset_in_traffic(int lane, int length = 4);
+      hold_lane(lane, 1);
+      lane_reset(lane, length);
+      resume_lane(lane);
+    endtask
+
+    task all_resets_in_traffic(int length = 4);
+      engine_paused = 1;
+      hold_lane(0, 1);
+      hold_lane(1, 1);
+      all_resets(length);
+      now_unwrapped = 0;
+      fork
+        first_request($urandom_range(255, 0));
+        resume_lane(0);
+        resume_lane(1);
+      join
+      cycles(SPACING);
+      engine_paused = 0;
+    endtask
+
+    // Register write that must take effect right after a reset
+    task access_after_reset(int lane);
+      bit [31:0] value;
+      value = $urandom & 'hFFFF;
+      void'(write(lane, lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, value, $sformatf("first write after reset on lane %0d", lane)));
+      expect_register(lane, lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, value, "first write after reset");
+    endtask
+
+    task traffic_then_reset(int which, int users_0[$], int users_1[$]);
+      set_independent(1);
+      traffic_running = 1;
+      fork
+        engine_traffic(12, 3, 0);
+        begin
+          fork
+            lane_reports(0, 12, 4, users_0);
+            lane_reports(1, 12, 4, users_1);
+            begin
+              #(2000.0 + real'($urandom_range(3000, 0)));
+              case (which)
+                0: core_reset_in_traffic();
+                1: lane_reset_in_traffic(0);
+                2: lane_reset_in_traffic(1);
+                default: all_resets_in_traffic();
+              endcase
+            end
+          join
+          traffic_running = 0;
+        end
+      join
+      settle();
+      if (which == 1 || which == 2)
+        access_after_reset(which - 1);
+      else begin
+        access_after_reset(0);
+        access_after_reset(1);
+      end
+      request_users(users_0);
+      request_users(users_1);
+      read_all_counters(0);
+    endtask
+
+    // Core reset at every byte of a report on each lane. The report hides a
+    // complete frame in its tail, which a deframer that starts inside the
+    // report would publish.
+    bit position_done[2][LENGTH_REPORT];
+
+    function byte_queue_t tail_report(int lane, int user, int position);
+      byte_queue_t bytes;
+      byte_queue_t tail;
+      bytes = channel_report(user, now_unwrapped, serving_beam[user]);
+      if (position % 2 == 0)
+        tail = read_bytes(ADDR_IDENT, lane == 0 ? 62 : 126);
+      else
+        tail = write_bytes(lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, 32'h0000_DEAD);
+      hide_tail_frame(bytes, tail);
+      return bytes;
+    endfunction
+
+    task core_reset_byte_sweep();
+      int position;
+      int keyed;
+      int iterations;
+      int missing;
+      foreach (position_done[l, p])
+        position_done[l][p] = 0;
+      iterations = 0;
+      missing = 2 * LENGTH_REPORT;
+      while (missing > 0 && iterations < 4 * LENGTH_REPORT) begin
+        frame_record frame[2];
+        int          target;
+        keyed = iterations % 2;
+        target = -1;
+        for (int p = 0; p < LENGTH_REPORT && target < 0; p++)
+          if (!position_done[keyed][(p + 5 * iterations) % LENGTH_REPORT])
+            target = (p + 5 * iterations) % LENGTH_REPORT;
+        if (target < 0) begin
+          keyed = 1 - keyed;
+          for (int p = 0; p < LENGTH_REPORT && target < 0; p++)
+            if (!position_done[keyed][p])
+              target = p;
+        end
+
+        frame[keyed] = send(keyed, tail_report(keyed, 2 * iterations % 256 + keyed, target), $sformatf("tail report %0d on lane %0d", iterations, keyed));
+        frame[1 - keyed] = send(1 - keyed, tail_report(1 - keyed, (2 * iterations + 1) % 256 - keyed, target + 1),
+                                $sformatf("tail report %0d on lane %0d", iterations, 1 - keyed));
+        while (!frame[keyed].started)
+          lane_edges(keyed, 1);
+        lane_edges(keyed, target);
+        #(real'($urandom_range(90, 0)) / 10.0);
+        for (int lane = 0; lane < 2; lane++)
+          if (frame[lane].started) begin
+            int p;
+            p = lanes[lane].edges - frame[lane].first_edge;
+            if (p >= 0 && p < LENGTH_REPORT)
+              position_done[lane][p] = 1;
+          end
+        core_reset_in_traffic();
+        if (target % 2 == 1) begin
+          expect_register(0, ADDR_K_PHASE, RESET_K_PHASE, "after core reset inside a report");
+          expect_register(1, ADDR_K_RATE, RESET_K_RATE, "after core reset inside a report");
+        end
+        if (iterations % 8 == 7) begin
+          void'(read(0, ADDR_COUNTERS + COUNTER_LANE_LENGTH));
+          void'(read(0, ADDR_COUNTERS + COUNTER_LANE_CRC + 4));
+          void'(read(1, ADDR_COUNTERS + COUNTER_LANE_TYPE));
+          void'(read(1, ADDR_COUNTERS + COUNTER_LANE_LENGTH + 4));
+          void'(read(1, ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED));
+        end
+        iterations++;
+        missing = 0;
+        foreach (position_done[l, p])
+          if (!position_done[l][p])
+            missing++;
+      end
+      settle();
+      if (missing > 0)
+        scoreboard.error($sformatf("core reset sweep left %0d byte positions out", missing));
+      $display("core reset byte sweep: %0d resets", iterations);
+    endtask
+
+    // Lane or core reset in each cycle after a report's last byte, while the
+    // report crosses into the core and is committed. The other lane carries
+    // traffic throughout.
+    task transfer_sweep(int which, int first_cycle, int last_cycle);
+      int users_0[$];
+      int users_1[$];
+      int lane;
+      pick_users(users_0, 8, 0, no_users);
+      pick_users(users_1, 8, 1, no_users);
+      set_independent(1);
+      for (int k = first_cycle; k <= last_cycle; k++) begin
+        frame_record frame;
+        int          user;
+        lane = (which == 2) ? k % 2 : 0;
+        user = (lane == 0) ? users_0[k % 8] : users_1[k % 8];
+        frame = report(lane, user, now_unwrapped, fresh_beam(user));
+        if (which == 2)
+          void'(report(1 - lane, (lane == 0) ? users_1[(k + 3) % 8] : users_0[(k + 3) % 8], now_unwrapped,
+                       fresh_beam((lane == 0) ? users_1[(k + 3) % 8] : users_0[(k + 3) % 8])));
+        while (frame.t_done < 0)
+          lane_edges(lane, 1);
+        #(k * core_period + real'($urandom_range(130, 0)) / 10.0);
+        if (which == 2) begin
+          if ($urandom_range(1, 0))
+            void'(read(1 - lane, ADDR_IDENT));
+          lane_reset_in_traffic(lane);
+          access_after_reset(lane);
+          request_users('{user});
+        end else begin
+          core_reset_in_traffic();
+          request_users('{user});
+        end
+      end
+      settle();
+      read_all_counters(0);
+      set_independent(0);
+    endtask
+
+    // Lane reset while the lane clock is stopped, then a frame on the first
+    // edges after the restart
+    task reset_while_stopped(int lane, bit core);
+      bit [31:0] value;
+      stop_lane(lane, 4 + $urandom_range(3, 0));
+      #(100.0 + real'($urandom_range(200, 0)));
+      if (core) begin
+        core_reset();
+        now_unwrapped = 0;
+        first_request($urandom_range(255, 0));
+      end else
+        lane_reset(lane);
+      cycles(RESET_READY + 2);
+      value = $urandom & 'hFFFF;
+      void'(write(lane, lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, value, $sformatf("write on the first edges after restart on lane %0d", lane)));
+      start_lane(lane, real'($urandom_range(100, 0)) / 10.0);
+      expect_register(lane, lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, value, "write on the first edges after restart");
+    endtask
+
+    task test_resets();
+      int users_0[$];
+      int users_1[$];
+      lanes[0].configure(20.0 * (1.0 + 50.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 30.0e-6), random_duty());
+      power_up(1);
+      access_after_reset(0);
+      access_after_reset(1);
+      pick_users(users_0, 10, 0, no_users);
+      pick_users(users_1, 10, 1, no_users);
+
+      $display("resets alone and together in traffic");
+      traffic_then_reset(0, users_0, users_1);
+      traffic_then_reset(1, users_0, users_1);
+      traffic_then_reset(2, users_0, users_1);
+      traffic_then_reset(3, users_0, users_1);
+
+      $display("core reset at every byte of a report");
+      core_reset_byte_sweep();
+
+      $display("resets across a report's transfer into the core");
+      transfer_sweep(2, 0, 35 * scale / 100);
+      transfer_sweep(0, 0, 30 * scale / 100);
+
+      $display("resets while a lane clock is stopped");
+      reset_while_stopped(0, 0);
+      reset_while_stopped(1, 0);
+      reset_while_stopped(1, 1);
+      settle();
+      read_all_counters(1);
+    endtask
+    // ==========================================================================
+    // Error paths
+    // ==========================================================================
+    function byte_queue_t with_bad_crc(byte_queue_t bytes);
+      int last;
+      last = bytes.size() - 1;
+      bytes[last] = bytes[last] ^ (8'h01 << $urandom_range(7, 0));
+      return bytes;
+    endfunction
+
+    function byte_queue_t resized(byte_queue_t bytes, int length, bit good_crc);
+      while (bytes.size() > length)
+        void'(bytes.pop_back());
+      while (bytes.size() < length)
+        bytes.push_back($urandom);
+      if (good_crc) begin
+        void'(bytes.pop_back());
+        void'(bytes.pop_back());
+        append_crc(bytes);
+      end
+      return bytes;
+    endfunction
+
+    function byte_queue_t retyped(byte_queue_t bytes, int frame_type);
+      bytes[0] = frame_type;
+      void'(bytes.pop_back());
+      void'(bytes.pop_back());
+      append_crc(bytes);
+      return bytes;
+    endfunction
+
+    task bad_frames(int lane);
+      byte_queue_t report_frame;
+      report_frame = channel_report(40 + lane, now_unwrapped, 3);
+
+      // CRC
+      void'(send(lane, with_bad_crc(write_bytes(ADDR_K_PHASE, 32'h1234)), "write with bad CRC"));
+      void'(send(lane, with_bad_crc(report_frame), "report with bad CRC"));
+      void'(send(lane, with_bad_crc(read_bytes(ADDR_IDENT, 61)), "read with bad CRC"));
+
+      // length
+      void'(send(lane, resized(write_bytes(ADDR_K_PHASE, 32'h2345), 7, 0), "write of 7 bytes"));
+      void'(send(lane, resized(write_bytes(ADDR_K_PHASE, 32'h2345), 7, 1), "write of 7 bytes with its CRC"));
+      void'(send(lane, resized(write_bytes(ADDR_K_PHASE, 32'h3456), 10, 1), "write of 10 bytes"));
+      void'(send(lane, resized(read_bytes(ADDR_IDENT, 60), 8, 1), "read of 8 bytes"));
+      void'(send(lane, resized(read_bytes(ADDR_IDENT, 60), 5, 1), "read of 5 bytes"));
+      void'(send(lane, resized(report_frame, 70, 1), "report of 70 bytes"));
+      void'(send(lane, resized(report_frame, 74, 1), "report of 74 bytes"));
+      void'(send(lane, resized(report_frame, 73, 0), "report of 73 bytes"));
+      void'(send(lane, resized(report_frame, 80, 1), "report of 80 bytes"));
+      void'(send(lane, with_bad_crc(resized(write_bytes(ADDR_K_PHASE, 32'h4567), 12, 1)), "write of 12 bytes with bad CRC"));
+
+      // type
+      void'(send(lane, retyped(write_bytes(ADDR_K_PHASE, 32'h5678), 8'h00), "frame of type 0x00"));
+      void'(send(lane, retyped(write_bytes(ADDR_K_PHASE, 32'h5678), 8'h04), "frame of type 0x04"));
+      void'(send(lane, retyped(report_frame, 8'hFF), "frame of type 0xFF"));
+      void'(send(lane, with_bad_crc(retyped(write_bytes(ADDR_K_PHASE, 32'h5678), 8'h81)), "frame of type 0x81 with bad CRC"));
+      void'(send(lane, resized(retyped(write_bytes(ADDR_K_PHASE, 32'h5678), 8'h07), 9, 0), "frame of type 0x07, 9 bytes"));
+      void'(send(lane, read_bytes(ADDR_IDENT, 8'h85), "read with tag 0x85"));
+      void'(send(lane, read_bytes(ADDR_IDENT, 8'hFF), "read with tag 0xFF"));
+      void'(send(lane, resized(read_bytes(ADDR_IDENT, 8'h80), 8, 1), "read of 8 bytes with tag 0x80"));
+      void'(send(lane, with_bad_crc(read_bytes(ADDR_IDENT, 8'h90)), "read with tag 0x90 and bad CRC"));
+    endtask
+
+    task register_checks();
+      bit [31:0] value;
+      void'(write(0, ADDR_IDENT, 32'h0));
+      void'(write(0, ADDR_BANK_DATA, 32'hFFFF_FFFF));
+      void'(write(0, ADDR_NOW, 32'h1234));
+      void'(write(0, ADDR_COUNTERS + COUNTER_LANE_CRC, 32'h55));
+      void'(write(0, ADDR_COUNTERS + COUNTER_REQUESTS_SERVED, 32'h55));
+      void'(write(0, 'h01, 32'hFFFF_FFFF));
+      void'(write(0, 'h3F, 32'hFFFF_FFFF));
+      void'(write(0, ADDR_K_PHASE, 32'hABCD_1234));
+      void'(write(0, ADDR_K_RATE, 32'hFFFF_0C00));
+      void'(write(0, ADDR_AGE_LIMIT, 32'hFFFF_FFFF));
+      void'(write(0, ADDR_BANK_ADDRESS, 32'hFFFF_FFFF));
+      for (int address = 0; address < 'h22; address++)
+        void'(read(0, address));
+      void'(read(0, 'h80));
+      void'(read(0, 'hFF));
+      void'(write(0, ADDR_AGE_LIMIT, RESET_AGE_LIMIT));
+      void'(write(0, ADDR_K_PHASE, RESET_K_PHASE));
+      void'(write(0, ADDR_K_RATE, RESET_K_RATE));
+      void'(write(0, ADDR_BANK_ADDRESS, 9 << 9));
+      void'(read(0, ADDR_BANK_DATA));
+      void'(write(0, ADDR_BANK_ADDRESS, 15 << 9 | 3));
+      void'(read(0, ADDR_BANK_DATA));
+      barrier(0);
+    endtask
+
+    task report_age_checks();
+      bit [31:0] coefficient[BEAMS];
+      void'(write(0, ADDR_AGE_LIMIT, 100));
+      barrier(0);
+      set_now(2000);
+      void'(report(0, 50, 1899));
+      void'(report(0, 51, 1900));
+      void'(report(0, 52, 2001));
+      void'(report(0, 53, 65000));
+      void'(report(0, 54, 1950));
+      barrier(0);
+      void'(report(0, 54, 1940));
+      void'(report(0, 54, 1950));
+      void'(report(0, 54, 1949));
+      barrier(0);
+      set_now(2030);
+      void'(report(1, 54, 1951));
+      void'(report(1, 55, 1930));
+      void'(report(1, 55, 1929));
+      void'(report(1, 51, 1930));
+      barrier(1);
+      void'(write(0, ADDR_ROUND_TRIP, 40));
+      barrier(0);
+      cycles(20);
+      request_users('{50, 51, 52, 53, 54, 55});
+      void'(write(0, ADDR_AGE_LIMIT, RESET_AGE_LIMIT));
+      void'(write(0, ADDR_ROUND_TRIP, 0));
+      barrier(0);
+    endtask
+
+    // Requests closer than the minimum spacing are dropped
+    task spacing_checks();
+      for (int gap = 1; gap < SPACING; gap++) begin
+        request(60 + gap);
+        cycles(gap - 1);
+        request(61 + gap);
+        cycles(SPACING - gap - 1);
+        request(62 + gap);
+        cycles(SPACING - 1);
+      end
+      request(1);
+      request(2);
+      request(3);
+      cycles(SPACING - 3);
+      request(4);
+      cycles(LATENCY + BEATS + 4);
+    endtask
+
+    // With a beat in every cycle no status word leaves, so the fifth read
+    // onwards is dropped
+    task full_queue_checks();
+      frame_record reads[$];
+      int          users[$] = '{50, 51, 54, 55};
+      int          dropped_before;
+      dropped_before = scoreboard.dropped_reads;
+      traffic_running = 1;
+      engine_users = users;
+      fork
+        engine_traffic(1000000, 0, 0);
+        begin
+          cycles(40);
+          for (int i = 0; i < 7; i++)
+            reads.push_back(read(0, i == 3 ? ADDR_COUNTERS + COUNTER_READS_DROPPED : ADDR_K_RATE));
+          drain(0);
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      barrier(0);
+      if (scoreboard.dropped_reads - dropped_before != 3)
+        scoreboard.error($sformatf("%0d reads dropped with the bus busy, expected 3", scoreboard.dropped_reads - dropped_before));
+    endtask
+
+    // Both lanes run far above their rate, so that the packet FIFOs overflow.
+    // Every report names a user of its own, and a request for each user after
+    // the burst settles which reports went through.
+    task overflow_checks();
+      int users[$];
+      for (int lane = 0; lane < 2; lane++)
+        stop_lane(lane, 4);
+      lanes[0].configure(8.0, 0.5);
+      lanes[1].configure(8.0, 0.5);
+      lanes[0].overflow_marking = 1;
+      lanes[1].overflow_marking = 1;
+      for (int i = 0; i < 16; i++) begin
+        void'(report(0, 100 + 2 * i, now_unwrapped, 2));
+        void'(report(1, 101 + 2 * i, now_unwrapped, 2));
+        users.push_back(100 + 2 * i);
+        users.push_back(101 + 2 * i);
+      end
+      fork
+        start_lane(0, 1.0);
+        start_lane(1, 3.0);
+      join
+      drain(0);
+      drain(1);
+      for (int lane = 0; lane < 2; lane++)
+        stop_lane(lane, 4);
+      lanes[0].overflow_marking = 0;
+      lanes[1].overflow_marking = 0;
+      lanes[0].configure(20.0, random_duty());
+      lanes[1].configure(20.0, random_duty());
+      fork
+        start_lane(0, 2.0);
+        start_lane(1, 7.0);
+      join
+      settle();
+      cycles(300);
+      request_users(users);
+    endtask
+
+    task test_errors();
+      lanes[0].configure(20.0, random_duty());
+      lanes[1].configure(20.0, random_duty());
+      power_up();
+      set_now(500);
+      $display("bad frames");
+      bad_frames(0);
+      bad_frames(1);
+      settle();
+      read_all_counters(0);
+      $display("registers");
+      register_checks();
+      $display("stale, future and out-of-order reports");
+      report_age_checks();
+      settle();
+      read_all_counters(1);
+      $display("request spacing");
+      spacing_checks();
+      $display("full status queue");
+      full_queue_checks();
+      $display("FIFO overflow");
+      overflow_checks();
+      settle();
+      read_all_counters(0);
+      for (int lane = 0; lane < 2; lane++) begin
+        bit [31:0] overflows;
+        read_wait(lane, ADDR_COUNTERS + COUNTER_LANE_OVERFLOW + 4 * lane, overflows);
+        $display("lane %0d: %0d frames lost to FIFO overflow", lane, overflows);
+        if (overflows == 0)
+          scoreboard.error($sformatf("no FIFO overflow on lane %0d, so the overflow path went untested", lane));
+      end
+    endtask
+    // ==========================================================================
+    // Review findings
+    // ==========================================================================
+    // A frame followed by exactly four idle cycles and a clock stop must reach
+    // the core while the clock is stopped
+    task stop_after_frame(int lane);
+      frame_record reported;
+      frame_record answered;
+      realtime     stopped;
+      int          user;
+      user = 20 + lane;
+      reported = report(lane, user, now_unwrapped);
+      answered = read(lane, ADDR_K_PHASE, $sformatf("read before a stop on lane %0d", lane));
+      if (lane == 0)
+        lanes[0].stop_exactly(4);
+      else
+        lanes[1].stop_exactly(4);
+      stopped = $realtime;
+      scoreboard.require_by(reported, stopped + 800.0);
+      scoreboard.require_by(answered, stopped + 800.0);
+      #(1200.0);
+      if (!answered.emitted)
+        scoreboard.error($sformatf("%s did not reach the core while the lane clock was stopped", answered.label));
+      request_users('{user});
+      start_lane(lane, real'($urandom_range(100, 0)) / 10.0);
+    endtask
+
+    // Back-to-back requests, reports at line rate on both lanes and register
+    // reads on lane 0 that mostly find the status queue full
+    task busy_bus_reads();
+      int  users_0[$];
+      int  users_1[$];
+      int  committed;
+      real kps;
+      int  reports;
+      bit [31:0] dropped;
+      pick_users(users_0, 16, 0, no_users);
+      pick_users(users_1, 16, 1, no_users);
+      engine_users = {users_0, users_1};
+      reports = 60 * scale / 100;
+      line_rate_run(reports, 8, 0, 1000000, 0, users_0, users_1, committed, kps);
+      read_wait(1, ADDR_COUNTERS + COUNTER_READS_DROPPED, dropped);
+      $display("busy bus: %0.1f k reports/s, %0d reads dropped of %0d", kps, dropped, reads_on_lane[0]);
+      if (kps < 2650.0)
+        scoreboard.error($sformatf("report rate %0.1f k/s with reads on a busy bus is below the goal of 2650", kps));
+      if (dropped == 0)
+        scoreboard.error("no read was dropped although the bus carried a beat in every cycle");
+    endtask
+
+    // One user requested every eighth edge while both lanes report it at line
+    // rate, half a frame apart so that the parser order is known
+    task one_user_both_lanes();
+      int          user;
+      int          reports;
+      int          first_version;
+      int          unseen;
+      realtime     started;
+      realtime     ended;
+      frame_record last[2];
+      user = 77;
+      reports = 40 * scale / 100;
+      for (int lane = 0; lane < 2; lane++)
+        stop_lane(lane, 4);
+      lanes[0].configure(20.0, random_duty());
+      lanes[1].configure(20.0, random_duty());
+      start_lane(0, 1.0);
+      first_version = scoreboard.versions[user].size();
+      engine_users = '{user};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 300);
+        begin
+          fork
+            begin
+              started = $realtime;
+              for (int n = 0; n < reports; n++) begin
+                wait_low_queue(0, 12);
+                last[0] = report(0, user, now_unwrapped);
+              end
+            end
+            begin
+              #(370.0);
+              start_lane(1, 0.0);
+              for (int n = 0; n < reports; n++) begin
+                wait_low_queue(1, 12);
+                last[1] = report(1, user, now_unwrapped);
+              end
+            end
+          join
+          drain(0);
+          drain(1);
+          ended = (last[0].t_done > last[1].t_done) ? last[0].t_done : last[1].t_done;
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      settle();
+      request_users('{user});
+      unseen = 0;
+      for (int i = first_version; i < scoreboard.versions[user].size(); i++)
+        if (!scoreboard.versions[user][i].seen)
+          unseen++;
+      $display("one user on both lanes: %0d reports committed, %0d versions never returned, %0.1f k reports/s",
+               scoreboard.versions[user].size() - first_version, unseen, real'(2 * reports) / (ended - started) * 1.0e6);
+      if (scoreboard.versions[user].size() - first_version != 2 * reports)
+        scoreboard.error($sformatf("%0d of %0d reports for user %0d committed in the model", scoreboard.versions[user].size() - first_version, 2 * reports, user));
+      if (unseen > 1)
+        scoreboard.error($sformatf("%0d versions of user %0d were never returned to a request", unseen, user));
+      if (real'(2 * reports) / (ended - started) * 1.0e6 < 2650.0)
+        scoreboard.error("report rate for one user on both lanes is below the goal");
+    endtask
+
+    // Expiry and the 16-bit wrap of timestamps
+    task expiry_and_wrap();
+      int user;
+      user = 5;
+      void'(write(0, ADDR_AGE_LIMIT, 40));
+      void'(write(0, ADDR_ROUND_TRIP, 7));
+      barrier(0);
+      cycles(20);
+      set_now(65500);
+      void'(report(0, user, 65500));
+      void'(report(0, user + 2, 65500));
+      barrier(0);
+      cycles(20);
+      request_users('{user, user + 2});
+      set_now(65520);
+      void'(report(0, user, 65520));
+      barrier(0);
+      cycles(20);
+      request_users('{user});
+
+      // across the wrap: dt of 20
+      set_now(65540);
+      void'(report(0, user, 65540));
+      barrier(0);
+      cycles(20);
+      request_users('{user, user + 2});
+      read_bank_state(user);
+
+      // age 40 is served, 41 expired
+      set_now(65580);
+      request_users('{user});
+      set_now(65581);
+      request_users('{user});
+      read_bank_state(user);
+      cycles(600);
+
+      // reload as a first report
+      void'(report(0, user, 65581));
+      barrier(0);
+      cycles(20);
+      request_users('{user});
+      read_bank_state(user);
+
+      // age limit itself at parse: 40 accepted, 41 stale
+      void'(report(1, user + 4, 65541));
+      void'(report(1, user + 6, 65540));
+      barrier(1);
+      cycles(20);
+      request_users('{user + 4, user + 6});
+      void'(write(0, ADDR_AGE_LIMIT, RESET_AGE_LIMIT));
+      void'(write(0, ADDR_ROUND_TRIP, 0));
+      barrier(0);
+      cycles(20);
+    endtask
+
+    task read_bank_state(int user);
+      void'(write(0, ADDR_BANK_ADDRESS, 8 << 9 | 2 * user));
+      void'(read(0, ADDR_BANK_DATA));
+      void'(write(0, ADDR_BANK_ADDRESS, 8 << 9 | 2 * user + 1));
+      void'(read(0, ADDR_BANK_DATA));
+      for (int bank = 0; bank < 8; bank += 3) begin
+        void'(write(0, ADDR_BANK_ADDRESS, bank << 9 | 2 * user + bank % 2));
+        void'(read(0, ADDR_BANK_DATA));
+      end
+      barrier(0);
+    endtask
+
+    // Status tags carry bit 7; a read tag of 0x05 and a request tag of 0x05
+    // stay apart
+    task status_tags();
+      frame_record answer;
+      void'(report(0, 30, now_unwrapped));
+      barrier(0);
+      cycles(20);
+      answer = send(0, read_bytes(ADDR_K_RATE, 8'h05), "read with tag 0x05");
+      void'(send(0, read_bytes(ADDR_K_RATE, 8'h85), "read with tag 0x85"));
+      drain(0);
+      request(30, 8'h05);
+      cycles(3);
+      request(30, 8'h05);
+      cycles(SPACING - 4);
+      request(30, 8'h05);
+      cycles(LATENCY + BEATS + 2);
+      wait_answer(answer);
+      for (int i = 0; i < 4; i++)
+        void'(send(0, read_bytes(ADDR_IDENT, 8'h05), "read with tag 0x05"));
+      request(31, 8'h05);
+      cycles(LATENCY + BEATS + 2);
+      barrier(0);
+    endtask
+
+    task test_findings();
+      lanes[0].configure(20.0 * (1.0 + 100.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 100.0e-6), random_duty());
+      power_up();
+      set_now(1000);
+      $display("finding 1: frame published while the clock stops");
+      stop_after_frame(0);
+      stop_after_frame(1);
+      $display("finding 8: status tags");
+      status_tags();
+      $display("finding 5: expiry and timestamp wrap");
+      expiry_and_wrap();
+      set_now(3000);
+      $display("finding 3: reads on a busy bus");
+      busy_bus_reads();
+      settle();
+      read_all_counters(0);
+      $display("finding 4: one user on both lanes");
+      one_user_both_lanes();
+      settle();
+      read_all_counters(1);
+    endtask
+
+    // ==========================================================================
+    // Second review cases
+    // ==========================================================================
+    // Static channel, beam 3 at 0 degrees and beam 4 at 120 degrees
+    task beam_change();
+      bit [31:0] coefficient[BEAMS];
+      int        user;
+      user = 11;
+      foreach (coefficient[b])
+        coefficient[b] = random_coefficient();
+      coefficient[3] = polar(20000.0, 0.0);
+      coefficient[4] = polar(20000.0, 1.0 / 3.0);
+      void'(write(0, ADDR_ROUND_TRIP, 25));
+      barrier(0);
+      cycles(20);
+      void'(send(0, report_bytes(user, now_unwrapped, 3, coefficient), "static report on beam 3"));
+      barrier(0);
+      set_now(now_unwrapped + 4);
+      void'(send(0, report_bytes(user, now_unwrapped, 3, coefficient), "static report on beam 3"));
+      barrier(0);
+      set_now(now_unwrapped + 4);
+      void'(send(0, report_bytes(user, now_unwrapped, 4, coefficient), "static report naming beam 4"));
+      barrier(0);
+      cycles(20);
+      request_users('{user});
+      set_now(now_unwrapped + 9);
+      request_users('{user});
+      read_bank_state(user);
+      void'(write(0, ADDR_ROUND_TRIP, 0));
+      barrier(0);
+      cycles(20);
+    endtask
+
+    // Lane 0 reset while the parser reads a register write from lane 0
+    task reset_during_write(int first_cycle, int last_cycle);
+      int users_1[$];
+      pick_users(users_1, 8, 1, no_users);
+      set_independent(1);
+      traffic_running = 1;
+      fork
+        lane_reports(1, 6 * (last_cycle - first_cycle + 1), 3, users_1, 0, 1);
+        for (int k = first_cycle; k <= last_cycle; k++) begin
+          frame_record written;
+          written = write(0, ADDR_K_PHASE, 32'h1000 + k, $sformatf("write %0d before a lane reset", k));
+          while (written.t_done < 0)
+            lane_edges(0, 1);
+          #(k * core_period / 2.0 + real'($urandom_range(60, 0)) / 10.0);
+          lane_reset_in_traffic(0);
+          void'(read(0, ADDR_K_PHASE, "read after a reset during a write"));
+          barrier(0);
+        end
+      join
+      traffic_running = 0;
+      set_independent(0);
+      settle();
+    endtask
+
+    // A report from the future is dropped, the next ones are taken
+    task future_report();
+      set_now(1000);
+      void'(report(0, 12, 21000));
+      barrier(0);
+      set_now(1001);
+      void'(report(0, 12, 1001));
+      barrier(0);
+      set_now(1002);
+      void'(report(0, 12, 1002));
+      barrier(0);
+      cycles(20);
+      request_users('{12});
+      void'(read(0, ADDR_COUNTERS + COUNTER_REPORTS_FUTURE));
+      void'(read(0, ADDR_COUNTERS + COUNTER_REPORTS_COMMITTED));
+      barrier(0);
+    endtask
+
+    // Commits for user 9 placed at many delays after the epoch that expires
+    // it, so that some land just after the expiry sweep has read its state.
+    // The user must stay valid.
+    task sweep_against_commit(int rounds);
+      int many[$];
+      void'(write(0, ADDR_AGE_LIMIT, 3));
+      barrier(0);
+      cycles(20);
+      for (int u = 100; u < 160; u++)
+        many.push_back(u);
+      for (int i = 0; i < many.size(); i += 2) begin
+        wait_low_queue(0, 12);
+        void'(report(0, many[i], now_unwrapped));
+        wait_low_queue(1, 12);
+        void'(report(1, many[i + 1], now_unwrapped));
+      end
+      void'(report(0, 9, now_unwrapped));
+      settle();
+      for (int round = 0; round < rounds; round++) begin
+        frame_record frame;
+        set_now(now_unwrapped + 4);
+        cycles((round * 7) % 320);
+        frame = report(0, 9, now_unwrapped);
+        if (round % 4 == 0)
+          void'(report(1, many[(round / 4) % many.size() | 1], now_unwrapped));
+        barrier(0);
+        cycles(20);
+        request(9);
+        cycles(SPACING - 1);
+      end
+      cycles(LATENCY + BEATS + 2);
+      void'(write(0, ADDR_AGE_LIMIT, RESET_AGE_LIMIT));
+      barrier(0);
+      cycles(20);
+    endtask
+
+    // ========================================================================
+    // Model-checking counterexamples
+    // ========================================================================
+    // Requests at every edge around a commit: each returns the old or the new
+    // report whole, and a request well after the report returns the new one
+    task anchor_sweep(int first_delay, int last_delay);
+      int user;
+      user = 13;
+      void'(report(0, user, now_unwrapped));
+      barrier(0);
+      cycles(20);
+      for (int d = first_delay; d <= last_delay; d++) begin
+        frame_record frame;
+        frame = report(0, user, now_unwrapped);
+        while (frame.t_done < 0)
+          lane_edges(0, 1);
+        scoreboard.require_by(frame, frame.t_done + 80 * core_period);
+        cycles(d);
+        request(user);
+        cycles(SPACING - 1);
+        request(user);
+        cycles(96);
+        request(user);
+        cycles(LATENCY + BEATS + 2);
+      end
+    endtask
+
+    // The same report on both lanes at once, so that the second update of
+    // the user follows the first one as closely as the parser allows
+    task twin_reports(int count);
+      int user;
+      user = 14;
+      void'(report(0, user, now_unwrapped));
+      barrier(0);
+      for (int n = 0; n < count; n++) begin
+        byte_queue_t bytes;
+        set_now(now_unwrapped + 1 + n % 3);
+        bytes = channel_report(user, now_unwrapped, serving_beam[user]);
+        void'(send(0, bytes, "twin report on lane 0"));
+        void'(send(1, bytes, "twin report on lane 1"));
+        settle();
+        request_users('{user});
+      end
+    endtask
+
+    // A report whose serving beam comes last, and so has the longest tracker
+    // time, followed one parser slot later by one whose beam comes first
+    task tracker_time_pair(int count);
+      int user;
+      user = 15;
+      for (int n = 0; n < count; n++) begin
+        frame_record long_report;
+        set_now(now_unwrapped + 2);
+        long_report = report(0, user, now_unwrapped, 15);
+        while (!long_report.started)
+          lane_edges(0, 1);
+        lane_edges(0, 32);
+        void'(report(1, user, now_unwrapped, (n % 2 == 0) ? 15 : 0));
+        settle();
+        request_users('{user});
+      end
+    endtask
+
+    // An epoch just after a report's first word makes the user's old state
+    // expired for the sweep while the report was taken against it as usable.
+    // The commit must leave the user valid.
+    task expiry_at_state_read(int rounds);
+      int user;
+      frame_record frame;
+      user = 16;
+      void'(write(0, ADDR_AGE_LIMIT, 5));
+      barrier(0);
+      cycles(20);
+      for (int round = 0; round < rounds; round++) begin
+        set_now(now_unwrapped + 20);
+        void'(report(0, user, now_unwrapped));
+        barrier(0);
+        set_now(now_unwrapped + 5);
+        frame = report(0, user, now_unwrapped);
+        while (frame.t_done < 0)
+          lane_edges(0, 1);
+        cycles(12 + round % 16);
+        now_unwrapped++;
+        ports.epoch(now_unwrapped & 'hFFFF);
+        cycles(2);
+        barrier(0);
+        cycles(20);
+        request_users('{user});
+      end
+      void'(write(0, ADDR_AGE_LIMIT, RESET_AGE_LIMIT));
+      barrier(0);
+      cycles(20);
+    endtask
+
+    task test_cases();
+      lanes[0].configure(20.0 * (1.0 - 70.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      power_up();
+      set_now(200);
+      $display("case 1: change of serving beam");
+      beam_change();
+      $display("case 2: lane reset during a register write");
+      reset_during_write(0, 24);
+      $display("case 3: core reset while lane 0 is stopped");
+      reset_while_stopped(0, 1);
+      set_now(300);
+      $display("case 4: report from the future");
+      future_report();
+      $display("case 5: expiry sweep against a commit");
+      sweep_against_commit(80 * scale / 100);
+      $display("model counterexamples: requests around a commit");
+      anchor_sweep(0, 47);
+      $display("model counterexamples: back-to-back updates of one user");
+      twin_reports(6);
+      tracker_time_pair(6);
+      $display("model counterexamples: expiry at the state read");
+      expiry_at_state_read(16);
+      settle();
+      read_all_counters(0);
+    endtask
+
+    task finish();
+      scoreboard.check_quiet("end of test");
+      $display("checked %0d beats, %0d status words, %0d reports applied, %0d requests matched",
+               scoreboard.beats_checked, scoreboard.status_words, scoreboard.reports_applied, scoreboard.versions_matched);
+      if (scoreboard.errors > ERROR_LIMIT)
+        $display("%0d errors in all", scoreboard.errors);
+      if (scoreboard.errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
