@@ -71,19 +71,17 @@ package csi_tests_pkg;
       finish();
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Lane helpers
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     int read_tag[2] = '{0, 64};
 
     function frame_record send(int lane, byte_queue_t bytes, string label, int gap = 2);
-      if (lane == 0)
-        return lanes[0].send(bytes, label, gap);
-      return lanes[1].send(bytes, label, gap);
+      return lanes[lane].send(bytes, label, gap);
     endfunction
 
     function int queued(int lane);
-      return (lane == 0) ? lanes[0].queued() : lanes[1].queued();
+      return lanes[lane].queued();
     endfunction
 
     function int next_tag(int lane);
@@ -106,42 +104,27 @@ package csi_tests_pkg;
     endfunction
 
     task drain(int lane);
-      if (lane == 0)
-        lanes[0].drain();
-      else
-        lanes[1].drain();
+      lanes[lane].drain();
     endtask
 
     task lane_edges(int lane, int count);
-      if (lane == 0)
-        lanes[0].wait_edges(count);
-      else
-        lanes[1].wait_edges(count);
+      lanes[lane].wait_edges(count);
     endtask
 
     task lane_rising(int lane, int count);
-      if (lane == 0)
-        lanes[0].wait_rising(count);
-      else
-        lanes[1].wait_rising(count);
+      lanes[lane].wait_rising(count);
     endtask
 
     task stop_lane(int lane, int idle_cycles);
-      if (lane == 0)
-        lanes[0].stop(idle_cycles);
-      else
-        lanes[1].stop(idle_cycles);
+      lanes[lane].stop(idle_cycles);
     endtask
 
     task start_lane(int lane, real delay_ns);
-      if (lane == 0)
-        lanes[0].start(delay_ns);
-      else
-        lanes[1].start(delay_ns);
+      lanes[lane].start(delay_ns);
     endtask
 
     function bit lane_running(int lane);
-      return (lane == 0) ? lanes[0].running : lanes[1].running;
+      return lanes[lane].running;
     endfunction
 
     task wait_low_queue(int lane, int bytes);
@@ -156,9 +139,9 @@ package csi_tests_pkg;
       lane_rising(lane, 2);
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Answers and barriers
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     task wait_answer(frame_record frame, int cycles = 3000);
       repeat (cycles) begin
         if (frame.emitted || frame.dropped || frame.fate == FATE_LOST || frame.fate == FATE_IGNORED)
@@ -201,9 +184,9 @@ package csi_tests_pkg;
         @(posedge vif.core_clk);
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Resets
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     task release_core_reset(realtime asserted, int length);
       while ($realtime < asserted + length * core_period)
         @(negedge vif.core_clk);
@@ -264,9 +247,9 @@ package csi_tests_pkg;
       ports.request(user, $urandom_range(127, 0));
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Stimulus state
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     real phase_start[USERS];
     real phase_speed[USERS];
     real magnitude[USERS];
@@ -358,9 +341,9 @@ package csi_tests_pkg;
       cycles(LATENCY + BEATS + 2);
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Matrix engine and timing unit traffic
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Requests go out in bursts on every eighth edge, epochs halfway between
     task engine_traffic(int burst, int pause_slots, int epoch_cycles);
       int slot;
@@ -433,9 +416,9 @@ package csi_tests_pkg;
       drain(lane);
     endtask
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Counter checks
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // After settle() every counter read is exact
     task read_all_counters(int lane);
       frame_record frames[$];
@@ -452,9 +435,9 @@ package csi_tests_pkg;
         scoreboard.error($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x", what, address, seen, value));
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Start-up
-    // ==========================================================================
+    // ========================================================================
     function real random_duty();
       return 0.45 + real'($urandom_range(100, 0)) / 1000.0;
     endfunction
@@ -515,9 +498,9 @@ package csi_tests_pkg;
       end
     endfunction
 
-    // ==========================================================================
+    // ========================================================================
     // Workload
-    // ==========================================================================
+    // ========================================================================
     task line_rate_run(int reports_per_lane, int read_every_0, int read_every_1, int burst, int pause_slots,
                                  int users_0[$], int users_1[$], output int committed, output real kps);
       realtime   window_start;
@@ -558,6 +541,8 @@ package csi_tests_pkg;
       power_up();
       set_now(65470);
       void'(write(0, ADDR_ROUND_TRIP, 3));
+      void'(write(0, ADDR_K_PHASE, $urandom_range('hE000, 'h1000)));
+      void'(write(0, ADDR_K_RATE, $urandom_range('h3FFF, 'h0400) | ('h1 << $urandom_range(13, 10))));
       barrier(0);
 
       pick_users(users_0, 24, 0, no_users);
@@ -584,9 +569,9 @@ package csi_tests_pkg;
         scoreboard.error($sformatf("report rate %0.1f k/s is below the goal of 2650", kps));
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Lane clock stop and restart
-    // ==========================================================================
+    // ========================================================================
     int restart_misses;
 
     task restart_lane(int lane, int count, int users[$]);
@@ -616,10 +601,7 @@ package csi_tests_pkg;
           scoreboard.error($sformatf("%s (last byte at %0.1f ns) did not reach the core in %0.1f ns with the lane clock stopped", last.label, last.t_done, $realtime - stopped));
         end
         if ($urandom_range(3, 0) == 0)
-          if (lane == 0)
-            lanes[0].configure(lanes[0].period_ns, random_duty());
-          else
-            lanes[1].configure(lanes[1].period_ns, random_duty());
+          lanes[lane].configure(lanes[lane].period_ns, random_duty());
         start_lane(lane, real'($urandom_range(100, 0)) / 10.0);
       end
     endtask
@@ -643,16 +625,13 @@ package csi_tests_pkg;
       read_all_counters(0);
       $display("restarts: %0d per lane, %0d frames not through while stopped", 100 * scale / 100, restart_misses);
     endtask
-    // ==========================================================================
+    // ========================================================================
     // Resets
-    // ==========================================================================
+    // ========================================================================
     // Frames that would start between a reset and the lane's ready time are
     // held back, since the lane may take or ignore them.
     function void hold_lane(int lane, bit value);
-      if (lane == 0)
-        lanes[0].hold_frames = value;
-      else
-        lanes[1].hold_frames = value;
+      lanes[lane].hold_frames = value;
     endfunction
 
     task resume_lane(int lane);
@@ -854,6 +833,9 @@ package csi_tests_pkg;
           request_users('{user});
         end else begin
           core_reset_in_traffic();
+          void'(report(0, user, now_unwrapped, fresh_beam(user)));
+          barrier(0);
+          cycles(20);
           request_users('{user});
         end
       end
@@ -903,7 +885,7 @@ package csi_tests_pkg;
 
       $display("resets across a report's transfer into the core");
       transfer_sweep(2, 0, 35 * scale / 100);
-      transfer_sweep(0, 0, 30 * scale / 100);
+      transfer_sweep(0, 0, 45 * scale / 100);
 
       $display("resets while a lane clock is stopped");
       reset_while_stopped(0, 0);
@@ -912,9 +894,9 @@ package csi_tests_pkg;
       settle();
       read_all_counters(1);
     endtask
-    // ==========================================================================
+    // ========================================================================
     // Error paths
-    // ==========================================================================
+    // ========================================================================
     function byte_queue_t with_bad_crc(byte_queue_t bytes);
       int last;
       last = bytes.size() - 1;
@@ -1146,9 +1128,9 @@ package csi_tests_pkg;
           scoreboard.error($sformatf("no FIFO overflow on lane %0d, so the overflow path went untested", lane));
       end
     endtask
-    // ==========================================================================
+    // ========================================================================
     // Review findings
-    // ==========================================================================
+    // ========================================================================
     // A frame followed by exactly four idle cycles and a clock stop must reach
     // the core while the clock is stopped
     task stop_after_frame(int lane);
@@ -1159,10 +1141,7 @@ package csi_tests_pkg;
       user = 20 + lane;
       reported = report(lane, user, now_unwrapped);
       answered = read(lane, ADDR_K_PHASE, $sformatf("read before a stop on lane %0d", lane));
-      if (lane == 0)
-        lanes[0].stop_exactly(4);
-      else
-        lanes[1].stop_exactly(4);
+      lanes[lane].stop_exactly(4);
       stopped = $realtime;
       scoreboard.require_by(reported, stopped + 800.0);
       scoreboard.require_by(answered, stopped + 800.0);
@@ -1372,9 +1351,9 @@ package csi_tests_pkg;
       read_all_counters(1);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Second review cases
-    // ==========================================================================
+    // ========================================================================
     // Static channel, beam 3 at 0 degrees and beam 4 at 120 degrees
     task beam_change();
       bit [31:0] coefficient[BEAMS];

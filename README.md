@@ -20,12 +20,11 @@ the west arm, and the notch left to the epoch timing unit.
 The design is not signed off. The RTL is complete at full size with one
 rotator, placed at the specification's clock with scan flops, clock gates,
 OCV and uncertainty, and taken once through clock trees, routing, the ECO
-stage and GDS. No whole `signoff run` has been made yet. Three of the six
-testbench runs fail on checks of the testbench itself, and mutants and
-coverage wait for them. The open items stand in `signoff/pending`.
+stage and GDS. No whole `signoff run` has been made yet. All six testbench
+runs pass. The open items stand in `signoff/pending`.
 
 The table gives the targets against the measured results. Bench figures
-come from `signoff run --only bench` at commit 308145c. Layout figures come
+come from `signoff run --only bench` at commit 1d64168. Layout figures come
 from runs r02 (placement) and r03 (routed) of `runs/runs.csv`, made from
 commit cd631cc with the back-end scripts of commit e279771. Figures that
 rest on the SRAMs' typical-only view are estimates.
@@ -36,7 +35,8 @@ rest on the SRAMs' typical-only view are estimates.
 | Request latency | at most 12 cycles | 12 | bench, test=workload |
 | Core cycles per vector | 16 with one rotator | 16 | bench, test=workload |
 | Lane clock restarts | 100 per lane, no byte lost | pass | bench, test=restart |
-| Testbench runs | 6 of 6 pass | 3 of 6 (resets, errors, cases fail) | bench |
+| Testbench runs | 6 of 6 pass | 6 of 6 | bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants, in CI |
 | Placed cells | about 36,000, corrected to 39,000 | 37,151 | r02 |
 | Utilization over the L | 46% at synthesis | 46.0% synthesis, 48.8% placed | r02 |
 | Placed setup WNS, ss, func | no worse than -0.67 ns | +1.32 ns | r02 |
