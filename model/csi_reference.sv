@@ -112,7 +112,7 @@ package csi_reference;
   } user_state_t;
 
   // --------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // --------------------------------------------------------------------------
   function automatic int unsigned16(longint value);
     return int'(value & 64'hFFFF);
