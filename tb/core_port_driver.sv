@@ -9,7 +9,8 @@ package core_port_driver_pkg;
 
   class core_port_driver;
     virtual csi_core_if vif;
-    int request_edge;
+    int            request_edge;
+    request_record last_request;
 
     function new(virtual csi_core_if core_pins);
       vif = core_pins;
@@ -36,7 +37,7 @@ package core_port_driver_pkg;
       -> vif.changed;
       request_edge = sample_edge;
       @(posedge vif.core_clk);
-      void'(scoreboard.request_sampled(sample_edge, user, tag));
+      last_request = scoreboard.request_sampled(sample_edge, user, tag);
       fork
         release_request(sample_edge);
       join_none

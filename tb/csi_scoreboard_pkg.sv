@@ -89,6 +89,7 @@ package csi_scoreboard_pkg;
     realtime       t_first;
     int            first_edge;
     realtime       t_done;
+    bit            last_rising;
     realtime       latest;
     fate_e         fate;
     bit            overflow_possible;
@@ -148,6 +149,7 @@ package csi_scoreboard_pkg;
     realtime         edge_time;
     int              errors;
     bit              judging;
+    bit              in_test_mode;
     bit              core_in_reset;
     realtime         core_reset_time;
     int              core_release_edge;
@@ -981,8 +983,9 @@ package csi_scoreboard_pkg;
     // ------------------------------------------------------------------------
     // Output bus, every core cycle
     // ------------------------------------------------------------------------
+    // The interface gives no output in test mode
     function void check_output(bit valid, bit last, bit [7:0] tag, bit [63:0] data, bit [7:0] scan);
-      if (!judging)
+      if (!judging || in_test_mode)
         return;
       if (scan != 0)
         error($sformatf("scan_out 0x%02x in functional mode", scan));

@@ -606,6 +606,47 @@ package csi_tests_pkg;
       end
     endtask
 
+    // The first stage takes a pair of bytes at each rising edge, the falling
+    // edge's byte half a period after it arrived and the rising edge's byte a
+    // whole period later. A frame that ends on a falling edge is therefore
+    // published half a lane period sooner after its last byte than one that
+    // ends on a rising edge. Restarts at random delays spread the lane phase
+    // over the core clock.
+    task capture_phase(int lane, int samples);
+      real total[2];
+      int  count[2];
+      real difference;
+      total = '{0.0, 0.0};
+      count = '{0, 0};
+      for (int n = 0; n < samples; n++) begin
+        frame_record frame;
+        bit          first_rising;
+        bit          want_rising;
+        stop_lane(lane, 4);
+        #(real'($urandom_range(400, 0)) / 10.0);
+        first_rising = !lane_pins[lane].rx_clk;
+        want_rising = n % 2;
+        if (want_rising == first_rising)
+          lanes[lane].idle(1);
+        frame = read(lane, ADDR_IDENT, $sformatf("phase read %0d on lane %0d", n, lane));
+        start_lane(lane, 0.0);
+        wait_answer(frame);
+        if (!frame.emitted)
+          continue;
+        total[frame.last_rising] += frame.t_status - frame.t_done;
+        count[frame.last_rising]++;
+      end
+      if (count[0] < samples / 4 || count[1] < samples / 4) begin
+        scoreboard.error($sformatf("lane %0d phase check: %0d reads ending on a falling edge and %0d on a rising edge", lane, count[0], count[1]));
+        return;
+      end
+      difference = total[1] / count[1] - total[0] / count[0];
+      $display("lane %0d: status word %0.2f ns later after a last byte on a rising edge than on a falling edge (%0d and %0d reads)",
+               lane, difference, count[1], count[0]);
+      if (difference < 0.125 * lanes[lane].period_ns)
+        scoreboard.error($sformatf("lane %0d: frames ending on a rising edge are not published later than frames ending on a falling edge (%0.2f ns)", lane, difference));
+    endtask
+
     task test_restart();
       int users_0[$];
       int users_1[$];
@@ -624,6 +665,10 @@ package csi_tests_pkg;
       request_users(users_1);
       read_all_counters(0);
       $display("restarts: %0d per lane, %0d frames not through while stopped", 100 * scale / 100, restart_misses);
+
+      $display("byte pair order of the capture stage");
+      capture_phase(0, 40);
+      capture_phase(1, 40);
     endtask
     // ========================================================================
     // Resets
@@ -863,6 +908,153 @@ package csi_tests_pkg;
       expect_register(lane, lane == 0 ? ADDR_K_PHASE : ADDR_K_RATE, value, "write on the first edges after restart");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Core reset at the tracker's state read
+    // ------------------------------------------------------------------------
+    // A core reset clears all core logic, so the block must take the first
+    // report after it at the same edges whatever the reset interrupted. Each
+    // trial resets the core, restarts lane 0 at a fixed phase of core_clk
+    // with a probe report, and samples one request for the probe's user at a
+    // fixed edge. It returns whether that request saw the probe's commit.
+    localparam int PROBE_USER    = 42;
+    localparam int PROBE_RESTART = 60;
+
+    byte_queue_t probe_bytes;
+
+    task probe_after_reset(int reset_delay, int shift, int request_delay, output bit seen);
+      frame_record probe;
+      int          released;
+      if (reset_delay >= 0) begin
+        frame_record earlier;
+        earlier = report(0, PROBE_USER - 2, now_unwrapped, 0);
+        while (earlier.t_done < 0)
+          lane_edges(0, 1);
+        repeat (reset_delay + 1)
+          @(negedge vif.core_clk);
+      end
+      core_reset();
+      released = scoreboard.core_release_edge;
+      now_unwrapped = 0;
+      wait_lane_ready(0);
+      lanes[0].stop_at_level(4, 0);
+
+      while (scoreboard.edge_index < released + PROBE_RESTART + shift)
+        @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      probe = send(0, probe_bytes, "probe report after a core reset");
+
+      // Lane edges then fall at least 1.7 ns from every rising core edge
+      start_lane(0, 3.333);
+
+      while (scoreboard.edge_index < released + request_delay + shift - 1)
+        @(posedge vif.core_clk);
+      ports.request(PROBE_USER, $urandom_range(127, 0));
+      cycles(LATENCY + BEATS + 2);
+      seen = ports.last_request != null && ports.last_request.candidate_version.size() != 0
+          && ports.last_request.candidate_version[0].frame == probe;
+    endtask
+
+    // A reset while the tracker waits for a state read must not leave the
+    // read pending, which would hand the next report a state word early.
+    // The resets sweep the cycles around the state read of a report whose
+    // serving beam comes first, and the shifts move the probe over five
+    // phases, one more than a state read takes.
+    task reset_at_state_read(int first_delay, int last_delay);
+      bit [31:0] coefficient[BEAMS];
+      int        first_seen;
+      bit        seen;
+      foreach (coefficient[b])
+        coefficient[b] = random_coefficient();
+      coefficient[0] = polar(20000.0, 0.3);
+      probe_bytes = report_bytes(PROBE_USER, 0, 0, coefficient);
+      lanes[0].configure(20.0, 0.5);
+
+      // Edge of the first request that sees the probe after a reset at idle
+      first_seen = -1;
+      for (int delay = PROBE_RESTART + 80; delay < PROBE_RESTART + 160 && first_seen < 0; delay++) begin
+        probe_after_reset(-1, 0, delay, seen);
+        if (seen)
+          first_seen = delay;
+      end
+      if (first_seen < 0) begin
+        scoreboard.error("no request saw the probe report after a core reset at idle");
+        return;
+      end
+      $display("probe report seen from %0d edges after the core reset", first_seen);
+
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        probe_after_reset(delay, delay % 5, first_seen - 1, seen);
+        if (seen)
+          scoreboard.error($sformatf("request %0d edges after a core reset saw the probe report, which a reset at idle commits later (reset %0d cycles after a report's last byte)",
+                                     first_seen - 1 + delay % 5, delay));
+      end
+      lanes[0].configure(20.0 * (1.0 + 50.0e-6), random_duty());
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test mode
+    // ------------------------------------------------------------------------
+    function void set_test_mode(bit value);
+      vif.test_mode = value;
+      -> vif.changed;
+    endfunction
+
+    task read_bank_words(int user);
+      for (int bank = 0; bank <= 8; bank++)
+        for (int word = 2 * user; word <= 2 * user + 1; word++) begin
+          void'(write(0, ADDR_BANK_ADDRESS, bank << 9 | word));
+          void'(read(0, ADDR_BANK_DATA));
+        end
+      barrier(0);
+    endtask
+
+    // A commit that runs in test mode with scan_en low writes no memory word,
+    // since the SRAM chip selects are held inactive in test mode. A core
+    // reset then clears the valid bits but not the memory, so BANK_DATA must
+    // still show the version committed before. The user is invalid when the
+    // report arrives, so the state read that test mode spoils is not used.
+    task commit_in_test_mode();
+      int          user;
+      frame_record blocked;
+      user = 250;
+      void'(report(0, user, now_unwrapped));
+      barrier(0);
+      cycles(100);
+      request_users('{user});
+      core_reset();
+      now_unwrapped = 0;
+      fork
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+
+      // Published within three rising lane edges, committed about 40 cycles later
+      blocked = report(0, user, now_unwrapped);
+      while (blocked.t_done < 0)
+        lane_edges(0, 1);
+      lane_rising(0, 4);
+      @(negedge vif.core_clk);
+      scoreboard.in_test_mode = 1;
+      set_test_mode(1);
+      cycles(150);
+      @(negedge vif.core_clk);
+      set_test_mode(0);
+      fork
+        all_resets(4);
+        begin
+          cycles(2);
+          scoreboard.in_test_mode = 0;
+        end
+      join
+      blocked.fate = FATE_LOST;
+      now_unwrapped = 0;
+      fork
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+      read_bank_words(user);
+    endtask
+
     task test_resets();
       int users_0[$];
       int users_1[$];
@@ -891,6 +1083,12 @@ package csi_tests_pkg;
       reset_while_stopped(0, 0);
       reset_while_stopped(1, 0);
       reset_while_stopped(1, 1);
+
+      $display("core reset at the tracker's state read");
+      reset_at_state_read(0, 47);
+
+      $display("commit in test mode");
+      commit_in_test_mode();
       settle();
       read_all_counters(1);
     endtask
@@ -1556,6 +1754,26 @@ package csi_tests_pkg;
       cycles(20);
     endtask
 
+    // An all-zero serving coefficient gives the measured phase 0
+    task zero_coefficient();
+      bit [31:0] coefficient[BEAMS];
+      int        user;
+      user = 17;
+      foreach (coefficient[b])
+        coefficient[b] = random_coefficient();
+      coefficient[5] = 32'h0;
+      void'(send(0, report_bytes(user, now_unwrapped, 5, coefficient), "report with a zero serving coefficient"));
+      barrier(0);
+      cycles(20);
+      request_users('{user});
+      set_now(now_unwrapped + 3);
+      void'(report(0, user, now_unwrapped, 5));
+      barrier(0);
+      cycles(20);
+      request_users('{user});
+      read_bank_state(user);
+    endtask
+
     task test_cases();
       lanes[0].configure(20.0 * (1.0 - 70.0e-6), random_duty());
       lanes[1].configure(20.0 * (1.0 + 40.0e-6), random_duty());
@@ -1579,6 +1797,8 @@ package csi_tests_pkg;
       tracker_time_pair(6);
       $display("model counterexamples: expiry at the state read");
       expiry_at_state_read(16);
+      $display("zero serving coefficient");
+      zero_coefficient();
       settle();
       read_all_counters(0);
     endtask

@@ -25,6 +25,7 @@ package lane_driver_pkg;
     bit          running;
     bit          stop_request;
     int          stop_edges;
+    int          stop_level;
     int          idle_edges;
     int          rising_edges;
     int          edges;
@@ -42,6 +43,7 @@ package lane_driver_pkg;
       duty = 0.5;
       hold_ns = 3.0;
       stop_edges = 8;
+      stop_level = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -113,12 +115,21 @@ package lane_driver_pkg;
     // idle_cycles cycles with frame low have passed, on either level.
     task stop(int idle_cycles);
       stop_edges = 2 * idle_cycles + $urandom_range(1, 0);
+      stop_level = -1;
       stop_request = 1;
       @(stop_event);
     endtask
 
     task stop_exactly(int idle_cycles);
       stop_edges = 2 * idle_cycles;
+      stop_level = -1;
+      stop_request = 1;
+      @(stop_event);
+    endtask
+
+    task stop_at_level(int idle_cycles, bit level);
+      stop_edges = 2 * idle_cycles;
+      stop_level = level;
       stop_request = 1;
       @(stop_event);
     endtask
@@ -185,14 +196,17 @@ package lane_driver_pkg;
             current.owner.first_edge = edges;
             scoreboard.frame_started(current.owner);
           end
-          if (current.owner != null && current.last)
+          if (current.owner != null && current.last) begin
+            current.owner.last_rising = vif.rx_clk;
             scoreboard.frame_done(current.owner);
+          end
           idle_edges = current.frame ? 0 : idle_edges + 1;
           -> edge_event;
 
           half = half_period(vif.rx_clk);
           hold = (hold_ns < half / 2.0 - 0.5) ? hold_ns : half / 2.0 - 0.5;
-          if (stop_request && pending.size() == 0 && idle_edges >= stop_edges) begin
+          if (stop_request && pending.size() == 0 && idle_edges >= stop_edges
+              && (stop_level < 0 || vif.rx_clk == stop_level)) begin
             running = 0;
             #(hold);
             drive_invalid();

@@ -21,7 +21,7 @@ module output_monitor (
   // Outputs launched by a rising edge are judged half a cycle later
   always @(negedge core_clk)
     if (scoreboard != null) begin
-      if (scoreboard.judging && !scoreboard.core_in_reset
+      if (scoreboard.judging && !scoreboard.core_in_reset && !scoreboard.in_test_mode
           && ($isunknown(me_out_valid) || $isunknown(me_out_last) || $isunknown(me_out_tag)
               || $isunknown(me_out_data) || $isunknown(scan_out)))
         scoreboard.error($sformatf("unknown output: valid %b last %b tag %h data %h", me_out_valid, me_out_last, me_out_tag, me_out_data));
