@@ -38,7 +38,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # Function
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 
 # Flow through placement and its checks
 step place make place
