@@ -32,12 +32,13 @@ PLACE_DIR     := $(BUILD)/place
 
 SRAM_LEF := $(VIEWS_DIR)/sram.lef
 LIB_SRAM := $(VIEWS_DIR)/sram.lib
+CELL_LEF := $(VIEWS_DIR)/cells.lef
 NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 SETTINGS      := $(wildcard flow/settings/*.tcl)
 STAGE_SCRIPTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SCAN_SDC_FILE)
 
-export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
+export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
 export FLOW_DIR    := flow
 export OUTLINE_TCL := $(FLOORPLAN_DIR)/outline.tcl
 
@@ -50,11 +51,11 @@ all: place
 # Run-time views
 # ----------------------------------------------------------------------------
 
-views: $(SRAM_LEF) $(LIB_SRAM)
+views: $(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF)
 
-$(SRAM_LEF) $(LIB_SRAM) &: flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT)
+$(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF) &: flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT) $(SC_LEF)
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) flow/make_views.py --lef $(SRAM_LEF_KIT) --lib $(SRAM_LIB_KIT) --out $(VIEWS_DIR)
+	$(PYTHON) flow/make_views.py --lef $(SRAM_LEF_KIT) --lib $(SRAM_LIB_KIT) --cells $(SC_LEF) --out $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,7 +103,7 @@ $(EQUIV_DIR)/place/pass: $(PLACE_DIR)/$(DESIGN_TOP).def tools/equivalence_job.ya
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
-$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/outline.py \
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(NETLIST) $(CELL_LEF) flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/outline.py \
   flow/layout_data.py $(SETTINGS) $(SCAN_SDC_FILE)
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
 	$(PYTHON) flow/outline.py --settings flow/settings/floorplan.tcl --netlist $(NETLIST) --lef $(SC_LEF) \

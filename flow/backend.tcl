@@ -52,6 +52,27 @@ proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# A net that keeps a port's name after the port has moved to a buffer's net
+# joins that port again when the DEF is read back, which shorts the buffer's
+# output to its input. Such nets are renamed.
+proc free_port_names {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]core
+    while {[$block findNet $name] ne "NULL"} {
+      append name _
+    }
+    $net rename $name
+    incr count
+  }
+  return $count
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -345,6 +366,108 @@ proc limit_violations {constants} {
   set_test_constants $constants 0
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_test_constants $constants 1
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Core tree balance
+# ----------------------------------------------------------------------------
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# Cell just below the trunk on the clock path of a leaf driver, the driver
+# of its branch, or the leaf itself outside the branches
+proc branch_root {leaf} {
+  set inst [[ord::get_db_block] findInst $leaf]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [clock_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [driver_instance [$input getNet]]
+    if {$driver eq {}} {
+      break
+    }
+    if {[string match core_clock_trunk_* [$driver getName]]} {
+      return [$inst getName]
+    }
+    set inst $driver
+  }
+  return $leaf
+}
+
+# Latest core clock arrival, and the cells of a level (leaf drivers or
+# branch drivers) whose sinks arrive earlier than the skew aim allows,
+# each with its earliest and latest sink
+proc early_groups {skew level} {
+  set latencies [clock_latencies func_slow core_clk [clock_sinks]]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set roots {}
+  set groups {}
+  dict for {pin latency} $latencies {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    if {$level eq "branch"} {
+      if {![dict exists $roots $driver]} {
+        dict set roots $driver [branch_root $driver]
+      }
+      set driver [dict get $roots $driver]
+    }
+    if {![dict exists $groups $driver]} {
+      dict set groups $driver [list $latency $latency]
+    }
+    lassign [dict get $groups $driver] low high
+    dict set groups $driver [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+  }
+  set early {}
+  dict for {driver range} $groups {
+    if {[lindex $range 0] < $latest - $skew} {
+      lappend early $driver {*}$range
+    }
+  }
+  list $latest $early
+}
+
+# One delay cell ahead of each early cell of a level: the shortest that
+# lifts its earliest sink to the aim, or else the longest that keeps its
+# latest sink no later than the latest of the tree
+proc balance_clock {skew cells level} {
+  set block [ord::get_db_block]
+  lassign [early_groups $skew $level] latest early
+  set count 0
+  foreach {driver low high} $early {
+    set need [expr {$latest - $skew - $low}]
+    set room [expr {$latest - $high}]
+    set chosen {}
+    foreach {cell delay} $cells {
+      if {$delay <= $room && ($chosen eq {} || [lindex $chosen 1] < $need)} {
+        set chosen [list $cell $delay]
+      }
+    }
+    if {$chosen eq {}} {
+      continue
+    }
+    set inst [$block findInst $driver]
+    set input [clock_input $inst]
+    lassign [pin_point $input] x y
+    set held [expr {[string match core_clock_* $driver] || [string match clock_balance* $driver]}]
+    if {$held} {
+      unset_dont_touch [get_cells $driver]
+    }
+    set cell [insert_buffer -buffer_cell [lindex $chosen 0] -load_pins [list [pin_name $input]] \
+      -location [list $x $y] -buffer_name clock_balance -net_name clock_balance]
+    set_dont_touch [get_cells [get_full_name $cell]]
+    if {$held} {
+      set_dont_touch [get_cells $driver]
+    }
+    incr count
+  }
   return $count
 }
 

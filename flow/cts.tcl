@@ -76,6 +76,7 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm X] connect $port_net
   place_in_row $buffer {*}[port_point $bterm]
 }
+puts "ports: [free_port_names] nets renamed that kept a moved port's name"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -260,15 +261,27 @@ dict for {branch pins} $branch_pins {
 # The lane clock muxes take the test clock from the pin by a run of their
 # own along the south edge, so that in shift the lane flops, which sit
 # behind the mux and their lane's tree, see about the core flops' latency.
+# Its stages are short and strong, since in shift the lane flops pull the
+# mean clock arrival that the output ports count from, and a late run
+# failed the hold of the outputs.
 set points [lmap pin $test_pins {pin_point [[$block findInst [file dirname $pin]] findITerm A1]}]
 set x [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2.0}]
 set y [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2.0}]
 set channel [lindex $channels 0]
 set run [buffer_run $test_pins [list $trunk_x $trunk_y $channel $trunk_y $channel $y $x $y] \
-  $test_clock_cell $branch_length core_clock_test]
+  $test_clock_cell $test_run_length core_clock_test]
 lappend trunk_cells {*}$run
 puts $branches [format "%-8s %6d %9.1f %9.1f %8d" test [llength $test_pins] $x $y [llength $run]]
 close $branches
+
+# The runs' wires are twice as wide and twice as far apart as the layer's
+# own, as the single wire from a branch driver to the arm's root, 1.4 mm
+# long, broke the 0.5 ns slew limit at ss, and a repeater in it made the
+# arm the latest branch.
+create_ndr -name clock_run -width *$run_wire_scale -spacing *$run_wire_scale
+foreach inst $trunk_cells {
+  assign_ndr -ndr clock_run -net [[[$inst findITerm X] getNet] getName]
+}
 
 legalize
 fix_cells [concat $capture_cells $trunk_cells]
@@ -299,10 +312,48 @@ set tree_nets [lmap net [concat $branch_nets $lane_clock_nets] {$net getName}]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -max_skew $tree_max_skew \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
 
-# The branch trees differ in depth. A last pass on the net from the trunk
-# to the branch drivers delays the branches that come out early.
+# A pass on the hub net sizes the branch trees as one. The delay buffers
+# that it puts ahead of the branch drivers are taken out again: the branch
+# wires come out up to 75% heavier once routed, so a balance on estimates
+# delayed every branch but one by 0.4 ns, and the routed tree missed its
+# insertion limit. Early branches get their delay on global routes instead.
 clock_tree_synthesis -clk_nets [list [$hub_net getName]] -buf_list $tree_buffers -max_skew $tree_max_skew \
   -apply_ndr none
+
+foreach inst $trunk_cells {
+  set input [$inst findITerm A]
+  if {[string match core_clock_trunk_* [$inst getName]] || [$input getNet] eq $hub_net} {
+    continue
+  }
+  set driver [driver_instance [$input getNet]]
+  if {$driver eq {} || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  unset_dont_touch [get_cells [$inst getName]]
+  $input disconnect
+  $input connect $hub_net
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*core_clock_trunk_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
 legalize
 
 # ----------------------------------------------------------------------------

@@ -28,17 +28,18 @@ set_mode func
 # extraction, which drops the router's patches, so the last database
 # written is the final layout.
 proc save_layout {stage_dir top} {
+  free_port_names
   detailed_route -check_only -output_drc $stage_dir/drc.rpt
   write_db  $stage_dir/$top.odb
   write_def $stage_dir/$top.def
 }
 
 # Scenes and limits that miss, and antennas
-proc misses {scenes constants} {
+proc misses {scenes constants setup_margin} {
   set found {}
   foreach scene $scenes {
     set object [get_scenes $scene]
-    if {[sta::worst_slack_scene $object max] * 1e9 < 0} {
+    if {[sta::worst_slack_scene $object max] * 1e9 < $setup_margin} {
       lappend found "$scene setup"
     }
     if {[sta::worst_slack_scene $object min] * 1e9 < 0} {
@@ -54,60 +55,6 @@ proc misses {scenes constants} {
     lappend found "$antennas antennas"
   }
   return $found
-}
-
-# Latest core clock arrival, and the drivers of the leaves that arrive
-# earlier than the skew aim allows, each with its earliest and latest sink
-proc early_leaves {skew} {
-  set latencies [clock_latencies func_slow core_clk [clock_sinks]]
-  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-  set leaves {}
-  dict for {pin latency} $latencies {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
-    if {![dict exists $leaves $driver]} {
-      dict set leaves $driver [list $latency $latency]
-    }
-    lassign [dict get $leaves $driver] low high
-    dict set leaves $driver [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
-  }
-  set early {}
-  dict for {driver range} $leaves {
-    if {[lindex $range 0] < $latest - $skew} {
-      lappend early $driver {*}$range
-    }
-  }
-  list $latest $early
-}
-
-# One delay cell ahead of each early leaf: the shortest that lifts its
-# earliest sink to the aim, or else the longest that keeps its latest sink
-# no later than the latest of the tree
-proc balance_leaves {skew cells} {
-  set block [ord::get_db_block]
-  lassign [early_leaves $skew] latest early
-  set count 0
-  foreach {driver low high} $early {
-    set need [expr {$latest - $skew - $low}]
-    set room [expr {$latest - $high}]
-    set chosen {}
-    foreach {cell delay} $cells {
-      if {$delay <= $room && ($chosen eq {} || [lindex $chosen 1] < $need)} {
-        set chosen [list $cell $delay]
-      }
-    }
-    if {$chosen eq {}} {
-      continue
-    }
-    set inst [$block findInst $driver]
-    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
-    lassign [pin_point [$inst findITerm $input]] x y
-    set cell [insert_buffer -buffer_cell [lindex $chosen 0] -load_pins [list $driver/$input] \
-      -location [list $x $y] -buffer_name clock_balance -net_name clock_balance]
-    set_dont_touch [get_cells [get_full_name $cell]]
-    incr count
-  }
-  return $count
 }
 
 # Clock nets whose driver breaks the slew limit get a second driver of the
@@ -179,8 +126,8 @@ report_slacks $stage_dir/slack_routed.rpt $scenes
 # ----------------------------------------------------------------------------
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set found [misses $scenes $test_constants]
-  set early [llength [lindex [early_leaves $balance_skew] 1]]
+  set found [misses $scenes $test_constants $eco_setup_margin]
+  set early [llength [lindex [early_groups $balance_skew leaf] 1]]
   if {$early > 0} {
     lappend found "[expr {$early / 3}] early clock leaves"
   }
@@ -194,7 +141,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   puts "eco round $round: [split_slow_clock_nets] clock nets split for slew"
   if {$early > 0} {
-    puts "eco round $round: [balance_leaves $balance_skew $balance_cells] delay cells in the core tree"
+    set branches [balance_clock $balance_skew $balance_cells branch]
+    set leaves [balance_clock $balance_skew $balance_cells leaf]
+    puts "eco round $round: $branches branch and $leaves leaf delay cells in the core tree"
   }
   repair_limits $test_constants $repair_slew_margin $repair_cap_margin
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap -few_cells
@@ -213,6 +162,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   save_layout $stage_dir $top
   extract_corners $stage_dir
 }
+
+# ----------------------------------------------------------------------------
+# Antennas on the final wires
+# ----------------------------------------------------------------------------
+
+# Sign-off's check read a few nets up to 3% over a ratio that the flow's own
+# check passed, so the final wires get diodes within the margin as well.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  remove_fillers
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  legalize_changed $snapshot
+  set touched [destroy_touched_wires $snapshot]
+  global_route -end_incremental -allow_congestion
+  puts "antenna round $round: $touched nets routed again"
+  if {$touched > 0} {
+    global_connect
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -verbose 1
+  }
+  filler_placement $filler_cells
+  global_connect
+  if {$touched == 0} {
+    break
+  }
+}
+save_layout $stage_dir $top
+extract_corners $stage_dir
 
 # ----------------------------------------------------------------------------
 # Checks and reports

@@ -16,7 +16,7 @@ source $::env(OUTLINE_TCL)
 # ----------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_liberty $::env(LIB_SLOW)
 read_liberty $::env(LIB_SRAM)

@@ -30,7 +30,10 @@ report_slacks $stage_dir/slack_global.rpt $scenes
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_limits $test_constants $repair_slew_margin $repair_cap_margin
+set branches [balance_clock $route_balance_skew $balance_cells branch]
+set leaves [balance_clock $route_balance_skew $balance_cells leaf]
+puts "global route: $branches branch and $leaves leaf delay cells in the core tree"
+repair_limits $test_constants $route_slew_margin $repair_cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -few_cells
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
@@ -92,6 +95,7 @@ set faults [check_wiring]
 set markers [drc_count $stage_dir/drc.rpt]
 puts "routing: $markers router violations, $antennas antenna violations, $faults wiring faults"
 
+free_port_names
 write_db      $stage_dir/$top.odb
 write_def     $stage_dir/$top.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $stage_dir/$top.v

@@ -10,10 +10,12 @@
 set core_clock_port     core_clk
 set trunk_cell          sky130_fd_sc_hd__clkbuf_16
 set branch_cell         sky130_fd_sc_hd__clkbuf_16
-set test_clock_cell     sky130_fd_sc_hd__clkbuf_8
+set test_clock_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_pin_rows      2
 set trunk_length        1200.0
 set branch_length       1600.0
+set test_run_length     800.0
+set run_wire_scale      2
 set lane_edge_width     450.0
 
 # ----------------------------------------------------------------------------

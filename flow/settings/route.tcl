@@ -19,6 +19,10 @@ set critical_net_share  0
 set route_setup_limit   -0.10
 set route_hold_limit    0.0
 
+# Sign-off's extraction read routed slews up to 25% above the estimates on
+# global routes, so the repair there aims 20% under the limit.
+set route_slew_margin   20
+
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
@@ -50,15 +54,24 @@ set filler_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_
 
 # The ECO holds data slews to a tighter limit than the constraints' 0.5 ns,
 # as sign-off's extraction read some routed nets up to 25% slower. Clock
-# nets keep the constraints' limit, as a clock gate cannot be split.
+# nets keep the constraints' limit, as a clock gate cannot be split. The
+# setup margin covers the 36 ps by which sign-off read the worst routed path
+# slower than the flow.
 set eco_max_slew        0.45
 set eco_clock_slew      0.50
-set eco_setup_margin    0.02
+set eco_setup_margin    0.06
 set eco_hold_margin     0.05
 set eco_rounds          6
+set antenna_rounds      3
 
-# Early leaves of the core tree get one delay cell each, chosen from these
-# by their delay at the slow corner, until the core skew is within the aim.
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# Early branches, then early leaves, of the core tree get one delay cell
+# each, chosen from these by their delay at the slow corner, until the core
+# skew is within the aim: on global routes first, then on the routed wires.
+set route_balance_skew  0.45
 set balance_skew        0.45
 set balance_cells {
   sky130_fd_sc_hd__clkbuf_2        0.16
