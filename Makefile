@@ -30,17 +30,21 @@ GLOBAL_DIR    := $(BUILD)/global
 SCAN_DIR      := $(BUILD)/scan
 PLACE_DIR     := $(BUILD)/place
 
-SRAM_LEF := $(VIEWS_DIR)/sram.lef
-LIB_SRAM := $(VIEWS_DIR)/sram.lib
-CELL_LEF := $(VIEWS_DIR)/cells.lef
-NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
-
-SETTINGS      := $(wildcard flow/settings/*.tcl)
-STAGE_SCRIPTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SCAN_SDC_FILE)
+SRAM_LEF      := $(VIEWS_DIR)/sram.lef
+LIB_SRAM      := $(VIEWS_DIR)/sram.lib
+CELL_LEF      := $(VIEWS_DIR)/cells.lef
+NETLIST       := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 
 export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
 export FLOW_DIR    := flow
 export OUTLINE_TCL := $(FLOORPLAN_DIR)/outline.tcl
+
+SETTINGS     := $(wildcard flow/settings/*.tcl)
+STAGE_INPUTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILE) $(SCAN_SDC_FILE) $(SRAM_LEF) $(LIB_SRAM) \
+  $(OUTLINE_TCL)
+
+include flow/content.mk
 
 .PHONY: all views synth equiv equiv-place floorplan global scan place image check check-bad record early clean
 .DELETE_ON_ERROR:
@@ -53,7 +57,9 @@ all: place
 
 views: $(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF)
 
-$(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF) &: flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT) $(SC_LEF)
+INPUTS.views := flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT) $(SC_LEF)
+
+$(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF) &: $(call stamp,views)
 	mkdir -p $(VIEWS_DIR)
 	$(PYTHON) flow/make_views.py --lef $(SRAM_LEF_KIT) --lib $(SRAM_LIB_KIT) --cells $(SC_LEF) --out $(VIEWS_DIR)
 
@@ -63,13 +69,17 @@ $(SRAM_LEF) $(LIB_SRAM) $(CELL_LEF) &: flow/make_views.py $(SRAM_LEF_KIT) $(SRAM
 
 synth: $(NETLIST)
 
-$(NETLIST): $(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(LIB_SRAM) $(SRAM_LEF)
+INPUTS.synth := $(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(LIB_SRAM) $(SRAM_LEF) \
+  flow/synchronizers.py flow/settings.py flow/settings/scan.tcl
+
+$(NETLIST) $(SYNCHRONIZERS) &: $(call stamp,synth)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR))
-	$(PYTHON) flow/cell_area.py --netlist $@ --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) | tee $(SYNTH_DIR)/cells.txt
+	$(PYTHON) flow/cell_area.py --netlist $(NETLIST) --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
+	  | tee $(SYNTH_DIR)/cells.txt
 	$(call elaborate,$(SYNTH_DIR)/hierarchy.v)
 	$(PYTHON) flow/synchronizers.py --hierarchy $(SYNTH_DIR)/hierarchy.v --top $(DESIGN_TOP) \
-	  --settings flow/settings/scan.tcl --out $(SYNTH_DIR)/synchronizers.txt
+	  --settings flow/settings/scan.tcl --out $(SYNCHRONIZERS)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -79,7 +89,9 @@ equiv: $(EQUIV_DIR)/synth/pass
 
 equiv-place: $(EQUIV_DIR)/place/pass
 
-$(EQUIV_DIR)/synth/pass: $(NETLIST) tools/equivalence_job.yaml
+INPUTS.equiv := $(NETLIST) $(DESIGN_FILES) $(LIB_SRAM) tools/equivalence_job.yaml
+
+$(EQUIV_DIR)/synth/pass: $(call stamp,equiv)
 	rm -rf $(@D) && mkdir -p $(@D)/inputs
 	$(call reference,$(@D)/inputs/reference.v,)
 	cp $(NETLIST) $(@D)/inputs/netlist.v
@@ -87,9 +99,12 @@ $(EQUIV_DIR)/synth/pass: $(NETLIST) tools/equivalence_job.yaml
 	$(call prove,$(@D))
 	touch $@
 
+INPUTS.equiv-place := $(PLACE_DIR)/$(DESIGN_TOP).v $(DESIGN_FILES) $(LIB_SRAM) tools/equivalence_job.yaml \
+  flow/drop_port.py
+
 # The chains drive scan_out, which the RTL ties low, so the port is taken off
 # both sides and the proof holds scan_en low.
-$(EQUIV_DIR)/place/pass: $(PLACE_DIR)/$(DESIGN_TOP).def tools/equivalence_job.yaml flow/drop_port.py
+$(EQUIV_DIR)/place/pass: $(call stamp,equiv-place)
 	rm -rf $(@D) && mkdir -p $(@D)/inputs
 	$(call reference,$(@D)/inputs/reference.v,scan_out)
 	$(PYTHON) flow/drop_port.py --port scan_out $(PLACE_DIR)/$(DESIGN_TOP).v > $(@D)/inputs/netlist.v
@@ -103,8 +118,10 @@ $(EQUIV_DIR)/place/pass: $(PLACE_DIR)/$(DESIGN_TOP).def tools/equivalence_job.ya
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
-$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(NETLIST) $(CELL_LEF) flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/outline.py \
-  flow/layout_data.py $(SETTINGS) $(SCAN_SDC_FILE)
+INPUTS.floorplan := $(NETLIST) $(CELL_LEF) flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/outline.py \
+  flow/layout_data.py flow/settings.py $(SETTINGS) $(SDC_FILE) $(SCAN_SDC_FILE) $(SRAM_LEF) $(LIB_SRAM)
+
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(OUTLINE_TCL) &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
 	$(PYTHON) flow/outline.py --settings flow/settings/floorplan.tcl --netlist $(NETLIST) --lef $(SC_LEF) \
 	  --out $(FLOORPLAN_DIR) | tee $(FLOORPLAN_DIR)/outline.txt
@@ -116,22 +133,28 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(NETLIST) $(CELL_LEF) flow/floorplan.tcl fl
 
 global: $(GLOBAL_DIR)/$(DESIGN_TOP).odb
 
-$(GLOBAL_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb flow/global.tcl $(STAGE_SCRIPTS)
+INPUTS.global := $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb flow/global.tcl $(STAGE_INPUTS)
+
+$(GLOBAL_DIR)/$(DESIGN_TOP).odb: $(call stamp,global)
 	rm -rf $(GLOBAL_DIR) && mkdir -p $(GLOBAL_DIR)
-	STAGE_DIR=$(GLOBAL_DIR) INPUT_DB=$< $(call layout,flow/global.tcl,$(GLOBAL_DIR))
+	STAGE_DIR=$(GLOBAL_DIR) INPUT_DB=$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(call layout,flow/global.tcl,$(GLOBAL_DIR))
 
 scan: $(SCAN_DIR)/$(DESIGN_TOP).odb
 
-$(SCAN_DIR)/$(DESIGN_TOP).odb: $(GLOBAL_DIR)/$(DESIGN_TOP).odb flow/scan_stitch.tcl $(STAGE_SCRIPTS)
+INPUTS.scan := $(GLOBAL_DIR)/$(DESIGN_TOP).odb $(SYNCHRONIZERS) flow/scan_stitch.tcl $(STAGE_INPUTS)
+
+$(SCAN_DIR)/$(DESIGN_TOP).odb: $(call stamp,scan)
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$< SYNCHRONIZERS=$(SYNTH_DIR)/synchronizers.txt \
+	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb SYNCHRONIZERS=$(SYNCHRONIZERS) \
 	  $(call layout,flow/scan_stitch.tcl,$(SCAN_DIR))
 
 place: $(PLACE_DIR)/$(DESIGN_TOP).def
 
-$(PLACE_DIR)/$(DESIGN_TOP).def: $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/timing_summary.py $(STAGE_SCRIPTS)
+INPUTS.place := $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/timing_summary.py $(STAGE_INPUTS)
+
+$(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DESIGN_TOP).v &: $(call stamp,place)
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
-	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< $(call layout,flow/place.tcl,$(PLACE_DIR))
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(SCAN_DIR)/$(DESIGN_TOP).odb $(call layout,flow/place.tcl,$(PLACE_DIR))
 	$(PYTHON) flow/cell_area.py --netlist $(PLACE_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
 	  | tee $(PLACE_DIR)/cells.txt
 	cat $(PLACE_DIR)/wns.rpt $(PLACE_DIR)/tns.rpt $(PLACE_DIR)/hold_wns.rpt
@@ -143,9 +166,11 @@ $(PLACE_DIR)/$(DESIGN_TOP).def: $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flo
 
 image: doc/layout.png
 
-doc/layout.png: $(PLACE_DIR)/$(DESIGN_TOP).def flow/image.py flow/layout_data.py
+INPUTS.image := $(PLACE_DIR)/$(DESIGN_TOP).def $(SRAM_LEF) flow/image.py flow/layout_data.py
+
+doc/layout.png: $(call stamp,image)
 	mkdir -p doc
-	$(KLAYOUT_PYTHON) flow/image.py --def $< --lef $(SC_LEF) $(SRAM_LEF) --out $@
+	$(KLAYOUT_PYTHON) flow/image.py --def $(PLACE_DIR)/$(DESIGN_TOP).def --lef $(SC_LEF) $(SRAM_LEF) --out $@
 
 check: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings --outline $(FLOORPLAN_DIR)/outline.json \

@@ -20,9 +20,10 @@ SRAM_GDS         := $(KIT)/sky130_sram_macros/gds/$(MACRO).gds
 LAYER_TECH       := $(PLATFORM_DIR)/sky130hd.lyt
 LAYER_PROPERTIES := $(PLATFORM_DIR)/sky130hd.lyp
 
-CTS_SCRIPTS   := flow/corners.tcl flow/backend.tcl flow/checks.tcl flow/settings/floorplan.tcl \
-  flow/settings/place.tcl flow/settings/cts.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE)
-ROUTE_SCRIPTS := $(CTS_SCRIPTS) flow/settings/route.tcl
+CTS_INPUTS   := flow/corners.tcl flow/backend.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+  flow/settings/scan.tcl flow/settings/cts.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE) $(SRAM_LEF) $(LIB_SRAM) \
+  $(OUTLINE_TCL)
+ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl
 
 export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
@@ -34,7 +35,9 @@ export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
 cts: $(CTS_DIR)/$(DESIGN_TOP).def
 
-$(CTS_DIR)/$(DESIGN_TOP).def: $(PLACE_DIR)/$(DESIGN_TOP).def flow/cts.tcl $(CTS_SCRIPTS)
+INPUTS.cts := $(PLACE_DIR)/$(DESIGN_TOP).odb flow/cts.tcl $(CTS_INPUTS)
+
+$(CTS_DIR)/$(DESIGN_TOP).def $(CTS_DIR)/$(DESIGN_TOP).odb &: $(call stamp,cts)
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb $(call layout,flow/cts.tcl,$(CTS_DIR))
 	$(PYTHON) flow/cell_area.py --netlist $(CTS_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
@@ -48,7 +51,9 @@ $(CTS_DIR)/$(DESIGN_TOP).def: $(PLACE_DIR)/$(DESIGN_TOP).def flow/cts.tcl $(CTS_
 
 route: $(ROUTE_DIR)/$(DESIGN_TOP).def
 
-$(ROUTE_DIR)/$(DESIGN_TOP).def: $(CTS_DIR)/$(DESIGN_TOP).def flow/route.tcl $(ROUTE_SCRIPTS)
+INPUTS.route := $(CTS_DIR)/$(DESIGN_TOP).odb flow/route.tcl $(ROUTE_INPUTS)
+
+$(ROUTE_DIR)/$(DESIGN_TOP).def $(ROUTE_DIR)/$(DESIGN_TOP).odb &: $(call stamp,route)
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/$(DESIGN_TOP).odb $(call layout,flow/route.tcl,$(ROUTE_DIR))
 	$(PYTHON) flow/cell_area.py --netlist $(ROUTE_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
@@ -62,7 +67,9 @@ $(ROUTE_DIR)/$(DESIGN_TOP).def: $(CTS_DIR)/$(DESIGN_TOP).def flow/route.tcl $(RO
 
 eco: $(ECO_DIR)/$(DESIGN_TOP).def
 
-$(ECO_DIR)/$(DESIGN_TOP).def: $(ROUTE_DIR)/$(DESIGN_TOP).def flow/eco.tcl $(ROUTE_SCRIPTS)
+INPUTS.eco := $(ROUTE_DIR)/$(DESIGN_TOP).odb flow/eco.tcl $(ROUTE_INPUTS)
+
+$(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v &: $(call stamp,eco)
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb $(call layout,flow/eco.tcl,$(ECO_DIR))
 	$(PYTHON) flow/cell_area.py --netlist $(ECO_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
@@ -76,18 +83,24 @@ $(ECO_DIR)/$(DESIGN_TOP).def: $(ROUTE_DIR)/$(DESIGN_TOP).def flow/eco.tcl $(ROUT
 
 gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
-$(FINAL_DIR)/$(DESIGN_TOP).def: $(ECO_DIR)/$(DESIGN_TOP).def
+INPUTS.final := $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v
+
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(call stamp,final)
 	mkdir -p $(FINAL_DIR)
 	cp $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
-	cp $< $@
+	cp $(ECO_DIR)/$(DESIGN_TOP).def $@
 
-$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
-	$(call stream,$<,$@,$(FINAL_DIR)/gds.log)
+INPUTS.gds := $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(call stamp,gds)
+	$(call stream,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FINAL_DIR)/gds.log)
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/picture.py
-	$(call picture,$<,$@)
+INPUTS.picture := $(FINAL_DIR)/$(DESIGN_TOP).gds flow/picture.py
+
+$(FINAL_DIR)/layout.png: $(call stamp,picture)
+	$(call picture,$(FINAL_DIR)/$(DESIGN_TOP).gds,$@)
 
 # ----------------------------------------------------------------------------
 # Sign-off of timing and limits

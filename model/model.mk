@@ -26,8 +26,10 @@ model-tool:
 $(MODEL_BUILD):
 	mkdir -p $@
 
-$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-tool $(MODEL_BUILD)
-	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+$(foreach name,$(MODEL_NAMES),$(eval INPUTS.model-$(name) := $(MODEL_SOURCE)/$(name).m))
+
+$(MODEL_BUILD)/%.c: $(call stamp,model-%) | model-tool $(MODEL_BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $(MODEL_SOURCE)/$*.m
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
