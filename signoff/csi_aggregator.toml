@@ -26,12 +26,20 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout is made with a run-time copy of the SRAM's LEF that gives each
+# input pin a gate area, which the kit's LEF lacks, so that the antenna
+# rules cover the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/views/sram.lef"
 
 [[timing.macro_pin]]
 name   = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*"]
 reason = "The SRAM view gives its address and mask pins a 0.04 ns slew limit, the edge of its characterized range, which no kit cell meets at any load. These pins are held to the design limit of 0.5 ns that the SDC sets, the view's own limit for its other pins."
+
+[[timing.offset]]
+name   = ["u_lane*.capture.rise_capture*", "u_lane*.capture.fall_capture*"]
+reason = "The 36 lane capture flops take the DDR data against the forwarded clock at the pin. Each lane clock reaches them from its mux by a one-level branch, with a delay stage of the mux's cell on each data bit, while the lane's other registers sit behind the FIFO row gates and a deeper tree. The capture flops are therefore clocked about 1.7 ns before the mean of their clock at ss. Their window against the pin is judged by the project's capture-margin table at ss and ff."
 
 # ----------------------------------------------------------------------------
 # Resets
