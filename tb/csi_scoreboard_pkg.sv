@@ -983,9 +983,11 @@ package csi_scoreboard_pkg;
     // ------------------------------------------------------------------------
     // Output bus, every core cycle
     // ------------------------------------------------------------------------
-    // The interface gives no output in test mode
+    // The interface gives no output in test mode. The falling edge at time
+    // zero comes before the netlist has taken any input, so a gate-level run
+    // from an all-ones start would be judged on its start state there.
     function void check_output(bit valid, bit last, bit [7:0] tag, bit [63:0] data, bit [7:0] scan);
-      if (!judging || in_test_mode)
+      if (!judging || in_test_mode || edge_index == 0)
         return;
       if (scan != 0)
         error($sformatf("scan_out 0x%02x in functional mode", scan));
