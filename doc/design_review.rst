@@ -88,15 +88,17 @@ The findings of the first review are listed below.
      - Macros stay in R0 and MX, in two rows of four in the bottom strip with
        the read faces toward a central channel, and the tracker bank in the
        west arm.
-     - floorplan check in CI (orientation) and the grid check; grid and
-       drop in the first full sign-off run
+     - floorplan check in CI (orientation); sign-off's grid, macros and
+       ir checks on run r05 pass, with the static drop within 3% on both
+       rails
    * - 7
      - With the macros along the south edge, the planned core_clk pin lay
        under a macro.
      - minor
      - core_clk enters in the south channel between the second and third
        bank columns.
-     - floorplan check in CI (pin sides); clock tree report
+     - floorplan check in CI (pin sides); clock tree report of run r05,
+       skew 0.554 ns passes, insertion 3.589 ns misses 3.5 ns
    * - 8
      - An 8-bit read tag collided with the status marker in tag bit 7, and
        the last flag stayed on beat 7 with one rotator.
@@ -112,8 +114,8 @@ The findings of the first review are listed below.
      - minor
      - Each data input passes a matching delay stage of the clock mux's cell
        type.
-     - capture-margin table at ss and ff from extracted timing (first full
-       pass)
+     - capture-margin table at ss and ff from extracted timing of run
+       r05, -0.575 to -0.164 ns on all 36 flops
 
 3. Second review
 ================

@@ -362,7 +362,11 @@ word B, so a state read can also delay a commit by one cycle.
 The SRAM read data appears after the falling edge of the capturing clock, with
 a clock-to-output of about 0.53 ns at the typical corner. That leaves
 6.667 - 0.53 x 1.1 - 0.4 = 5.7 ns to the read register, less its setup, so
-each read register sits at its macro's pins with no logic in front of it.
+no logic stands in front of a read register. The read registers are placed
+freely near their macros. Fenced into rows along the data pins, they crowded
+the gaps below the notch and at the inside corner, where the write
+connections already fill the horizontal tracks, and global routing
+overflowed (runs f02 and f03).
 
 6. Floorplan
 ============
@@ -388,7 +392,7 @@ Utilization, placed (run r02)  48.8%
 =============================  ====================================
 
 The die is drawn as a rectilinear polygon, so the notch has no rows, cells
-or grid.
+or grid. The outline is fixed at RTL freeze (section 10).
 
 6.2 Macros
 ----------
@@ -536,3 +540,23 @@ falling-edge capture to first stage  9.0 ns
 crossings and synchronizer inputs    one core_clk period, no hold check
 shift                                40 ns
 ===================================  ===========================================
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 361b642, which builds the block with one
+rotator. Coverage stands at 99.24% of lines and 99.20% of branches in the
+sign-off coverage check, above the 90% that freeze requires. The outline
+that the utilization gave is fixed with it.
+
+=============================  ====================================
+Item                           Value
+=============================  ====================================
+Bounding box                   3,602.72 x 2,404.48 um
+Notch (northeast corner)       x above 1,801.36 um, y above 1,202.24 um
+Die area of the L              6.497 mm2
+Core area of the L             6.431 mm2
+=============================  ====================================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and the README names it.

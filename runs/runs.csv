@@ -23,3 +23,8 @@ g01_global_route_capacity,route,0.30,0.00,0.10,0,17,555399,45597
 e01_routed_clock_balance,eco,0.03,0.00,0.11,0,17,557515,46021
 q01_quick_signoff,eco,0.11,0.00,0.12,0,17,559955,46764
 r03_one_rotator_routed,eco,-0.03,-0.05,0.10,0,17,563998,40901
+r04_branch_balance,eco,0.09,0.00,0.14,0,17,563113,40842
+f02_read_fences,route,-,-,-,1430,-,460539,37341
+f03_fences_notch_free,route,-,-,-,113,-,-,-
+f04_fences_north_free,route,-,-,-,443,-,-,-
+r05_signoff_fixes,eco,0.35,0.00,0.14,0,17,564787,41098

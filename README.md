@@ -11,23 +11,38 @@ signed off at 75 MHz at ss_100C_1v60.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed GDS of run r03, made by `make final`: the
+The picture shows the routed GDS of run r05, made by `make final`: the
 eight vector banks in two rows around the read channel, the tracker bank in
 the west arm, and the notch left to the epoch timing unit.
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size with one
-rotator, placed at the specification's clock with scan flops, clock gates,
-OCV and uncertainty, and taken once through clock trees, routing, the ECO
-stage and GDS. No whole `signoff run` has been made yet. All six testbench
-runs pass. The open items stand in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit 361b642, with the
+outline of the specification, section 10 (bounding box 3,602.72 x 2,404.48
+um, notch above x 1,801.36 um and y 1,202.24 um, L core area 6.431 mm2).
+The whole `signoff run signoff/csi_aggregator.toml --record` on run r05 (layout
+from commit f7fdec4) ends in SIGNOFF FAIL only on stale pending rows, which
+are now removed, and leaves three items open: one clock pin over the slew
+limit, the gate-level runs from an all-ones start, and the project's core
+insertion limit. The open items stand in `signoff/pending` and the list
+below.
 
-The table gives the targets against the measured results. Bench figures
-come from `signoff run --only bench` at commit 1d64168. Layout figures come
-from runs r02 (placement) and r03 (routed) of `runs/runs.csv`, made from
-commit cd631cc with the back-end scripts of commit e279771. Figures that
-rest on the SRAMs' typical-only view are estimates.
+- electrical: the 1.4 mm wire from a branch driver to the west arm's root
+  has a slew of 0.631 ns at ss, against 0.5 ns. A repeater in it made the
+  arm the latest branch, and doubled wire width and spacing did not help.
+- gatesim: every run passed from three random start states, but each failed
+  from the all-ones start at the falling edge at time zero, where the bench
+  judged scan_out before the netlist had taken any input. The bench now
+  judges from the first core edge (commit 87025c2), and the gate-level runs
+  have not been repeated on it.
+- clock-report (the project's own check): core_clk insertion is 3.589 ns at
+  ss with the 5% late derate, against 3.5 ns. Run r04 met it with 3.428 ns
+  before the changes above.
+
+The table gives the targets against the measured results. Bench, coverage
+and mutant figures come from the whole sign-off run on commit 793a084.
+Layout figures come from run r05 of `runs/runs.csv`. Figures that rest on
+the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,28 +51,35 @@ rest on the SRAMs' typical-only view are estimates.
 | Core cycles per vector | 16 with one rotator | 16 | bench, test=workload |
 | Lane clock restarts | 100 per lane, no byte lost | pass | bench, test=restart |
 | Testbench runs | 6 of 6 pass | 6 of 6 | bench |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants, in CI |
-| Placed cells | about 36,000, corrected to 39,000 | 37,151 | r02 |
+| Coverage, lines / branches | 90% | 99.24% / 99.20% | coverage, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants, in CI |
+| Placed cells | about 36,000, corrected to 39,000 | 37,151 | r02, r05 |
 | Utilization over the L | 46% at synthesis | 46.0% synthesis, 48.8% placed | r02 |
-| Placed setup WNS, ss, func | no worse than -0.67 ns | +1.32 ns | r02 |
-| Floorplan and scan check | 7 items | 7 of 7 | r02 |
-| Equivalence, placed netlist to RTL | proved | proved | r02 |
-| Scan shift, 8 chains | every bit back | 8 of 8 | r02 |
-| Four-state reset check | no unknown output | pass | r02 |
-| Routed setup slack, every mode and corner | not negative | -0.034 ns (ss, func, 2 endpoints) | r03, sign-off slack |
-| Routed hold slack, every mode and corner | not negative | +0.103 ns | r03, sign-off slack |
-| Slew limit | 0.5 ns | 4 pins over | r03, sign-off electrical |
-| Core clock skew, ss | at most 0.6 ns | 0.521 ns | r03, clock report |
-| Core clock insertion, ss | at most 3.5 ns | 3.623 ns | r03, clock report |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.103 / 1.057 ns | r03, clock report |
-| Lane window, every bit, ss and ff | within plus or minus 1.0 ns | -0.575 to -0.164 ns | r03, capture margin |
-| Router violations | none | 17 (timing-unit pins on the notch edge) | r03 |
-| Static IR drop, DRC, LVS, power | as specified | not run | - |
+| Floorplan and scan check | 7 items | 7 of 7 | CI |
+| Scan shift, 8 chains | every bit back | 8 of 8 | CI |
+| Four-state reset check | no unknown output | pass | CI |
+| Setup and hold slack, every mode and corner | not negative | +0.111 / +0.101 ns | r05, sign-off slack |
+| Slew limit | 0.5 ns | 1 clock pin at 0.631 ns | r05, sign-off electrical |
+| Core clock skew, ss | at most 0.6 ns | 0.554 ns | r05, clock report |
+| Core clock insertion, ss | at most 3.5 ns | 3.589 ns | r05, clock report |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.105 / 1.057 ns | r05, clock report |
+| Lane window, every bit, ss and ff | within plus or minus 1.0 ns | -0.575 to -0.164 ns | r05, capture margin |
+| Static IR drop | 3% per rail | pass | r05, sign-off ir |
+| Antenna, DRC, LVS, routing | clean | pass | r05, sign-off |
+| Equivalence and RTL proof of the final netlist | proved | pass | r05, sign-off equiv, rtl |
+| Power, sign-off workload | - | 134.04 mW (estimate) | r05, sign-off power |
+
+The router's own check reports 17 markers where the timing-unit pin shapes
+touch the notch edge. Sign-off's routing check passes them. Sign-off's
+proof of the final netlist against the RTL rests on 20,000 random cycles
+for 348 of its 28,634 compare points, in the rotator, and its DRC did not
+check density. The verdict lines of the run are in
+`runs/r05_signoff_summary.txt`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench, mutants), the flow
+checks of the sign-off command (lock, design, bench, coverage, mutants), the flow
 through detailed placement, the floorplan check, the equivalence proof of
 the placed netlist, the scan shift and reset simulations with their bad
 inputs, and the early sign-off run on the placed DEF. It ends with a line
@@ -66,7 +88,11 @@ inputs, and the early sign-off run on the placed DEF. It ends with a line
 Other targets are `make place` (synthesis to detailed placement),
 `make model` (the Murphi models, which need the Debian package rumur),
 `make final` (clock trees, routing, ECO and GDS), and `make clock-report`
-and `make capture-margin` on the final layout. `build/` should be a link to a folder outside the checkout.
+and `make capture-margin` on the final layout. `make signoff` builds the
+level from the checkout to GDS and runs the whole sign-off and the
+project's own checks. `build/` should be a link to a folder outside the
+checkout. Each stage keeps a digest of the files that it reads under
+`build/stamps/`, and is redone when their content changes, not their dates.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the tools listed with their versions in `tools/README.rst`. Only
