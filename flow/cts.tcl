@@ -274,15 +274,6 @@ lappend trunk_cells {*}$run
 puts $branches [format "%-8s %6d %9.1f %9.1f %8d" test [llength $test_pins] $x $y [llength $run]]
 close $branches
 
-# The runs' wires are twice as wide and twice as far apart as the layer's
-# own, as the single wire from a branch driver to the arm's root, 1.4 mm
-# long, broke the 0.5 ns slew limit at ss, and a repeater in it made the
-# arm the latest branch.
-create_ndr -name clock_run -width *$run_wire_scale -spacing *$run_wire_scale
-foreach inst $trunk_cells {
-  assign_ndr -ndr clock_run -net [[[$inst findITerm X] getNet] getName]
-}
-
 legalize
 fix_cells [concat $capture_cells $trunk_cells]
 foreach inst [concat $capture_cells $trunk_cells] {

@@ -15,7 +15,6 @@ set trunk_pin_rows      2
 set trunk_length        1200.0
 set branch_length       1600.0
 set test_run_length     800.0
-set run_wire_scale      2
 set lane_edge_width     450.0
 
 # ----------------------------------------------------------------------------
