@@ -28,3 +28,4 @@ f02_read_fences,route,-,-,-,1430,-,460539,37341
 f03_fences_notch_free,route,-,-,-,113,-,-,-
 f04_fences_north_free,route,-,-,-,443,-,-,-
 r05_signoff_fixes,eco,0.35,0.00,0.14,0,17,564787,41098
+r06_single_width_runs,eco,0.28,0.00,0.14,0,17,564619,41085

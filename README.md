@@ -11,7 +11,7 @@ signed off at 75 MHz at ss_100C_1v60.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed GDS of run r05, made by `make final`: the
+The picture shows the routed GDS of run r06, made by `make final`: the
 eight vector banks in two rows around the read channel, the tracker bank in
 the west arm, and the notch left to the epoch timing unit.
 
@@ -20,28 +20,24 @@ the west arm, and the notch left to the epoch timing unit.
 The design is not signed off. The RTL is frozen at commit 361b642, with the
 outline of the specification, section 10 (bounding box 3,602.72 x 2,404.48
 um, notch above x 1,801.36 um and y 1,202.24 um, L core area 6.431 mm2).
-The whole `signoff run signoff/csi_aggregator.toml --record` on run r05 (layout
-from commit f7fdec4) ends in SIGNOFF FAIL only on stale pending rows, which
-are now removed, and leaves three items open: one clock pin over the slew
-limit, the gate-level runs from an all-ones start, and the project's core
-insertion limit. The open items stand in `signoff/pending` and the list
-below.
+The whole `signoff run --record` was made on run r05 (layout from commit
+f7fdec4). It failed only on stale pending rows, since removed, and left two
+items open: one clock pin over the slew limit and the gate-level runs from
+an all-ones start. The bench fix of commit 87025c2 then passed `--only
+gatesim` on that layout. Run r06 takes the doubled clock run wires out again.
+On it, sign-off's slack, antenna, clocks and structure checks and the
+project's clock report pass, and one item stays open, in `signoff/pending`.
 
 - electrical: the 1.4 mm wire from a branch driver to the west arm's root
-  has a slew of 0.631 ns at ss, against 0.5 ns. A repeater in it made the
-  arm the latest branch, and doubled wire width and spacing did not help.
-- gatesim: every run passed from three random start states, but each failed
-  from the all-ones start at the falling edge at time zero, where the bench
-  judged scan_out before the netlist had taken any input. The bench now
-  judges from the first core edge (commit 87025c2), and the gate-level runs
-  have not been repeated on it.
-- clock-report (the project's own check): core_clk insertion is 3.589 ns at
-  ss with the 5% late derate, against 3.5 ns. Run r04 met it with 3.428 ns
-  before the changes above.
+  has a slew of 0.564 ns at its end at ss, against 0.5 ns. A repeater in it
+  made the arm the latest branch and broke the insertion limit, and doubled
+  wire width and spacing made the slew worse.
+
+No whole sign-off run was made on r06.
 
 The table gives the targets against the measured results. Bench, coverage
 and mutant figures come from the whole sign-off run on commit 793a084.
-Layout figures come from run r05 of `runs/runs.csv`. Figures that rest on
+Layout figures come from runs r05 (whole sign-off run) and r06 of `runs/runs.csv`. Figures that rest on
 the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -58,11 +54,11 @@ the SRAMs' typical-only view are estimates.
 | Floorplan and scan check | 7 items | 7 of 7 | CI |
 | Scan shift, 8 chains | every bit back | 8 of 8 | CI |
 | Four-state reset check | no unknown output | pass | CI |
-| Setup and hold slack, every mode and corner | not negative | +0.111 / +0.101 ns | r05, sign-off slack |
-| Slew limit | 0.5 ns | 1 clock pin at 0.631 ns | r05, sign-off electrical |
-| Core clock skew, ss | at most 0.6 ns | 0.554 ns | r05, clock report |
-| Core clock insertion, ss | at most 3.5 ns | 3.589 ns | r05, clock report |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.105 / 1.057 ns | r05, clock report |
+| Setup and hold slack, every mode and corner | not negative | +0.136 / +0.106 ns | r06, sign-off slack |
+| Slew limit | 0.5 ns | 2 clock pins, worst 0.564 ns | r06, sign-off electrical |
+| Core clock skew, ss | at most 0.6 ns | 0.470 ns | r06, clock report |
+| Core clock insertion, ss | at most 3.5 ns | 3.425 ns | r06, clock report |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.108 / 1.060 ns | r06, clock report |
 | Lane window, every bit, ss and ff | within plus or minus 1.0 ns | -0.575 to -0.164 ns | r05, capture margin |
 | Static IR drop | 3% per rail | pass | r05, sign-off ir |
 | Antenna, DRC, LVS, routing | clean | pass | r05, sign-off |
