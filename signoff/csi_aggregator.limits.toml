@@ -90,3 +90,9 @@ load_ff    = 20
 [[goal]]
 figure = "bench_report_kps"
 min    = 2650
+
+# outline, fixed at RTL freeze: bounding box 3,602.72 x 2,404.48 um
+[[goal]]
+figure = "die_area_um2"
+min    = 8662600
+max    = 8662700
