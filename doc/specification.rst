@@ -432,7 +432,11 @@ of the column channels.
 --------
 
 The pins stand on the edges below, on met3 on the west, east and notch
-edges and on met2 on the south edge.
+edges and on met2 on the south edge. The router takes the notch for an
+obstruction of wide metal, so a pin that touches the notch edge counts as a
+short and one nearer than 0.4 um (the met3 spacing of wide metal) as a
+spacing fault. The timing-unit pins therefore stand 0.4 um inside the notch
+edge, and the block's abstract leaves that strip free of obstruction.
 
 =========================================  =====  ==================================
 Pins                                       Count  Place

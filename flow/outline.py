@@ -168,7 +168,8 @@ def place_pins(width, height, notch_x, notch_y, macros, south_y, north_y, settin
     pitch = settings['pin_pitch_timing']
     names = ['tu_epoch'] + bus('tu_superframe', 16)
     for name, y in column_of(names, notch_y + 20.0, pitch):
-        pins.append({'name': name, 'edge': 'notch', 'layer': horizontal, 'x': round(notch_x - inset_x, 3), 'y': horizontal_track(y)})
+        x = notch_x - settings['notch_pin_clearance'] - inset_x
+        pins.append({'name': name, 'edge': 'notch', 'layer': horizontal, 'x': round(x, 3), 'y': horizontal_track(y)})
 
     # test pins on the south edge west of the banks
     pitch = settings['pin_pitch_test']

@@ -51,6 +51,11 @@ set pin_pitch_engine     2.72
 set pin_pitch_timing     8.16
 set pin_pitch_test       9.2
 
+# The router takes the notch for a wide obstruction on every layer, so a pin
+# that touches the notch edge is a short, and one nearer than the wide-metal
+# spacing of met3 a spacing fault. The timing-unit pins stand that far in.
+set notch_pin_clearance  0.4
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
