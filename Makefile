@@ -40,7 +40,7 @@ export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_SR
 export FLOW_DIR    := flow
 export OUTLINE_TCL := $(FLOORPLAN_DIR)/outline.tcl
 
-SETTINGS     := $(wildcard flow/settings/*.tcl)
+SETTINGS     := flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/scan.tcl
 STAGE_INPUTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILE) $(SCAN_SDC_FILE) $(SRAM_LEF) $(LIB_SRAM) \
   $(OUTLINE_TCL)
 
@@ -161,16 +161,8 @@ $(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DES
 	$(PYTHON) flow/timing_summary.py $(PLACE_DIR)/setup.rpt | tee $(PLACE_DIR)/summary.rpt
 
 # ----------------------------------------------------------------------------
-# Picture and checks
+# Floorplan checks
 # ----------------------------------------------------------------------------
-
-image: doc/layout.png
-
-INPUTS.image := $(PLACE_DIR)/$(DESIGN_TOP).def $(SRAM_LEF) flow/image.py flow/layout_data.py
-
-doc/layout.png: $(call stamp,image)
-	mkdir -p doc
-	$(KLAYOUT_PYTHON) flow/image.py --def $(PLACE_DIR)/$(DESIGN_TOP).def --lef $(SC_LEF) $(SRAM_LEF) --out $@
 
 check: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings --outline $(FLOORPLAN_DIR)/outline.json \

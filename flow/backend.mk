@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl
 
 export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
-.PHONY: cts route eco gds final quick
+.PHONY: cts route eco gds final quick image
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -97,10 +97,15 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(call stamp,gds)
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 
-INPUTS.picture := $(FINAL_DIR)/$(DESIGN_TOP).gds flow/picture.py
+INPUTS.picture := $(FINAL_DIR)/$(DESIGN_TOP).def $(SRAM_LEF) flow/image.py flow/layout_data.py
 
 $(FINAL_DIR)/layout.png: $(call stamp,picture)
-	$(call picture,$(FINAL_DIR)/$(DESIGN_TOP).gds,$@)
+	$(KLAYOUT_PYTHON) flow/image.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(SC_LEF) $(SRAM_LEF) \
+	  --clock-prefix core_clock_ --stripes met4 met5 --out $@
+
+# The committed picture is the final layout's.
+image: $(FINAL_DIR)/layout.png
+	cp $< doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Sign-off of timing and limits
