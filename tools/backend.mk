@@ -12,11 +12,6 @@ define stream
 	tail -5 $(3)
 endef
 
-# $(call picture,gds,png)
-define picture
-	$(KLAYOUT_PYTHON) flow/picture.py --gds $(1) --properties $(LAYER_PROPERTIES) --out $(2)
-endef
-
 # $(call quick_signoff,out_dir)
 define quick_signoff
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(THREADS) --out $(1)
