@@ -134,6 +134,70 @@ foreach {clock group pins} $groups {
 emit $report ""
 
 # ----------------------------------------------------------------------------
+# Core clock branches
+# ----------------------------------------------------------------------------
+
+# Each core sink is counted under the planned branch whose buffer it meets
+# first on the way back to the pin. The arrival at the branch root's input
+# shows what the run took, and the sinks' spread what the tree below took.
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[regexp {^core_clock_([a-z]+[0-9]*)_} [$driver getName] all branch]} {
+      return [list $branch [$driver getName]]
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq {}} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+set branches [dict create]
+foreach {clock group pins} [lrange $groups 0 5] {
+  foreach pin $pins {
+    set value [insertion $pin $clock]
+    set found [branch_of $pin]
+    if {$value eq {} || $found eq {}} {
+      continue
+    }
+    lassign $found branch root
+    if {![dict exists $branches $branch]} {
+      dict set branches $branch [list 0 $value $value $root]
+    }
+    lassign [dict get $branches $branch] count low high root
+    dict set branches $branch [list [incr count] [expr {min($low, $value)}] [expr {max($high, $value)}] $root]
+  }
+}
+
+set columns "%-9s %6s %8s %8s %8s %8s"
+emit $report [format $columns branch sinks root_ns min_ns max_ns skew_ns]
+foreach branch [lsort [dict keys $branches]] {
+  lassign [dict get $branches $branch] count low high root
+  set root_pin [get_pins $root/A]
+  set arrival [expr {[get_property $root_pin arrival_max_rise] + 0.0}]
+  emit $report [format $columns $branch $count [format %.3f $arrival] [format %.3f $low] [format %.3f $high] \
+    [format %.3f [expr {$high - $low}]]]
+}
+emit $report ""
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
