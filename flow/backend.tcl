@@ -406,7 +406,7 @@ proc branch_root {leaf} {
 # branch drivers) whose sinks arrive earlier than the skew aim allows,
 # each with its earliest and latest sink
 proc early_groups {skew level} {
-  set latencies [clock_latencies func_slow core_clk [clock_sinks]]
+  set latencies [clock_latencies func_slow core_clk [clock_sinks] late]
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   set roots {}
   set groups {}
@@ -436,10 +436,13 @@ proc early_groups {skew level} {
 
 # One delay cell ahead of each early cell of a level: the shortest that
 # lifts its earliest sink to the aim, or else the longest that keeps its
-# latest sink no later than the latest of the tree
-proc balance_clock {skew cells level} {
+# latest sink no later than the latest of the tree or the target, if earlier
+proc balance_clock {skew cells level {target {}} {apply 1}} {
   set block [ord::get_db_block]
   lassign [early_groups $skew $level] latest early
+  if {$target ne {}} {
+    set latest [expr {min($latest, $target)}]
+  }
   set count 0
   foreach {driver low high} $early {
     set need [expr {$latest - $skew - $low}]
@@ -450,7 +453,8 @@ proc balance_clock {skew cells level} {
         set chosen [list $cell $delay]
       }
     }
-    if {$chosen eq {}} {
+    if {$chosen eq {} || !$apply} {
+      incr count [expr {$chosen ne {}}]
       continue
     }
     set inst [$block findInst $driver]

@@ -210,22 +210,32 @@ set hub_net [[[lindex $trunk end] findITerm X] getNet]
 # Core clock branches
 # ----------------------------------------------------------------------------
 
-# Sinks go to the branch of their region: the lane edge west of the banks,
-# the west arm above the read channel, and one branch for each bank column
+# The clock gates of the staging buffers have a branch of their own. Under
+# a column's tree each gate stood a whole tree level deep, and the gate's
+# own tree came on top, so that every other sink of the column was delayed
+# to match it.
+#
+# Other sinks go to the branch of their region: the lane edge west of the banks,
+# the west arm above the read channel, split at the middle of the tracker
+# bank, which stands between its two clusters, and one branch for each bank column
 # of the strip, which holds its two banks and their read registers. A
 # branch runs along the read channel and then up the channel nearest to
 # its sinks, and ends in a buffer at their centre, the root of its tree.
 set notch_x [lindex $notch_box 0]
+set tracker_box [[$block findInst $tracker_bank.u_macro] getBBox]
+set tracker_middle [expr {([$tracker_box xMin] + [$tracker_box xMax]) / 2.0 / $dbu}]
 set branch_pins {}
 foreach iterm [$hub_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   lassign [pin_point $iterm] x y
-  if {$x < $lane_edge_width} {
+  if {[string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+    set branch gates
+  } elseif {$x < $lane_edge_width} {
     set branch lanes
   } elseif {$y > $read_top && $x < $notch_x} {
-    set branch arm
+    set branch [expr {$x < $tracker_middle ? "armwest" : "armeast"}]
   } else {
     set column 0
     foreach channel [lrange $channels 1 end-1] {
@@ -252,7 +262,7 @@ dict for {branch pins} $branch_pins {
     set channel [nearest $channels $x]
     set path [list $trunk_x $hub_y $channel $hub_y $channel $y $x $y]
   }
-  set run [buffer_run [lmap pin $pins {lindex $pin 0}] $path $branch_cell $branch_length core_clock_$branch 1]
+  set run [buffer_run [lmap pin $pins {lindex $pin 0}] $path $branch_cell $run_stage_length core_clock_$branch 1]
   lappend trunk_cells {*}$run
   lappend branch_nets [[[lindex $run end] findITerm X] getNet]
   puts $branches [format "%-8s %6d %9.1f %9.1f %8d" $branch $count $x $y [llength $run]]

@@ -127,9 +127,9 @@ report_slacks $stage_dir/slack_routed.rpt $scenes
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set found [misses $scenes $test_constants $eco_setup_margin]
-  set early [llength [lindex [early_groups $balance_skew leaf] 1]]
+  set early [balance_clock $balance_skew $balance_cells leaf $clock_insertion_target 0]
   if {$early > 0} {
-    lappend found "[expr {$early / 3}] early clock leaves"
+    lappend found "$early early clock leaves"
   }
   if {[llength $found] == 0} {
     break
@@ -141,8 +141,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   puts "eco round $round: [split_slow_clock_nets] clock nets split for slew"
   if {$early > 0} {
-    set branches [balance_clock $balance_skew $balance_cells branch]
-    set leaves [balance_clock $balance_skew $balance_cells leaf]
+    set branches [balance_clock $balance_skew $balance_cells branch $clock_insertion_target]
+    set leaves [balance_clock $balance_skew $balance_cells leaf $clock_insertion_target]
     puts "eco round $round: $branches branch and $leaves leaf delay cells in the core tree"
   }
   repair_limits $test_constants $repair_slew_margin $repair_cap_margin

@@ -30,8 +30,8 @@ report_slacks $stage_dir/slack_global.rpt $scenes
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-set branches [balance_clock $route_balance_skew $balance_cells branch]
-set leaves [balance_clock $route_balance_skew $balance_cells leaf]
+set branches [balance_clock $route_balance_skew $balance_cells branch $clock_insertion_target]
+set leaves [balance_clock $route_balance_skew $balance_cells leaf $clock_insertion_target]
 puts "global route: $branches branch and $leaves leaf delay cells in the core tree"
 repair_limits $test_constants $route_slew_margin $repair_cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -few_cells

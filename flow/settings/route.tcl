@@ -71,8 +71,14 @@ set antenna_rounds      3
 # Early branches, then early leaves, of the core tree get one delay cell
 # each, chosen from these by their delay at the slow corner, until the core
 # skew is within the aim: on global routes first, then on the routed wires.
+# Arrivals are the late ones, with the derate, as the limits count them.
 set route_balance_skew  0.45
 set balance_skew        0.45
+
+# No delay cell may take a group past the target insertion. It leaves
+# 0.2 ns under the limit of 3.5 ns, for the ECO's changes and for sign-off's
+# extraction, which read the r06 tree 0.04 ns later than the flow's.
+set clock_insertion_target 3.30
 set balance_cells {
   sky130_fd_sc_hd__clkbuf_2        0.16
   sky130_fd_sc_hd__clkbuf_1        0.20
