@@ -203,8 +203,8 @@ ci:
 # The project's own checks run whatever the sign-off verdict, and the target
 # fails when the verdict is FAIL or any of them fails.
 .PHONY: signoff
-signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds
+signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml --record -j $(THREADS) || status=1; \
 	for check in scan-sim reset-check-place clock-report capture-margin; do $(MAKE) $$check || status=1; done; \
 	exit $$status

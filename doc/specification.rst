@@ -469,10 +469,41 @@ within 3% of 1.8 V on each rail, with 6 mW in each macro.
 ---------------
 
 The core_clk tree starts at the south pin, runs north in the channel between
-the second and third bank columns to the read channel, and branches from
-there toward the banks, the west arm and the lanes' read sides. The SRAM
-clock pins are sinks of this tree. Skew must stay within 0.6 ns and
-insertion delay within 3.5 ns, both over every register and SRAM clock pin.
+the second and third bank columns to a hub in the read channel, and branches
+from there. The SRAM clock pins are sinks of this tree. Skew must stay
+within 0.6 ns and insertion delay within 3.5 ns, both over every register
+and SRAM clock pin.
+
+Each branch is a run of ``sky130_fd_sc_hd__clkbuf_16`` cells from the hub to
+a root at the centroid of its sinks, and a tree is built below each root.
+The branches are listed below.
+
+==========  ==================================================================
+Branch      Sinks
+==========  ==================================================================
+column0-3   the bank columns of the strip, with their banks and read registers
+armwest     the west arm and the strip's north row west of the tracker
+            bank's middle
+armeast     the same region east of that line, up to the notch
+gates       the 32 clock gates of the staging buffers
+lanes       the FIFO read sides and core logic west of the banks
+==========  ==================================================================
+
+A run is cut into equal stages of at most 1,000 um. The routed runs on met3
+and met4 carry about 0.24 fF and 0.29 ohm per um, so a clkbuf_16 gives
+0.40 ns of slew at the end of a stage at ss, against the limit of 0.5 ns.
+The clock gates have a branch of their own because under a column's tree
+each gate stood a full tree level deep, with its own tree below, and every
+other sink of that column was delayed to match it. The arm is split at the
+tracker bank, which stands between its two clusters of sinks.
+
+Early branches and leaves are lifted with delay cells toward the latest,
+but never past a target insertion of 3.30 ns, which leaves 0.2 ns under the
+limit for the ECO and for the difference between the flow's parasitics and
+sign-off's. The pin stays between the second and third columns, although
+the sinks' centroid lies near x = 1,540 um. A hub in the channel to the
+west would save the arm a stage but give column2, whose tree is the
+deepest, a second one.
 
 Each lane clock passes its clock mux at the pin and drives two branches. The
 capture branch is one buffer level feeding the 18 capture flip-flops, which
