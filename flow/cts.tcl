@@ -168,6 +168,7 @@ lassign [port_point $clock_port] pin_x pin_y
 set bank_columns {}
 set read_bottom 0
 set read_top [lindex $die_polygon end]
+set strip_top 0
 foreach bank $vector_banks {
   set inst [$block findInst $bank.u_macro]
   set box [$inst getBBox]
@@ -176,6 +177,7 @@ foreach bank $vector_banks {
     set read_bottom [expr {max($read_bottom, [$box yMax] / double($dbu))}]
   } else {
     set read_top [expr {min($read_top, [$box yMin] / double($dbu))}]
+    set strip_top [expr {max($strip_top, [$box yMax] / double($dbu))}]
   }
 }
 
@@ -215,12 +217,14 @@ set hub_net [[[lindex $trunk end] findITerm X] getNet]
 # own tree came on top, so that every other sink of the column was delayed
 # to match it.
 #
-# Other sinks go to the branch of their region: the lane edge west of the banks,
-# the west arm above the read channel, split at the middle of the tracker
-# bank, which stands between its two clusters, and one branch for each bank column
-# of the strip, which holds its two banks and their read registers. A
-# branch runs along the read channel and then up the channel nearest to
-# its sinks, and ends in a buffer at their centre, the root of its tree.
+# Other sinks go to the branch of their region: the lane edge west of the
+# banks, the west arm above the strip, split at the middle of the tracker
+# bank, which stands between its two clusters, and one branch for each bank
+# column of the strip, which holds its two banks and their read registers.
+# With the strip's north row in the arm, the arm's trees reached down to
+# the read channel and were the latest by 0.15 ns. A branch runs along the
+# read channel and then up the channel nearest to its sinks, and ends in a
+# buffer at their centre, the root of its tree.
 set notch_x [lindex $notch_box 0]
 set tracker_box [[$block findInst $tracker_bank.u_macro] getBBox]
 set tracker_middle [expr {([$tracker_box xMin] + [$tracker_box xMax]) / 2.0 / $dbu}]
@@ -234,7 +238,7 @@ foreach iterm [$hub_net getITerms] {
     set branch gates
   } elseif {$x < $lane_edge_width} {
     set branch lanes
-  } elseif {$y > $read_top && $x < $notch_x} {
+  } elseif {$y > $strip_top && $x < $notch_x} {
     set branch [expr {$x < $tracker_middle ? "armwest" : "armeast"}]
   } else {
     set column 0
