@@ -202,9 +202,11 @@ ci:
 
 # The project's own checks run whatever the sign-off verdict, and the target
 # fails when the verdict is FAIL or any of them fails.
+SIGNOFF_JOBS ?= 10
+
 .PHONY: signoff
 signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in scan-sim reset-check-place clock-report capture-margin; do $(MAKE) $$check || status=1; done; \
 	exit $$status

@@ -29,3 +29,10 @@ f03_fences_notch_free,route,-,-,-,113,-,-,-
 f04_fences_north_free,route,-,-,-,443,-,-,-
 r05_signoff_fixes,eco,0.35,0.00,0.14,0,17,564787,41098
 r06_single_width_runs,eco,0.28,0.00,0.14,0,17,564619,41085
+f05_run_stage_1000,eco,0.24,0.00,0.11,0,0,563190,43779
+f06_leaf_span_200,eco,0.39,0.00,0.12,0,0,557785,43451
+f07_gate_branch,route,0.19,0.00,0.10,0,0,552786,42827
+f08_gate_branch_span_100,route,0.44,0.00,0.09,0,0,560381,43255
+r07_arm_split,eco,0.48,0.00,0.11,0,0,553906,43059
+r08_arm_above_strip,eco,0.57,0.00,0.11,0,0,553681,42919
+f09_single_load_bypass,eco,0.40,0.00,0.12,0,0,552928,42892
