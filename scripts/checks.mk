@@ -82,3 +82,5 @@ reset-check-bad: $(NETLIST) scripts/reset_check.py tests/reset/reset_check_tb.sv
 	  --out $(RESET_SIM_DIR)/bad/$(DESIGN_TOP).v
 	$(call file_list,$(RESET_SIM_DIR)/bad/files.f,$(RESET_SIM_DIR)/bad/$(DESIGN_TOP).v,tests/reset/reset_check_tb.sv)
 	$(call expect_failure,$(RESET_SIM_DIR)/bad/files.f,reset_check_tb,$(RESET_SIM_DIR)/bad/sim.log,)
+
+include tb/bench.mk

@@ -74,10 +74,14 @@ package csi_tests_pkg;
     // ------------------------------------------------------------------------
     // Lane access
     // ------------------------------------------------------------------------
-    int read_tag[2] = '{0, 64};
+    int          read_tag[2] = '{0, 64};
+    frame_record sent[2][$];
 
     function frame_record send(int lane, byte_queue_t bytes, string label, int gap = 2);
-      return lanes[lane].send(bytes, label, gap);
+      frame_record frame;
+      frame = lanes[lane].send(bytes, label, gap);
+      sent[lane].push_back(frame);
+      return frame;
     endfunction
 
     function int queued(int lane);
@@ -572,6 +576,8 @@ package csi_tests_pkg;
     // ========================================================================
     // Lane clock stop and restart
     // ========================================================================
+    localparam int RESTARTS = 100;
+
     int restart_misses;
 
     task restart_lane(int lane, int count, int users[$]);
@@ -585,7 +591,10 @@ package csi_tests_pkg;
         for (int f = 0; f < frames; f++)
           case ($urandom_range(2, 0))
             0: void'(report(lane, users[$urandom_range(users.size() - 1, 0)], now_unwrapped));
-            1: void'(write(lane, register_address, $urandom & ((lane == 0) ? 'h1FFF : 'hFFFF)));
+            1: begin
+              void'(write(lane, register_address, $urandom & ((lane == 0) ? 'h1FFF : 'hFFFF)));
+              void'(read(lane, register_address));
+            end
             default: void'(read(lane, register_address));
           endcase
         if ($urandom_range(1, 0))
@@ -647,28 +656,166 @@ package csi_tests_pkg;
         scoreboard.error($sformatf("lane %0d: frames ending on a rising edge are not published later than frames ending on a falling edge (%0.2f ns)", lane, difference));
     endtask
 
+    // Every stop follows at least four idle cycles, and the restarts must
+    // begin with either edge and spread over the core clock period.
+    function void check_restarts(int lane, output int restarts);
+      lane_driver driver;
+      driver = lanes[lane];
+      restarts = driver.restarts;
+      $display("lane %0d: %0d restarts, %0d with a rising and %0d with a falling edge first, at least %0d idle edges before each stop, first edges in %0d of 4 quarters of the core period",
+               lane, restarts, driver.rising_first, restarts - driver.rising_first, driver.fewest_idle_edges,
+               driver.quarters_reached());
+      if (restarts < RESTARTS)
+        scoreboard.error($sformatf("lane %0d: %0d restarts, fewer than %0d", lane, restarts, RESTARTS));
+      if (restarts > 0 && driver.fewest_idle_edges < 8)
+        scoreboard.error($sformatf("lane %0d: clock stopped after %0d idle edges", lane, driver.fewest_idle_edges));
+      if (driver.rising_first == 0 || driver.rising_first == restarts)
+        scoreboard.error($sformatf("lane %0d: every restart began with the same edge", lane));
+      if (driver.quarters_reached() < 4)
+        scoreboard.error($sformatf("lane %0d: first edges after a restart in %0d of 4 quarters of the core period", lane, driver.quarters_reached()));
+    endfunction
+
+    function bit [31:0] register_mask(int address);
+      case (address)
+        ADDR_BANK_ADDRESS: return 'h1FFF;
+        ADDR_AGE_LIMIT:    return 'h7FFF;
+        default:           return 'hFFFF;
+      endcase
+    endfunction
+
+    // Every frame of the run is accounted for at the pins: a read by its
+    // status word, a write by the read-back that follows it on its lane, and
+    // the reports and dropped reads together by their counters. Lost or
+    // repeated bytes would also step a lane's CRC or length counter.
+    task account_frames(output int bytes_checked);
+      bit [31:0] counter[COUNTERS];
+      int        reports;
+      int        report_bytes;
+      int        dropped;
+      int        dropped_bytes;
+      int        missing;
+      int        missing_bytes;
+      int        counted;
+      settle();
+      foreach (counter[c])
+        read_wait(0, ADDR_COUNTERS + c, counter[c]);
+
+      bytes_checked = 0;
+      reports = 0;
+      report_bytes = 0;
+      dropped = 0;
+      dropped_bytes = 0;
+      missing = 0;
+      missing_bytes = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        int driven;
+        driven = 0;
+        for (int i = 0; i < sent[lane].size(); i++) begin
+          frame_record frame;
+          bit          checked;
+          frame = sent[lane][i];
+          driven += frame.bytes.size();
+          checked = 0;
+          case (frame.decoded.kind)
+            FRAME_REPORT: begin
+              reports++;
+              report_bytes += frame.bytes.size();
+              continue;
+            end
+            FRAME_READ: begin
+              if (frame.dropped && frame.fate == FATE_APPLIED) begin
+                dropped++;
+                dropped_bytes += frame.bytes.size();
+                continue;
+              end
+              checked = frame.emitted;
+            end
+            FRAME_WRITE: begin
+              for (int j = i + 1; j < sent[lane].size(); j++) begin
+                frame_record next;
+                next = sent[lane][j];
+                if (next.decoded.address != frame.decoded.address
+                    || (next.decoded.kind != FRAME_READ && next.decoded.kind != FRAME_WRITE))
+                  continue;
+                checked = next.decoded.kind == FRAME_READ && next.emitted
+                       && next.observed == (frame.decoded.data & register_mask(frame.decoded.address));
+                break;
+              end
+            end
+            default: ;
+          endcase
+          if (checked) begin
+            bytes_checked += frame.bytes.size();
+          end else begin
+            missing++;
+            missing_bytes += frame.bytes.size();
+            scoreboard.error($sformatf("%s (%0d bytes) is not accounted for at the pins", frame.label, frame.bytes.size()));
+          end
+        end
+        if (lanes[lane].frame_bytes != driven)
+          scoreboard.error($sformatf("bench: lane %0d drove %0d frame bytes for %0d queued", lane, lanes[lane].frame_bytes, driven));
+      end
+
+      counted = 0;
+      for (int c = COUNTER_REPORTS_COMMITTED; c <= COUNTER_REPORTS_OUT_OF_ORDER; c++)
+        counted += counter[c];
+      if (counted == reports) begin
+        bytes_checked += report_bytes;
+      end else begin
+        missing += reports;
+        missing_bytes += report_bytes;
+        scoreboard.error($sformatf("%0d reports sent, %0d counted as committed, stale, future or out of order", reports, counted));
+      end
+      for (int c = COUNTER_LANE_CRC; c < COUNTER_LANE_CRC + 8; c++)
+        if (counter[c] != 0)
+          scoreboard.error($sformatf("lane error counter 0x%02x reads %0d", ADDR_COUNTERS + c, counter[c]));
+      if (counter[COUNTER_READS_DROPPED] == dropped) begin
+        bytes_checked += dropped_bytes;
+      end else begin
+        missing += dropped;
+        missing_bytes += dropped_bytes;
+        scoreboard.error($sformatf("%0d reads skipped by the status words, %0d counted as dropped", dropped, counter[COUNTER_READS_DROPPED]));
+      end
+      if (counter[COUNTER_FRAMES_ABANDONED] != 0)
+        scoreboard.error($sformatf("%0d frames abandoned", counter[COUNTER_FRAMES_ABANDONED]));
+      if (missing != 0)
+        $display("restart: %0d frames (%0d bytes) not accounted for", missing, missing_bytes);
+    endtask
+
     task test_restart();
       int users_0[$];
       int users_1[$];
+      int restarts[2];
+      int bytes_checked;
       lanes[0].configure(20.0 * (1.0 - 100.0e-6), random_duty());
       lanes[1].configure(20.0 * (1.0 + 100.0e-6), random_duty());
       power_up();
       set_now(100);
       pick_users(users_0, 16, 0, no_users);
       pick_users(users_1, 16, 1, no_users);
+      lanes[0].clear_restart_figures();
+      lanes[1].clear_restart_figures();
       fork
-        restart_lane(0, 100 * scale / 100, users_0);
-        restart_lane(1, 100 * scale / 100, users_1);
+        restart_lane(0, RESTARTS * scale / 100, users_0);
+        restart_lane(1, RESTARTS * scale / 100, users_1);
       join
+      for (int lane = 0; lane < 2; lane++)
+        while (lanes[lane].restarting)
+          lane_edges(lane, 1);
+      check_restarts(0, restarts[0]);
+      check_restarts(1, restarts[1]);
       settle();
       request_users(users_0);
       request_users(users_1);
       read_all_counters(0);
-      $display("restarts: %0d per lane, %0d frames not through while stopped", 100 * scale / 100, restart_misses);
+      $display("restarts: %0d per lane, %0d frames not through while stopped", RESTARTS * scale / 100, restart_misses);
 
       $display("byte pair order of the capture stage");
       capture_phase(0, 40);
       capture_phase(1, 40);
+
+      account_frames(bytes_checked);
+      $display("restart: lane0 %0d restarts, lane1 %0d restarts, %0d bytes checked", restarts[0], restarts[1], bytes_checked);
     endtask
     // ========================================================================
     // Resets

@@ -31,6 +31,12 @@ package lane_driver_pkg;
     int          edges;
     bit          overflow_marking;
     bit          hold_frames;
+    bit          restarting;
+    int          restarts;
+    int          rising_first;
+    int          quarters[4];
+    int          fewest_idle_edges;
+    int          frame_bytes;
     lane_byte_t  pending[$];
     lane_byte_t  current;
     event        edge_event;
@@ -44,6 +50,9 @@ package lane_driver_pkg;
       hold_ns = 3.0;
       stop_edges = 8;
       stop_level = -1;
+      restarting = 0;
+      frame_bytes = 0;
+      clear_restart_figures();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -141,6 +150,38 @@ package lane_driver_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restart figures
+    // ------------------------------------------------------------------------
+    function void clear_restart_figures();
+      restarts = 0;
+      rising_first = 0;
+      quarters = '{0, 0, 0, 0};
+      fewest_idle_edges = 1 << 30;
+    endfunction
+
+    // The phase of the first edge is taken against the last rising edge of
+    // core_clk.
+    function void note_restart();
+      real phase;
+      int  quarter;
+      restarts++;
+      if (vif.rx_clk)
+        rising_first++;
+      phase = ($realtime - scoreboard.edge_time) / scoreboard.core_period;
+      quarter = int'($floor(phase * 4.0));
+      quarters[quarter < 0 ? 0 : (quarter > 3 ? 3 : quarter)]++;
+    endfunction
+
+    function int quarters_reached();
+      int count;
+      count = 0;
+      foreach (quarters[i])
+        if (quarters[i] != 0)
+          count++;
+      return count;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Drive
     // ------------------------------------------------------------------------
     function void drive_next();
@@ -192,6 +233,12 @@ package lane_driver_pkg;
           edges++;
           if (vif.rx_clk)
             rising_edges++;
+          if (restarting) begin
+            note_restart();
+            restarting = 0;
+          end
+          if (current.frame)
+            frame_bytes++;
           if (current.owner != null && current.first) begin
             current.owner.first_edge = edges;
             scoreboard.frame_started(current.owner);
@@ -208,6 +255,9 @@ package lane_driver_pkg;
           if (stop_request && pending.size() == 0 && idle_edges >= stop_edges
               && (stop_level < 0 || vif.rx_clk == stop_level)) begin
             running = 0;
+            restarting = 1;
+            if (idle_edges < fewest_idle_edges)
+              fewest_idle_edges = idle_edges;
             #(hold);
             drive_invalid();
             vif.rx_frame = 0;
