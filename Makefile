@@ -187,6 +187,7 @@ include scripts/checks.mk
 include scripts/timing_checks.mk
 include model/model.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -208,5 +209,5 @@ SIGNOFF_JOBS ?= 10
 signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in scan-sim reset-check-place clock-report capture-margin; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim reset-check-place clock-report capture-margin restart restart-gate tracker-proof handoff; do $(MAKE) $$check || status=1; done; \
 	exit $$status

@@ -28,6 +28,11 @@ CORE_INSERTION_LIMIT = 3.5
 LANE_SKEW_LIMIT      = 0.5
 LANE_INSERTION_LIMIT = 3.0
 LANE_WINDOW          = 1.0
+LANE_CORNERS         = ss_100C_1v60 ff_n40C_1v95
+
+# Labels of the layout in the generated table
+RUN    ?=
+COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with local changes')
 
 CLOCK_LIMITS = CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) \
   LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT)
@@ -98,7 +103,8 @@ capture-margin: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
 	$(call capture_margin,$(TIMING_LAYOUT),ff_n40C_1v95,$(PARASITICS.ff_n40C_1v95),$(TIMING_DIR)/margin)
 	$(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin/capture_margin_ss_100C_1v60.csv \
 	  $(TIMING_DIR)/margin/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) --layout $(TIMING_LAYOUT) \
-	  --out $(TIMING_DIR)/capture_margin
+	  --corners $(LANE_CORNERS) --out $(TIMING_DIR)/capture_margin \
+	  --doc doc/capture_margin.rst --run "$(RUN)" --commit "$(COMMIT)"
 
 # A copy of the layout with the delay stage of lane 0 bit 3 moved 2,000 um
 # away from its pin, timed on placement estimates like the clock case. The
@@ -109,8 +115,8 @@ capture-margin-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/delay_stage_f
 	$(call capture_margin,$(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def,ss_100C_1v60,placement,$(TIMING_DIR)/margin_bad)
 	$(call capture_margin,$(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def,ff_n40C_1v95,placement,$(TIMING_DIR)/margin_bad)
 	if $(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin_bad/capture_margin_ss_100C_1v60.csv \
-	  $(TIMING_DIR)/margin_bad/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) \
-	  --layout $(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def --out $(TIMING_DIR)/margin_bad/capture_margin \
+	  $(TIMING_DIR)/margin_bad/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) --corners $(LANE_CORNERS) \
+	  --allow-estimates --layout $(TIMING_DIR)/margin_bad/$(DESIGN_TOP).def --out $(TIMING_DIR)/margin_bad/capture_margin \
 	  > $(TIMING_DIR)/margin_bad/verdict.txt; then \
 	  cat $(TIMING_DIR)/margin_bad/verdict.txt; echo "capture-margin-bad: the distant delay stage was not caught"; exit 1; \
 	fi

@@ -1,0 +1,254 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Datasheet of the block for the top level
+.. ----------------------------------------------------------------------------
+
+=====================================
+CSI aggregator integration
+=====================================
+
+1. Block
+========
+
+``csi_aggregator`` is one flat sky130hd block with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It takes channel-state reports
+on two DDR receive lanes at its west edge and serves rotated channel vectors
+to the matrix engine at its east edge. Its outline is an L whose north-east
+quarter is left to the epoch timing unit. The outline is given below.
+
+===========================  ==========================================
+Item                         Value
+===========================  ==========================================
+Bounding box                 3,602.72 x 2,404.48 um
+Notch (north-east corner)    x above 1,801.36 um and y above 1,202.24 um
+Area of the L                6.497 mm2
+Signal layers                met1 to met4
+Supply pins                  VPWR and VGND, straps on met5
+===========================  ==========================================
+
+The origin is the lower left corner of the bounding box.
+
+2. Pins
+=======
+
+The west edge carries the lanes, each lane clock among its data pins, the
+east edge the matrix engine, the south edge the test pins and core_clk, and
+the notch edge the timing unit. The table is generated from the final DEF
+and refreshed with ``make pin-table``.
+
+.. include:: integration_pins.rst
+
+The signal pins are on met3, except the south pins, which are on met2. Port
+functions are given in the interface document, section 2.
+
+3. Clocks
+=========
+
+The three clocks are asynchronous to each other. Each enters at one pin,
+as listed below.
+
+=========  ===========  ===========================  =========  ==========
+Clock      Pin          Place (um)                   Period     Duty
+=========  ===========  ===========================  =========  ==========
+core_clk   south, met2  x 1,941.43, between the      13.333 ns  50%
+                        second and third bank
+                        columns
+rx_clk0    west, met3   y 1,122.34, among lane 0     20.0 ns    45 to 55%
+rx_clk1    west, met3   y 1,282.14, among lane 1     20.0 ns    45 to 55%
+=========  ===========  ===========================  =========  ==========
+
+The lane clocks are forwarded with their data and stop between bursts. In
+shift mode (test_mode and scan_en high) every flip-flop runs on core_clk at
+40 ns, and the lane clock pins are not used.
+
+The insertion delays that the top level balances against are carried by the
+timing models as clock tree paths. From the hand-off views of run r06, at the
+smallest input slew, they are the following.
+
+==================================  ===============  ===============
+Path                                ss_100C_1v60     ff_n40C_1v95
+==================================  ===============  ===============
+core_clk, rising edge, min to max   2.671 to 3.108   0.946 to 1.156
+rx_clk0, rising edge, min to max    0.879 to 2.759   0.307 to 0.980
+rx_clk1, rising edge, min to max    0.881 to 3.198   0.308 to 1.116
+==================================  ===============  ===============
+
+The figures are in ns, without a driving cell at the pin. The minimum of
+each lane clock is its capture branch, and the maximum its FIFO write side.
+The specification's insertion target is judged by the clock report instead,
+which gave 3.425 ns for core_clk at ss_100C_1v60 on run r06.
+
+4. Resets
+=========
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer on core_clk, so the lane clocks need not run during a reset.
+The minimum lengths are given below.
+
+===========  ==============================================  ===============
+Reset        Clears                                          Minimum length
+===========  ==============================================  ===============
+core_rst_n   all core logic and both lanes                   4 core_clk
+                                                             cycles
+rx_rst0_n    lane 0 and both sides of its FIFO               4 core_clk
+                                                             cycles
+rx_rst1_n    lane 1 and both sides of its FIFO               4 core_clk
+                                                             cycles
+===========  ==============================================  ===============
+
+A pulse of four core_clk cycles is sampled low at least twice by the
+synchronizer. The core leaves reset on the second core_clk edge after
+core_rst_n rises, and a request sampled at the third edge is served. The
+outputs are 0 during core reset. A lane receives a frame that starts eight
+core_clk cycles after its reset ends, and its clock may restart with that
+frame's first byte. Once after power-up each lane clock must run with the
+frame bit low for at least four cycles before the first frame. In test mode
+every synchronized reset is replaced by core_rst_n.
+
+5. Lane window
+==============
+
+A lane carries one byte on each edge of its forwarded clock. At the pins the
+data and frame bits must be valid from 3.0 ns before to 3.0 ns after each
+edge. Inside the block each bit passes a delay stage of the same cell as the
+clock mux, so data and clock see matched delays, and 18 flip-flops a lane
+capture on the two edges.
+
+The window that the block needs around each clock edge at its pins is given
+below, as the largest setup and hold over every bit, both edges and both
+data transitions. The figures come from the capture-margin sessions of the
+hand-off views of run r06, on the views' own parasitics.
+
+=============================  ============  ============
+Figure                         ss_100C_1v60  ff_n40C_1v95
+=============================  ============  ============
+Setup at the pin               0.409 ns      0.067 ns
+Hold at the pin                0.454 ns      0.150 ns
+Data minus clock               -0.576 to     -0.174 to
+                               -0.462 ns     -0.164 ns
+Margin to the 1.0 ns window    0.424 ns      0.826 ns
+=============================  ============  ============
+
+The timing models carry these windows as setup and hold checks of each
+rx_data and rx_frame pin against both edges of its lane clock, and the view
+check holds them to the capture-margin table. The table of the final layout,
+bit by bit, is in the lane capture margin document.
+
+6. Matrix engine and timing unit
+================================
+
+A request is sampled when me_req_valid is high at a core_clk edge E. Its
+first beat is launched by edge E + 12, and the 15 further beats by the
+consecutive edges, with me_out_last on the sixteenth. The block is built with
+one rotator, so requests must be at least 16 edges apart. A request closer
+than that to the previous accepted request is dropped and counted in
+REQUESTS_DROPPED. Status words leave only in edges without a beat.
+
+The port budgets are given below. They count from the mean arrival of
+core_clk at the block's registers, so a top level that times the block
+against its own registers must deliver core_clk to the block's pin earlier
+by the block's insertion delay.
+
+==================  ============  ==============================================
+Ports               Budget        Meaning
+==================  ============  ==============================================
+me_req_*            5.3 ns        input delay outside the block, -min 0.0 ns
+me_out_*            6.0 ns        output delay outside the block, -min 0.0 ns
+tu_*                4.7 ns        input delay outside the block, -min 0.0 ns
+scan_*, test_mode,  40% of the    in the functional mode, -min 0.0 ns
+reset pins          period
+==================  ============  ==============================================
+
+When tu_epoch is sampled high, the superframe count NOW takes tu_superframe
+from the same edge.
+
+7. Power
+========
+
+The block has one supply pair, VPWR at 1.8 V and VGND. Its grid has met1
+rails, met4 straps running north and south, and met5 straps running east and
+west, 3.2 um wide with each net every 54.4 um. The met5 straps are the
+block's supply pins. They stop 5.52 um inside the west and east edges and
+1.6 um short of the notch. The chip's met5 straps must lie on the same tracks and overlap the ends of the
+block's straps or run across the block on them. Nothing else of the block
+is on met5, and the abstract has no met5 obstruction, so the chip can also
+route met5 between the straps.
+
+Static drop must stay within 3% of 1.8 V (54 mV) on each rail. The block's
+own share was measured by the sign-off IR check of run r05, with every met5
+pin held at the ideal supply: 1.28 mV on VPWR and 1.20 mV on VGND, under
+0.08% of the supply. If the 3% is counted from the chip's supply, the chip's
+grid up to the block's straps may take the remaining 52.7 mV on each rail.
+The SRAMs are taken at 6 mW each, from their typical-only view, so the
+block's figure is an estimate.
+
+8. Notch
+========
+
+The notch, x above 1,801.36 um and y above 1,202.24 um, holds no rows,
+cells, wires or grid, and the abstract obstructs nothing there. The
+seventeen timing-unit pins stand on met3 on its west edge, near the inside
+corner. The layout places them 0.4 um inside the edge, since the block's
+router takes the notch for a wide obstruction and needs the met3 wide-metal
+spacing between them. The abstract keeps the strip between each
+pin and the edge free of obstruction, and the pin itself free by 0.4 um all
+round, so that the top level can reach it from the notch.
+
+9. Views
+========
+
+The views are built from the final layout with ``make handoff`` into
+``build/handoff``, and are not kept in the repository. They are the
+following.
+
+==============================  =================================================
+File                            Contents
+==============================  =================================================
+csi_aggregator.gds              the merged layout, as streamed for sign-off
+csi_aggregator.lef              abstract: bounding box, signal pins as in the
+                                final DEF, VPWR and VGND straps on met5,
+                                obstructions on met1 to met4 over the L
+csi_aggregator_CORNER.lib       timing model at ss_100C_1v60, ff_n40C_1v95 and
+                                tt_025C_1v80, each written in a session of its
+                                own
+csi_aggregator.v                netlist without supply pins
+csi_aggregator_pg.v             netlist with VPWR and VGND
+csi_aggregator_CORNER.spef      parasitics of each corner with the kit's
+                                max, min and nominal rules
+csi_aggregator.sdc              interface constraints of the functional mode
+csi_aggregator_shift.sdc        interface constraints of the shift mode
+check_views.txt                 the views checked against each other
+==============================  =================================================
+
+The timing models are written from the functional-mode constraints without
+the driving cell, with the extracted parasitics of their corner. They carry
+the lane windows, the setup and hold of me_req_* and tu_* against core_clk,
+the clock-to-output of me_out_*, pin capacitances, clock insertion, minimum
+pulse widths and minimum periods. The minimum period of each clock is the
+period at which the block was timed (13.333 ns and 20.0 ns), where the
+timer found a shorter one. The reset pins and scan_in carry no checks,
+because their paths end in exceptions that a model cannot hold. The shift
+mode has no model. The tt_025C_1v80 model uses the kit's typical library
+and nominal rules, which the flow does not time otherwise, and every model
+rests on the SRAM's typical-only view.
+
+The interface constraints are made from the constraint files with every
+value resolved and nothing sourced. They hold the clocks, case analysis,
+driving cell, load, port delays and the exceptions from the reset pins,
+which name the block's own synchronizer registers.
+
+The view check compares every pin's direction across the DEF, LEF, models,
+netlists and SPEF files, the abstract's outline and pin shapes with the
+final DEF, its obstructions with the outline, and the models' lane windows
+with a capture-margin table made on the same parasitics, within 10 ps. It
+fails on a missing or unread view, and ``make handoff-bad`` shows it failing
+on a LEF with one pin moved and on one with a direction flipped.
+
+10. Not signed off
+==================
+
+The views above were built and checked on run r06, which had no whole
+sign-off run. Its open item was the slew of 0.564 ns against 0.5 ns at the
+end of the wire from a branch driver to the west arm's clock root at
+ss_100C_1v60. What the final layout leaves open is entered here from its
+sign-off run.
