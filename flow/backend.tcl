@@ -5,6 +5,11 @@
 
 set db [ord::get_db]
 
+# Cells that the stages from the tree on never add
+foreach {old new} $npc_swaps {
+  set_dont_use [get_lib_cells $old]
+}
+
 # ----------------------------------------------------------------------------
 # Netlist queries
 # ----------------------------------------------------------------------------

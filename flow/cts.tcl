@@ -19,6 +19,25 @@ set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Cells swapped for their npc
+# ----------------------------------------------------------------------------
+
+# and2_0 draws its nitride poly cut taller than most cells, and where it
+# steps by less than 0.27 um against a neighbour's the sign-off deck counts
+# an npc.2 fault. and2_1 has the same outline and pins with the usual npc,
+# and repairs leave and2_0 out from here on.
+set swapped 0
+foreach {old new} $npc_swaps {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $old} {
+      $inst swapMaster [$db findMaster $new]
+      incr swapped
+    }
+  }
+}
+puts "cells: $swapped swapped for their npc"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -275,9 +294,9 @@ dict for {branch pins} $branch_pins {
 # The lane clock muxes take the test clock from the pin by a run of their
 # own along the south edge, so that in shift the lane flops, which sit
 # behind the mux and their lane's tree, see about the core flops' latency.
-# Its stages are short and strong, since in shift the lane flops pull the
-# mean clock arrival that the output ports count from, and a late run
-# failed the hold of the outputs.
+# Its buffers are strong, since in shift the lane flops pull the mean clock
+# arrival that the port budgets count from, and a late run failed the hold
+# of the outputs.
 set points [lmap pin $test_pins {pin_point [[$block findInst [file dirname $pin]] findITerm A1]}]
 set x [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2.0}]
 set y [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2.0}]

@@ -75,7 +75,20 @@ proc split_slow_clock_nets {} {
   set count 0
   dict for {name net} $nets {
     set driver [driver_instance $net]
-    if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+    if {$driver eq {}} {
+      continue
+    }
+
+    # A clock gate cannot be cloned, so its leaf buffers are made smaller,
+    # which takes most of the load off its output.
+    if {[$driver findITerm A] eq "NULL"} {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $::gate_leaf_sizes [[$load getMaster] getName]]} {
+          $load swapMaster [$::db findMaster [dict get $::gate_leaf_sizes [[$load getMaster] getName]]]
+          incr count
+        }
+      }
       continue
     }
     set loads {}

@@ -13,13 +13,25 @@ set branch_cell         sky130_fd_sc_hd__clkbuf_16
 set test_clock_cell     sky130_fd_sc_hd__clkbuf_16
 set trunk_pin_rows      2
 set trunk_length        1000.0
-set test_run_length     800.0
 set lane_edge_width     450.0
 
 # A branch run is cut into equal stages of at most this length. The routed
 # runs on met3 and met4 carry 0.24 fF and 0.29 ohm per um, so a clkbuf_16 at
 # ss gives 0.40 ns of slew at the end of 1,000 um, against the limit of 0.5.
 set run_stage_length    1000.0
+
+# The test clock run to the lane clock muxes takes three stages of up to
+# 1,050 um (0.42 ns of slew). With four, the lane flops reached their shift
+# clock 0.8 ns after the core flops, the mean arrival fell between the two
+# groups, and sign-off's reference register for the shift ports could lie
+# in either.
+set test_run_length     1050.0
+
+# ----------------------------------------------------------------------------
+# Cells left out from the tree on
+# ----------------------------------------------------------------------------
+
+set npc_swaps           {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 
 # ----------------------------------------------------------------------------
 # Lane clocks and capture
