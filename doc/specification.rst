@@ -492,6 +492,12 @@ lanes       the FIFO read sides and core logic west of the banks
 A run is cut into equal stages of at most 1,000 um. The routed runs on met3
 and met4 carry about 0.24 fF and 0.29 ohm per um, so a clkbuf_16 gives
 0.40 ns of slew at the end of a stage at ss, against the limit of 0.5 ns.
+In shift the lane flops take core_clk through a test clock run of three
+stages along the south edge to the lane clock muxes, so that they lie close
+to the core flops. The port budgets of the shift mode count from the
+register nearest the mean arrival, and with four stages the lane flops came
+0.8 ns after the core flops, which let that register fall in either group.
+
 The clock gates have a branch of their own because under a column's tree
 each gate stood a full tree level deep, with its own tree below, and every
 other sink of that column was delayed to match it. The arm is split at the

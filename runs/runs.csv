@@ -36,3 +36,5 @@ f08_gate_branch_span_100,route,0.44,0.00,0.09,0,0,560381,43255
 r07_arm_split,eco,0.48,0.00,0.11,0,0,553906,43059
 r08_arm_above_strip,eco,0.57,0.00,0.11,0,0,553681,42919
 f09_single_load_bypass,eco,0.40,0.00,0.12,0,0,552928,42892
+f10_shift_budgets,eco,0.37,0.00,0.11,0,0,553480,42881
+r09_closing_fixes,eco,0.07,0.00,0.11,0,0,554453,43043
