@@ -62,21 +62,22 @@ shift mode (test_mode and scan_en high) every flip-flop runs on core_clk at
 40 ns, and the lane clock pins are not used.
 
 The insertion delays that the top level balances against are carried by the
-timing models as clock tree paths. From the hand-off views of run r06, at the
-smallest input slew, they are the following.
+timing models as clock tree paths. The clock report of run r10 gives them
+over every sink, in ns, with the kit's extraction and the late derate, as
+follows.
 
 ==================================  ===============  ===============
-Path                                ss_100C_1v60     ff_n40C_1v95
+Sinks                               ss_100C_1v60     ff_n40C_1v95
 ==================================  ===============  ===============
-core_clk, rising edge, min to max   2.671 to 3.108   0.946 to 1.156
-rx_clk0, rising edge, min to max    0.879 to 2.759   0.307 to 0.980
-rx_clk1, rising edge, min to max    0.881 to 3.198   0.308 to 1.116
+core_clk, registers and SRAMs       2.937 to 3.356   1.061 to 1.256
+rx_clk0, capture flip-flops         0.948 to 1.056   0.326 to 0.331
+rx_clk0, other registers            2.640 to 2.984   0.925 to 1.059
+rx_clk1, capture flip-flops         0.952 to 1.058   0.327 to 0.333
+rx_clk1, other registers            2.898 to 3.158   1.016 to 1.118
 ==================================  ===============  ===============
 
-The figures are in ns, without a driving cell at the pin. The minimum of
-each lane clock is its capture branch, and the maximum its FIFO write side.
-The specification's insertion target is judged by the clock report instead,
-which gave 3.425 ns for core_clk at ss_100C_1v60 on run r06.
+The specification's targets, 3.5 ns of core insertion and 0.6 ns of skew,
+are met at ss_100C_1v60 with 0.144 ns and 0.181 ns to spare.
 
 4. Resets
 =========
@@ -117,16 +118,16 @@ capture on the two edges.
 The window that the block needs around each clock edge at its pins is given
 below, as the largest setup and hold over every bit, both edges and both
 data transitions. The figures come from the capture-margin sessions of the
-hand-off views of run r06, on the views' own parasitics.
+hand-off views of run r10, on the views' own parasitics.
 
 =============================  ============  ============
 Figure                         ss_100C_1v60  ff_n40C_1v95
 =============================  ============  ============
-Setup at the pin               0.409 ns      0.067 ns
-Hold at the pin                0.454 ns      0.150 ns
-Data minus clock               -0.576 to     -0.174 to
-                               -0.462 ns     -0.164 ns
-Margin to the 1.0 ns window    0.424 ns      0.826 ns
+Setup at the pin               0.413 ns      0.067 ns
+Hold at the pin                0.452 ns      0.150 ns
+Data minus clock               -0.574 to     -0.174 to
+                               -0.459 ns     -0.164 ns
+Margin to the 1.0 ns window    0.426 ns      0.826 ns
 =============================  ============  ============
 
 The timing models carry these windows as setup and hold checks of each
@@ -175,7 +176,7 @@ is on met5, and the abstract has no met5 obstruction, so the chip can also
 route met5 between the straps.
 
 Static drop must stay within 3% of 1.8 V (54 mV) on each rail. The block's
-own share was measured by the sign-off IR check of run r05, with every met5
+own share was measured by the sign-off IR check of run r10, with every met5
 pin held at the ideal supply: 1.28 mV on VPWR and 1.20 mV on VGND, under
 0.08% of the supply. If the 3% is counted from the chip's supply, the chip's
 grid up to the block's straps may take the remaining 52.7 mV on each rail.
@@ -244,11 +245,18 @@ with a capture-margin table made on the same parasitics, within 10 ps. It
 fails on a missing or unread view, and ``make handoff-bad`` shows it failing
 on a LEF with one pin moved and on one with a direction flipped.
 
-10. Not signed off
-==================
+10. Sign-off
+============
 
-The views above were built and checked on run r06, which had no whole
-sign-off run. Its open item was the slew of 0.564 ns against 0.5 ns at the
-end of the wire from a branch driver to the west arm's clock root at
-ss_100C_1v60. What the final layout leaves open is entered here from its
-sign-off run.
+Run r10, a ``make signoff`` from a clean checkout of commit b0bac47, gave
+SIGNOFF PASS, and the project's own checks and the view check passed on
+the same layout. The views above were built in that run. The following is
+left outside that verdict:
+
+- Every figure that involves the SRAMs, including power and IR drop, rests
+  on their typical-only view and is an estimate.
+- The DRC deck did not check density, and the SRAMs were checked as black
+  boxes.
+- The proof of the final netlist against the RTL rests on random cycles for
+  346 of its 28,634 compare points, in the rotator.
+- The shift mode has no timing model.

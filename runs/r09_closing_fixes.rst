@@ -74,3 +74,25 @@ On r09 the sign-off command was run for slack, electrical, clocks, sdc,
 constrained, exceptions, routing and antenna, all of which passed, and
 the DRC deck was not run until the closing run. The shift setup slack of
 +0.065 ns is the smallest of any mode and corner.
+
+The closing run r10, from a clean checkout of commit b0bac47 at 8 threads,
+built the same DEF as r09. Its clock report gives these branch arrivals at
+ss, in ns.
+
+=========  =====  ========  =====  =====
+Branch     Sinks  Root in   Min    Max
+=========  =====  ========  =====  =====
+armeast    351    1.793     3.024  3.201
+armwest    971    1.632     3.217  3.334
+column0    560    1.309     2.941  3.149
+column1    587    0.889     2.985  3.356
+column2    887    1.264     3.046  3.339
+column3    207    1.561     3.026  3.253
+gates      1024   1.264     2.937  3.303
+lanes      218    1.937     3.042  3.140
+=========  =====  ========  =====  =====
+
+The latest branch, column1, ends 0.056 ns past the target of 3.30 ns. The
+delay cells are held to the target on the flow's own parasitics, which read
+the trees earlier than the kit's extraction (record r07), and whether a
+delay cell stands on column1's latest path was not looked at.

@@ -6,102 +6,138 @@ two DDR receive lanes of the return-link demodulator, tracks the carrier
 phase of 256 terminals with a two-state Kalman tracker, and serves
 phase-predicted, rotated channel vectors to the forward-link matrix engine.
 It is one flat sky130hd block, `csi_aggregator`, with nine
-`sky130_sram_2kbyte_1rw1r_32x512_8` macros on an L-shaped outline, to be
-signed off at 75 MHz at ss_100C_1v60.
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros on an L-shaped outline, signed
+off at 75 MHz at ss_100C_1v60.
 
-![Routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the routed GDS of run r06, made by `make final`: the
-eight vector banks in two rows around the read channel, the tracker bank in
-the west arm, and the notch left to the epoch timing unit.
+The picture shows the final layout of run r10: the eight vector banks in two
+rows around the read channel, the tracker bank in the west arm, the logic
+(blue) and flip-flops (orange), the core clock trunk and branch runs
+(magenta) and the met4 and met5 supply stripes as outlines. The notch is
+left to the epoch timing unit.
 
-## Status
+## Release 1.0
 
-The design is not signed off. The RTL is frozen at commit 361b642, with the
-outline of the specification, section 10 (bounding box 3,602.72 x 2,404.48
-um, notch above x 1,801.36 um and y 1,202.24 um, L core area 6.431 mm2).
-The whole `signoff run --record` was made on run r05 (layout from commit
-f7fdec4). It failed only on stale pending rows, since removed, and left two
-items open: one clock pin over the slew limit and the gate-level runs from
-an all-ones start. The bench fix of commit 87025c2 then passed `--only
-gatesim` on that layout. Run r06 takes the doubled clock run wires out again.
-On it, sign-off's slack, antenna, clocks and structure checks and the
-project's clock report pass, and one item stays open, in `signoff/pending`.
+Release 1.0 of `csi_aggregator` is commit b0bac47. Its `make signoff` from
+a clean checkout (run r10) built the layout and the hand-off views, gave
+SIGNOFF PASS for `csi_aggregator` with 29 checks passed and none failed,
+and passed every check of the project that the target runs. The commits
+after it change only documents and records. The verdict lines are in
+`runs/r10_signoff_summary.txt`, and the records of the closing work are
+`runs/r07_clock_replan.rst`, `runs/q02_notch_pins.rst` and
+`runs/r09_closing_fixes.rst`.
 
-- electrical: the 1.4 mm wire from a branch driver to the west arm's root
-  has a slew of 0.564 ns at its end at ss, against 0.5 ns. A repeater in it
-  made the arm the latest branch and broke the insertion limit, and doubled
-  wire width and spacing made the slew worse.
+## Results
 
-No whole sign-off run was made on r06.
+The table gives each target of the specification against the measured
+result. Layout figures come from run r10, a `make signoff` from a clean
+checkout of commit b0bac47 (records in `runs/`, figures of the sign-off
+command in `runs/signoff.csv`). Figures that rest on the SRAMs' typical-only
+view are estimates.
 
-The table gives the targets against the measured results. Bench, coverage
-and mutant figures come from the whole sign-off run on commit 793a084.
-Layout figures come from runs r05 (whole sign-off run) and r06 of `runs/runs.csv`. Figures that rest on
-the SRAMs' typical-only view are estimates.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | bench, test=workload |
-| Request latency | at most 12 cycles | 12 | bench, test=workload |
-| Core cycles per vector | 16 with one rotator | 16 | bench, test=workload |
-| Lane clock restarts | 100 per lane, no byte lost | pass | bench, test=restart |
-| Testbench runs | 6 of 6 pass | 6 of 6 | bench |
-| Coverage, lines / branches | 90% | 99.24% / 99.20% | coverage, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants, in CI |
-| Placed cells | about 36,000, corrected to 39,000 | 37,151 | r02, r05 |
-| Utilization over the L | 46% at synthesis | 46.0% synthesis, 48.8% placed | r02 |
-| Floorplan and scan check | 7 items | 7 of 7 | CI |
-| Scan shift, 8 chains | every bit back | 8 of 8 | CI |
-| Four-state reset check | no unknown output | pass | CI |
-| Setup and hold slack, every mode and corner | not negative | +0.136 / +0.106 ns | r06, sign-off slack |
-| Slew limit | 0.5 ns | 2 clock pins, worst 0.564 ns | r06, sign-off electrical |
-| Core clock skew, ss | at most 0.6 ns | 0.470 ns | r06, clock report |
-| Core clock insertion, ss | at most 3.5 ns | 3.425 ns | r06, clock report |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.108 / 1.060 ns | r06, clock report |
-| Lane window, every bit, ss and ff | within plus or minus 1.0 ns | -0.575 to -0.164 ns | r05, capture margin |
-| Static IR drop | 3% per rail | pass | r05, sign-off ir |
-| Antenna, DRC, LVS, routing | clean | pass | r05, sign-off |
-| Equivalence and RTL proof of the final netlist | proved | pass | r05, sign-off equiv, rtl |
-| Power, sign-off workload | - | 134.04 mW (estimate) | r05, sign-off power |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r10 bench, b0bac47 |
+| Request latency | at most 12 cycles | 12 | r10 bench, b0bac47 |
+| Core cycles per vector | 16 with one rotator | 16 | r10 bench, b0bac47 |
+| Lane clock restarts, RTL and final netlist | 100 per lane, no byte lost or doubled | 100 and 100, 14,640 bytes checked, on both | r10 `restart`, `restart-gate`, b0bac47 |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r10 sign-off coverage, b0bac47 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r10 sign-off mutants, b0bac47 |
+| Setup / hold slack, every mode and corner | not negative | +0.065 / +0.109 ns | r10 sign-off slack, b0bac47 |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r10 sign-off electrical, b0bac47 |
+| Core clock insertion, ss | at most 3.5 ns | 3.356 ns (margin 0.144 ns) | r10 clock report, b0bac47 |
+| Core clock skew, ss | at most 0.6 ns | 0.419 ns (margin 0.181 ns) | r10 clock report, b0bac47 |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.106 / 1.057 ns | r10 clock report, b0bac47 |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.576 to -0.459 ns, ff -0.173 to -0.165 ns | r10 capture margin, b0bac47 |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r10 sign-off ir, b0bac47 |
+| Router violations | none | 0 | r10 flow, b0bac47 |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r10 sign-off, b0bac47 |
+| Equivalence and RTL proof of the final netlist | proved | pass (346 of 28,634 points by random cycles) | r10 sign-off equiv, rtl, b0bac47 |
+| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r10 sign-off gatesim, b0bac47 |
+| Power, sign-off workload | - | 130.2 mW (estimate) | r10 sign-off power, b0bac47 |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r10 sign-off goals, b0bac47 |
+| Standard cells, placed / final | about 39,000 | 39,711 / 43,043 | r10 flow, b0bac47 |
+| Cell and macro area over the L core | 46% at the first placement | 47.8% placed, 48.4% final (taps and fill excluded) | r10 flow, b0bac47 |
+| Hand-off views checked against each other | all | 12 of 12 | r10 `handoff`, b0bac47 |
 
-The router's own check reports 17 markers where the timing-unit pin shapes
-touch the notch edge. Sign-off's routing check passes them. Sign-off's
-proof of the final netlist against the RTL rests on 20,000 random cycles
-for 348 of its 28,634 compare points, in the rotator, and its DRC did not
-check density. The verdict lines of the run are in
-`runs/r05_signoff_summary.txt`.
+## Signed off and open
+
+The block is signed off. The sign-off command passed every check that
+applies (lock, design, size, structure, bench, coverage, crossings, equiv,
+rtl, placement, antenna, grid, macros, parasitics, electrical, slack,
+corners, power, routing, exceptions, constrained, clocks, sdc, ir, gatesim,
+mutants, lvs, drc and goals), and `signoff/pending` is empty. The project's
+scan shift (8 of 8 chains), four-state reset check, clock report,
+capture-margin table, restart runs, tracker proof and view check passed on
+the same run.
+
+These limits of what was checked are open:
+
+- Power, IR drop and every path through an SRAM rest on the SRAM's
+  typical-only view and are estimates.
+- The DRC deck did not check density, and the SRAMs are black boxes to it.
+- The proof of the final netlist against the RTL rests on 20,000 random
+  cycles in 64 runs for 346 of its 28,634 compare points, in the rotator.
+- The scan shift and four-state reset simulations and the floorplan check
+  run on the placed netlist. On the final netlist the scan planner stops at
+  its assign statements, and the floorplan check counts the fill cells, so
+  neither was run there. The sign-off gate-level runs cover the final
+  netlist in functional mode.
+- Two mutants of the sign-off draw survive. The tracker one is proved
+  equivalent (`make tracker-proof`), and the FIFO row 58 one has a written
+  argument in `tb/README.rst`.
+- The clock report's insertion, 3.356 ns, is 0.056 ns past the flow's
+  target of 3.30 ns, although within the specification's 3.5 ns, because
+  the flow's own extraction reads the trees up to 0.15 ns earlier than the
+  kit's.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench, coverage, mutants), the flow
-through detailed placement, the floorplan check, the equivalence proof of
-the placed netlist, the scan shift and reset simulations with their bad
+checks of the sign-off command (lock, design, bench, coverage, mutants), the
+flow through detailed placement, the floorplan check, the equivalence proof
+of the placed netlist, the scan shift and reset simulations with their bad
 inputs, and the early sign-off run on the placed DEF. It ends with a line
 `N passed, N failed`.
 
-Other targets are `make place` (synthesis to detailed placement),
-`make model` (the Murphi models, which need the Debian package rumur),
-`make final` (clock trees, routing, ECO and GDS), and `make clock-report`
-and `make capture-margin` on the final layout. `make signoff` builds the
-level from the checkout to GDS and runs the whole sign-off and the
-project's own checks. `build/` should be a link to a folder outside the
-checkout. Each stage keeps a digest of the files that it reads under
-`build/stamps/`, and is redone when their content changes, not their dates.
+`make signoff` builds the block from the checkout to GDS, runs the whole
+sign-off (`signoff run signoff/csi_aggregator.toml --record`), and then the
+project's own checks: scan shift and the four-state reset check of the
+placed netlist, the clock report and the capture-margin table of the final
+layout, the restart run on the RTL and on the final netlist, the proof of
+the tracker mutant, and `make handoff`, which builds and checks the views
+for chip integration in `build/handoff`. The layout repeats exactly from the
+same commit: the trial r09, made at 5 threads, and run r10, at 8, gave the
+same DEF.
+
+Other targets are `make place` (synthesis to detailed placement), `make
+final` (clock trees, routing, ECO, GDS and picture), `make image` (the
+picture into `doc/layout.png`), `make pin-table`, `make model` (the Murphi
+models, which need the Debian package rumur), and the bad-input cases of
+every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
+`restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
+`reset-check-bad`, `check-bad`). `build/` should be a link to a folder
+outside the checkout. Each stage keeps a digest of the files that it reads
+under `build/stamps/`, and is redone when their content changes, not their
+dates.
 
 The project needs the installed `signoff` command, which is its sign-off,
-and the tools listed with their versions in `tools/README.rst`. Only
-SIGNOFF PASS from a whole `signoff run signoff/csi_aggregator.toml` counts
-as signed off.
+and the tools listed with their versions, and the step each one runs, in
+`tools/README.rst`. No package was replaced by another. Only SIGNOFF PASS
+from a whole `signoff run signoff/csi_aggregator.toml` counts as signed off.
 
 ## Documents
 
 - `doc/specification.rst`: the design, its clocks, resets, units, bank
-  schedule, request pipeline, floorplan and budgets.
+  schedule, request pipeline, floorplan, clock trees and budgets.
 - `doc/interface.rst`: ports, frames, registers, status words, requests and
   the ordering rules.
+- `doc/integration.rst`: pins, clocks, resets, lane window, supplies, notch
+  and views, for the owner of the chip's top level.
+- `doc/capture_margin.rst`: the lane capture margin of every bit, generated.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `constraints/README.rst`: modes and timing exceptions with reasons.
+- `tb/README.rst`: the testbench, its runs, figures and surviving mutants.
 - `model/README.rst`: the Murphi models and what they leave out.
 - `runs/`: the run table and a record of each run that decided something.
