@@ -38,3 +38,4 @@ r08_arm_above_strip,eco,0.57,0.00,0.11,0,0,553681,42919
 f09_single_load_bypass,eco,0.40,0.00,0.12,0,0,552928,42892
 f10_shift_budgets,eco,0.37,0.00,0.11,0,0,553480,42881
 r09_closing_fixes,eco,0.07,0.00,0.11,0,0,554453,43043
+r10_closing,eco,0.07,0.00,0.11,0,0,554453,43043
