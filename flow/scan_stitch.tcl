@@ -172,21 +172,67 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $falling]] {
 }
 
 # ----------------------------------------------------------------------------
-# Chains of equal length, falling-edge flops at the head
+# Falling-edge flops behind a rising partner
 # ----------------------------------------------------------------------------
 
-set total      [expr {[llength $order_rising] + [llength $order_falling]}]
-set fall_count [llength $order_falling]
+# A falling-edge flop at a chain's head left scan_in half a shift period
+# after its budget. Each one follows a rising flop instead, the one that
+# captures the same data bit where there is one, so that both steps have
+# half a period and the pair stays within one row.
+set partners {}
+set taken_rising {}
+foreach fall $order_falling {
+  set partner {}
+  foreach iterm [[[$fall findITerm D] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [lsearch $order_rising $inst] >= 0 && [lsearch $taken_rising $inst] < 0} {
+      set partner $inst
+      break
+    }
+  }
+  if {$partner eq {}} {
+    lassign [$fall getLocation] fall_x fall_y
+    set nearest {}
+    foreach rise $order_rising {
+      if {[lsearch $taken_rising $rise] >= 0} {
+        continue
+      }
+      lassign [$rise getLocation] x y
+      set distance [expr {abs($x - $fall_x) + abs($y - $fall_y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+        set partner $rise
+      }
+    }
+  }
+  lappend taken_rising $partner
+  lappend partners $partner $fall
+}
+set unpaired {}
+foreach inst $order_rising {
+  if {[lsearch $taken_rising $inst] < 0} {
+    lappend unpaired $inst
+  }
+}
+set order_rising $unpaired
+
+# ----------------------------------------------------------------------------
+# Chains of equal length, pairs at the head
+# ----------------------------------------------------------------------------
+
+set total      [expr {[llength $order_rising] + [llength $partners]}]
+set pair_count [expr {[llength $partners] / 2}]
 set chains     {}
 set next_rise  0
-set next_fall  0
+set next_pair  0
 for {set i 0} {$i < $chain_count} {incr i} {
   set length [expr {$total / $chain_count + ($i < $total % $chain_count)}]
-  set heads  [expr {$fall_count / $chain_count + ($i < $fall_count % $chain_count)}]
-  set chain  [lrange $order_falling $next_fall [expr {$next_fall + $heads - 1}]]
+  set pairs  [expr {$pair_count / $chain_count + ($i < $pair_count % $chain_count)}]
+  set heads  [expr {2 * $pairs}]
+  set chain  [lrange $partners [expr {2 * $next_pair}] [expr {2 * ($next_pair + $pairs) - 1}]]
   set rises  [expr {$length - $heads}]
   lappend chain {*}[lrange $order_rising $next_rise [expr {$next_rise + $rises - 1}]]
-  incr next_fall $heads
+  incr next_pair $pairs
   incr next_rise $rises
 
   set tail [expr {[llength $chain] - 1}]
@@ -228,6 +274,7 @@ foreach inst [$block getInsts] {
 
 set report [open $stage_dir/chains.txt w]
 puts $report [format "%-6s %7s %7s  %-40s %s" chain flops falling head tail]
+set order [open $stage_dir/chain_order.txt w]
 
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [lindex $chains $i]
@@ -262,12 +309,17 @@ for {set i 0} {$i < $chain_count} {incr i} {
   $gate setDoNotTouch 1
 
   set falls 0
+  set position 0
   foreach inst $chain {
-    incr falls [is_falling $inst]
+    set falling [is_falling $inst]
+    incr falls $falling
+    puts $order "$i $position [$inst getName] [expr {$falling ? "fall" : "rise"}]"
+    incr position
   }
   puts $report [format "%-6d %7d %7d  %-40s %s" $i [llength $chain] $falls [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report
+close $order
 global_connect
 
 set channel [open $stage_dir/chains.txt]
