@@ -9,11 +9,19 @@ CHECKS_DIR     = $(BUILD)/checks
 SCAN_SIM_DIR   = $(CHECKS_DIR)/scan
 RESET_SIM_DIR  = $(CHECKS_DIR)/reset
 PLACED_NETLIST = $(PLACE_DIR)/$(DESIGN_TOP).v
+FINAL_NETLIST  = $(FINAL_DIR)/$(DESIGN_TOP).v
 CHAIN_LIST     = $(SCAN_DIR)/chains.txt
+CHAIN_ORDER    = $(SCAN_DIR)/chain_order.txt
 RESET_REGISTER = u_assembler.me_out_valid$$_DFF_PP0_
 SCAN_MARGIN    = 64
+SCAN_CUT       = u_bank_controller.port0_write_data[40]$$_DFF_P_
 
-.PHONY: scan-sim scan-sim-bad reset-check reset-check-bad reset-check-place
+# Chains stitched before the falling-edge flops were paired behind rising
+# ones have them at the head instead, and are checked with SCAN_FALLING=head.
+SCAN_FALLING   ?= partner
+
+.PHONY: scan-sim scan-sim-bad scan-sim-final scan-sim-final-bad scan-sim-case scan-sim-case-bad
+.PHONY: reset-check reset-check-bad reset-check-place
 
 # $(call file_list,out_file,netlist,bench)
 define file_list
@@ -42,25 +50,99 @@ endef
 # Scan shift
 # ----------------------------------------------------------------------------
 
+# $(call scan_plan,dir,netlist,chain_list,options)
+define scan_plan
+	$(PYTHON) scripts/scan_shift.py plan --netlist $(2) --lef $(SC_LEF) $(SRAM_LEF_KIT) --chains $(3) \
+	  --falling $(SCAN_FALLING) --margin $(SCAN_MARGIN) --plan $(1)/plan.sv --plusargs $(1)/plusargs.txt \
+	  --traced $(1)/traced_order.txt $(4)
+endef
+
+# A trace that must fail ends with the given message among its problems.
+# $(call expect_refusal,log,message)
+define expect_refusal
+	status=$$?; tail -6 $(1); \
+	if test $$status -eq 1 && grep -q -F '$(2)' $(1); then \
+	  echo "scan_shift: refused as expected"; \
+	else \
+	  echo "scan_shift: not refused with: $(2)"; exit 1; \
+	fi
+endef
+
+# $(call scan_run,dir,netlist,expectation)
+define scan_run
+	$(call file_list,$(1)/files.f,$(2),$(1)/plan.sv tests/scan/scan_shift_tb.sv)
+	$(call $(3),$(1)/files.f,scan_shift_tb,$(1)/sim.log,$$(cat $(1)/plusargs.txt))
+endef
+
 scan-sim: $(PLACE_DIR)/$(DESIGN_TOP).def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 	rm -rf $(SCAN_SIM_DIR)/good && mkdir -p $(SCAN_SIM_DIR)/good
-	$(PYTHON) scripts/scan_shift.py plan --netlist $(PLACED_NETLIST) --chains $(CHAIN_LIST) \
-	  --margin $(SCAN_MARGIN) --plusargs $(SCAN_SIM_DIR)/good/plusargs.txt
-	$(call file_list,$(SCAN_SIM_DIR)/good/files.f,$(PLACED_NETLIST),tests/scan/scan_shift_tb.sv)
-	$(call expect_pass,$(SCAN_SIM_DIR)/good/files.f,scan_shift_tb,$(SCAN_SIM_DIR)/good/sim.log,\
-	  $$(cat $(SCAN_SIM_DIR)/good/plusargs.txt))
+	$(call scan_plan,$(SCAN_SIM_DIR)/good,$(PLACED_NETLIST),$(CHAIN_LIST),)
+	$(call scan_run,$(SCAN_SIM_DIR)/good,$(PLACED_NETLIST),expect_pass)
 
 # Two chains exchange their scan data at different depths in a copy of the
 # netlist, while the expected latencies still come from the real one.
 scan-sim-bad: $(PLACE_DIR)/$(DESIGN_TOP).def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 	rm -rf $(SCAN_SIM_DIR)/bad && mkdir -p $(SCAN_SIM_DIR)/bad
-	$(PYTHON) scripts/scan_shift.py plan --netlist $(PLACED_NETLIST) --chains $(CHAIN_LIST) \
-	  --margin $(SCAN_MARGIN) --plusargs $(SCAN_SIM_DIR)/bad/plusargs.txt
-	$(PYTHON) scripts/scan_shift.py swap --netlist $(PLACED_NETLIST) --order $(SCAN_SIM_DIR)/bad/chain_order.txt \
+	$(call scan_plan,$(SCAN_SIM_DIR)/bad,$(PLACED_NETLIST),$(CHAIN_LIST),)
+	$(PYTHON) scripts/scan_shift.py swap --netlist $(PLACED_NETLIST) --order $(SCAN_SIM_DIR)/bad/traced_order.txt \
 	  --out $(SCAN_SIM_DIR)/bad/$(DESIGN_TOP).v
-	$(call file_list,$(SCAN_SIM_DIR)/bad/files.f,$(SCAN_SIM_DIR)/bad/$(DESIGN_TOP).v,tests/scan/scan_shift_tb.sv)
-	$(call expect_failure,$(SCAN_SIM_DIR)/bad/files.f,scan_shift_tb,$(SCAN_SIM_DIR)/bad/sim.log,\
-	  $$(cat $(SCAN_SIM_DIR)/bad/plusargs.txt))
+	$(call scan_run,$(SCAN_SIM_DIR)/bad,$(SCAN_SIM_DIR)/bad/$(DESIGN_TOP).v,expect_failure)
+
+# The final netlist is given by name, as for the restart run, and its
+# chains are compared flop by flop with the order of the scan stage.
+scan-sim-final: scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	test -f $(FINAL_NETLIST)
+	rm -rf $(SCAN_SIM_DIR)/final && mkdir -p $(SCAN_SIM_DIR)/final
+	$(call scan_plan,$(SCAN_SIM_DIR)/final,$(FINAL_NETLIST),$(CHAIN_LIST),--order $(CHAIN_ORDER))
+	$(call scan_run,$(SCAN_SIM_DIR)/final,$(FINAL_NETLIST),expect_pass)
+
+# The scan data pin of one flop is tied low in a copy of the final netlist.
+# The trace of the copy must report the cut, and its shift must fail
+# against the plan of the real netlist.
+scan-sim-final-bad: scripts/scan_shift.py scripts/tie_pin.py tests/scan/scan_shift_tb.sv
+	test -f $(FINAL_NETLIST)
+	rm -rf $(SCAN_SIM_DIR)/final-bad && mkdir -p $(SCAN_SIM_DIR)/final-bad/cut
+	$(call scan_plan,$(SCAN_SIM_DIR)/final-bad,$(FINAL_NETLIST),$(CHAIN_LIST),--order $(CHAIN_ORDER))
+	$(PYTHON) scripts/tie_pin.py --netlist $(FINAL_NETLIST) --instance '$(SCAN_CUT)' --pin SCD --value "1'b0" \
+	  --out $(SCAN_SIM_DIR)/final-bad/$(DESIGN_TOP).v
+	$(call scan_plan,$(SCAN_SIM_DIR)/final-bad/cut,$(SCAN_SIM_DIR)/final-bad/$(DESIGN_TOP).v,$(CHAIN_LIST),\
+	  --order $(CHAIN_ORDER)) > $(SCAN_SIM_DIR)/final-bad/cut/trace.log; \
+	$(call expect_refusal,$(SCAN_SIM_DIR)/final-bad/cut/trace.log,flops reaches nothing)
+	$(call scan_run,$(SCAN_SIM_DIR)/final-bad,$(SCAN_SIM_DIR)/final-bad/$(DESIGN_TOP).v,expect_failure)
+
+# Three short chains built by hand in the final netlist's form, with
+# falling-edge flops between rising ones, need no layout. The shift shows
+# that such a flop adds no cycle.
+SCAN_CASE = tests/scan/chain_case.v tests/scan/chain_case_chains.txt tests/scan/chain_case_order.txt
+
+scan-sim-case: scripts/scan_shift.py tests/scan/scan_shift_tb.sv $(SCAN_CASE)
+	rm -rf $(SCAN_SIM_DIR)/case && mkdir -p $(SCAN_SIM_DIR)/case
+	$(call scan_plan,$(SCAN_SIM_DIR)/case,tests/scan/chain_case.v,tests/scan/chain_case_chains.txt,\
+	  --order tests/scan/chain_case_order.txt --falling partner)
+	$(call scan_run,$(SCAN_SIM_DIR)/case,tests/scan/chain_case.v,expect_pass)
+
+# The trace must refuse the case with two flops exchanged in the chain
+# order, with the falling-edge flop of chain 2 moved to its head, and with
+# an assign statement that is not an alias.
+scan-sim-case-bad: scripts/scan_shift.py $(SCAN_CASE)
+	rm -rf $(SCAN_SIM_DIR)/case-bad && mkdir -p $(SCAN_SIM_DIR)/case-bad/order $(SCAN_SIM_DIR)/case-bad/head \
+	  $(SCAN_SIM_DIR)/case-bad/assign
+	awk 'NR == 2 {held = $$3 " " $$4; next} NR == 3 {print "0 1", $$3, $$4; print "0 2", held; next} {print}' \
+	  tests/scan/chain_case_order.txt > $(SCAN_SIM_DIR)/case-bad/order/chain_order.txt
+	$(call scan_plan,$(SCAN_SIM_DIR)/case-bad/order,tests/scan/chain_case.v,tests/scan/chain_case_chains.txt,\
+	  --order $(SCAN_SIM_DIR)/case-bad/order/chain_order.txt --falling partner) > $(SCAN_SIM_DIR)/case-bad/order/trace.log; \
+	$(call expect_refusal,$(SCAN_SIM_DIR)/case-bad/order/trace.log,chain 0 position 1: traced u_case.fall[0]$$_DFF_N_ fall)
+	$(PYTHON) scripts/scan_shift.py swap --netlist tests/scan/chain_case.v --order tests/scan/chain_case_order.txt \
+	  --first 2 0 --second 2 1 --out $(SCAN_SIM_DIR)/case-bad/head/$(DESIGN_TOP).v
+	$(call scan_plan,$(SCAN_SIM_DIR)/case-bad/head,$(SCAN_SIM_DIR)/case-bad/head/$(DESIGN_TOP).v,\
+	  tests/scan/chain_case_chains.txt,--falling partner) > $(SCAN_SIM_DIR)/case-bad/head/trace.log; \
+	$(call expect_refusal,$(SCAN_SIM_DIR)/case-bad/head/trace.log,chain 2 starts on the falling-edge flop u_case.fall[3]$$_DFF_N_)
+	sed -e "s/assign scan_out\[3\] = 1'b0;/assign scan_out[3] = scan_in[3] \& test_mode;/" tests/scan/chain_case.v \
+	  > $(SCAN_SIM_DIR)/case-bad/assign/$(DESIGN_TOP).v
+	$(call scan_plan,$(SCAN_SIM_DIR)/case-bad/assign,$(SCAN_SIM_DIR)/case-bad/assign/$(DESIGN_TOP).v,\
+	  tests/scan/chain_case_chains.txt,--falling partner) > $(SCAN_SIM_DIR)/case-bad/assign/trace.log 2>&1; \
+	$(call expect_refusal,$(SCAN_SIM_DIR)/case-bad/assign/trace.log,\
+	  statement assign scan_out [ 3 ] = scan_in [ 3 ] & test_mode is not read)
 
 # ----------------------------------------------------------------------------
 # Reset

@@ -47,6 +47,8 @@ step floorplan-bad make check-bad
 step equivalence make equiv-place
 step scan-shift make scan-sim
 step scan-shift-bad make scan-sim-bad
+step scan-case make scan-sim-case
+step scan-case-bad make scan-sim-case-bad
 step reset make reset-check-place
 step reset-bad make reset-check-bad
 step early signoff_step build/ci/early --early build/place/csi_aggregator.def

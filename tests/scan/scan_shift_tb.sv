@@ -6,7 +6,7 @@
 
 module scan_shift_tb;
 
-  localparam int      CHAINS = 8;
+  localparam int      PORTS  = 8;
   localparam realtime PERIOD = 40.0;
   localparam realtime DRIVE  = 16.0;
   localparam realtime SAMPLE = 36.0;
@@ -65,26 +65,24 @@ module scan_shift_tb;
   );
 
   // --------------------------------------------------------------------------
-  // Chain settings
+  // Plan
   // --------------------------------------------------------------------------
-  int chains;
+  // Chain latencies, inversions and the place of every flop come from the
+  // generated package scan_shift_plan, and the probes read each flop's Q.
+  import scan_shift_plan::*;
+
   int margin;
   int seed;
-  int latency [CHAINS];
-  bit invert  [CHAINS];
+  logic [FLOPS-1:0] flop_q;
+
+  scan_shift_probes probes (.q(flop_q));
 
   initial begin
-    if (!$value$plusargs("chains=%d", chains) || !$value$plusargs("margin=%d", margin)
-        || !$value$plusargs("seed=%d", seed) || chains < 1 || chains > CHAINS) begin
-      $fatal(1, "scan_shift: +chains, +margin and +seed are needed");
+    if (!$value$plusargs("margin=%d", margin) || !$value$plusargs("seed=%d", seed)) begin
+      $fatal(1, "scan_shift: +margin and +seed are needed");
     end
-    for (int chain = 0; chain < chains; chain++) begin
-      int flag;
-      if (!$value$plusargs($sformatf("latency%0d=%%d", chain), latency[chain])
-          || !$value$plusargs($sformatf("invert%0d=%%d", chain), flag)) begin
-        $fatal(1, "scan_shift: +latency%0d and +invert%0d are needed", chain, chain);
-      end
-      invert[chain] = flag[0];
+    if (CHAINS < 1 || CHAINS > PORTS) begin
+      $fatal(1, "scan_shift: the plan has %0d chains, the design %0d scan ports", CHAINS, PORTS);
     end
   end
 
@@ -105,12 +103,32 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
-  bit   sent     [CHAINS][$];
-  int   errors   [CHAINS];
-  int   checked  [CHAINS];
+  bit   sent         [CHAINS][$];
+  int   errors       [CHAINS];
+  int   checked      [CHAINS];
+  int   flop_checked [CHAINS];
   logic received;
 
   initial forever #(PERIOD / 2.0) core_clk = ~core_clk;
+
+  // Each flop holds the bit driven FLOP_DELAY cycles before, read at the
+  // same point of the cycle as scan_out.
+  task automatic check_flops(int cycle);
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int  chain;
+      bit  expected;
+      chain    = FLOP_CHAIN[flop];
+      expected = sent[chain][cycle - FLOP_DELAY[flop]] ^ FLOP_INVERT[flop];
+      flop_checked[chain]++;
+      if (flop_q[flop] !== expected) begin
+        if (errors[chain] < 5) begin
+          $display("scan_shift: chain %0d position %0d cycle %0d: %s holds %b, expected %b", chain,
+                   FLOP_POSITION[flop], cycle, FLOP_NAME[flop], flop_q[flop], expected);
+        end
+        errors[chain]++;
+      end
+    end
+  endtask
 
   initial begin
     int longest;
@@ -120,12 +138,12 @@ module scan_shift_tb;
 
     #0;
     longest = 0;
-    for (int chain = 0; chain < chains; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ (chain * 32'h7F4A7C15);
       if (state[chain] == '0) begin
         state[chain] = 32'h1;
       end
-      longest = (latency[chain] > longest) ? latency[chain] : longest;
+      longest = (LATENCY[chain] > longest) ? LATENCY[chain] : longest;
     end
     cycles = 2 * longest + margin;
 
@@ -134,34 +152,38 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge core_clk);
       #(DRIVE);
-      for (int chain = 0; chain < chains; chain++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
         bit value;
-        value = (cycle < latency[chain] + margin) ? next_bit(chain) : 1'b0;
+        value = (cycle < LATENCY[chain] + margin) ? next_bit(chain) : 1'b0;
         sent[chain].push_back(value);
         scan_in[chain] = value;
       end
       #(SAMPLE - DRIVE);
-      for (int chain = 0; chain < chains; chain++) begin
-        if (cycle >= latency[chain] && cycle < 2 * latency[chain] + margin) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= LATENCY[chain] && cycle < 2 * LATENCY[chain] + margin) begin
           received = scan_out[chain];
           checked[chain]++;
-          if (received !== (sent[chain][cycle - latency[chain]] ^ invert[chain])) begin
+          if (received !== (sent[chain][cycle - LATENCY[chain]] ^ INVERT[chain])) begin
             if (errors[chain] < 5) begin
               $display("scan_shift: chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, received,
-                       sent[chain][cycle - latency[chain]] ^ invert[chain]);
+                       sent[chain][cycle - LATENCY[chain]] ^ INVERT[chain]);
             end
             errors[chain]++;
           end
         end
       end
+      if (cycle >= longest && cycle < longest + margin) begin
+        check_flops(cycle);
+      end
     end
 
     passed = 0;
     failed = 0;
-    for (int chain = 0; chain < chains; chain++) begin
-      $display("scan_shift: chain %0d latency %0d cycles, %0d bits checked, %0d wrong: %s", chain, latency[chain],
-               checked[chain], errors[chain], errors[chain] == 0 ? "pass" : "FAIL");
-      if (errors[chain] == 0 && checked[chain] > 0) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan_shift: chain %0d latency %0d cycles, %0d bits at scan_out and %0d flop bits checked, %0d wrong: %s",
+               chain, LATENCY[chain], checked[chain], flop_checked[chain], errors[chain],
+               errors[chain] == 0 ? "pass" : "FAIL");
+      if (errors[chain] == 0 && checked[chain] > 0 && flop_checked[chain] > 0) begin
         passed++;
       end else begin
         failed++;
