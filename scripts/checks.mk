@@ -21,7 +21,7 @@ SCAN_CUT       = u_bank_controller.port0_write_data[40]$$_DFF_P_
 SCAN_FALLING   ?= partner
 
 .PHONY: scan-sim scan-sim-bad scan-sim-final scan-sim-final-bad scan-sim-case scan-sim-case-bad
-.PHONY: reset-check reset-check-bad reset-check-place
+.PHONY: reset-check reset-check-bad reset-check-place reset-check-final reset-check-final-bad
 
 # $(call file_list,out_file,netlist,bench)
 define file_list
@@ -164,5 +164,19 @@ reset-check-bad: $(NETLIST) scripts/reset_check.py tests/reset/reset_check_tb.sv
 	  --out $(RESET_SIM_DIR)/bad/$(DESIGN_TOP).v
 	$(call file_list,$(RESET_SIM_DIR)/bad/files.f,$(RESET_SIM_DIR)/bad/$(DESIGN_TOP).v,tests/reset/reset_check_tb.sv)
 	$(call expect_failure,$(RESET_SIM_DIR)/bad/files.f,reset_check_tb,$(RESET_SIM_DIR)/bad/sim.log,)
+
+reset-check-final: tests/reset/reset_check_tb.sv
+	test -f $(FINAL_NETLIST)
+	rm -rf $(RESET_SIM_DIR)/final && mkdir -p $(RESET_SIM_DIR)/final
+	$(call file_list,$(RESET_SIM_DIR)/final/files.f,$(FINAL_NETLIST),tests/reset/reset_check_tb.sv)
+	$(call expect_pass,$(RESET_SIM_DIR)/final/files.f,reset_check_tb,$(RESET_SIM_DIR)/final/sim.log,)
+
+reset-check-final-bad: scripts/reset_check.py tests/reset/reset_check_tb.sv
+	test -f $(FINAL_NETLIST)
+	rm -rf $(RESET_SIM_DIR)/final-bad && mkdir -p $(RESET_SIM_DIR)/final-bad
+	$(PYTHON) scripts/reset_check.py --netlist $(FINAL_NETLIST) --register '$(RESET_REGISTER)' \
+	  --out $(RESET_SIM_DIR)/final-bad/$(DESIGN_TOP).v
+	$(call file_list,$(RESET_SIM_DIR)/final-bad/files.f,$(RESET_SIM_DIR)/final-bad/$(DESIGN_TOP).v,tests/reset/reset_check_tb.sv)
+	$(call expect_failure,$(RESET_SIM_DIR)/final-bad/files.f,reset_check_tb,$(RESET_SIM_DIR)/final-bad/sim.log,)
 
 include tb/bench.mk
