@@ -46,7 +46,8 @@ STAGE_INPUTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILE) $(SCA
 
 include flow/content.mk
 
-.PHONY: all views synth equiv equiv-place floorplan global scan place image check check-bad record early clean
+.PHONY: all views synth equiv equiv-place floorplan global scan place image check check-bad check-final check-final-bad
+.PHONY: record early clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,15 +165,44 @@ $(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DES
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings --outline $(FLOORPLAN_DIR)/outline.json \
+  --synchronizers $(SYNTH_DIR)/synchronizers.txt --lef $(SC_LEF) $(SRAM_LEF) --falling $(SCAN_FALLING)
+FINAL_LAYOUT    = $(FINAL_DIR)/$(DESIGN_TOP).def
+
+# $(call expect_check_failure,log,check)
+define expect_check_failure
+	status=$$?; cat $(1); \
+	if test $$status -eq 1 && grep -q '^FAIL  $(2) ' $(1); then \
+	  echo "check_floorplan: $(2) failed as expected"; \
+	else \
+	  echo "check_floorplan: $(2) did not fail"; exit 1; \
+	fi
+endef
+
 check: $(PLACE_DIR)/$(DESIGN_TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings --outline $(FLOORPLAN_DIR)/outline.json \
-	  --synchronizers $(SYNTH_DIR)/synchronizers.txt --lef $(SC_LEF) $(SRAM_LEF)
+	$(FLOORPLAN_CHECK) --def $<
 
 # The same check on the placed design with one bank turned by 90 degrees,
 # which it must refuse.
 check-bad: $(PLACE_DIR)/$(DESIGN_TOP).def
-	if $(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings --outline $(FLOORPLAN_DIR)/outline.json \
-	  --synchronizers $(SYNTH_DIR)/synchronizers.txt --lef $(SC_LEF) $(SRAM_LEF) --turn-macro u_bank3 R90; then exit 1; fi
+	mkdir -p $(CHECKS_DIR)/floorplan
+	$(FLOORPLAN_CHECK) --def $< --turn-macro u_bank3 R90 > $(CHECKS_DIR)/floorplan/turned.log; \
+	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/turned.log,macros)
+
+# The final layout is given by name, as for the restart run.
+check-final:
+	test -f $(FINAL_LAYOUT)
+	$(FLOORPLAN_CHECK) --def $(FINAL_LAYOUT)
+
+# The final layout with one bank turned, and with the scan data pin of one
+# flop taken off its net, must each fail in its own check.
+check-final-bad:
+	test -f $(FINAL_LAYOUT)
+	mkdir -p $(CHECKS_DIR)/floorplan
+	$(FLOORPLAN_CHECK) --def $(FINAL_LAYOUT) --turn-macro u_bank3 R90 > $(CHECKS_DIR)/floorplan/final_turned.log; \
+	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/final_turned.log,macros)
+	$(FLOORPLAN_CHECK) --def $(FINAL_LAYOUT) --disconnect '$(SCAN_CUT)' SCD > $(CHECKS_DIR)/floorplan/final_cut.log; \
+	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/final_cut.log,scan chains)
 
 record: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) flow/record_run.py --build $(BUILD) --run $(RUN) --table runs/runs.csv

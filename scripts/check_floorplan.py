@@ -14,6 +14,11 @@ from layout_data import box_of, polygon_area, read_def, read_lef_sizes  # noqa: 
 from settings import read_settings  # noqa: E402
 
 
+SPARE_PREFIX = 'spare_'
+FILLERS      = re.compile(r'__(tap|tapvpwrvgnd|fill|decap)_\d+$')
+REPEATERS    = re.compile(r'__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)')
+
+
 def overlaps(a, b, tolerance=1e-6):
     return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
 
@@ -39,13 +44,27 @@ def check_outline(design, outline, report):
     report.result('outline', same, f'die {outline["width"]} x {outline["height"]} um, notch above ({outline["notch_x"]}, {outline["notch_y"]})')
 
 
+def is_filler(master, cell_class):
+    return cell_class in ('WELLTAP', 'SPACER') or FILLERS.search(master) is not None
+
+
+# Taps, fill and decap cells only occupy rows that logic leaves free, and
+# spare cells wait for a later change, so neither enters the figure.
 def check_utilization(design, outline, settings, sizes, report):
     cells = 0.0
     macros = 0.0
-    for component in design['components'].values():
+    fillers = 0.0
+    spares = 0.0
+    spare_count = 0
+    for name, component in design['components'].items():
         width, height, cell_class = sizes[component['master']]
         if cell_class == 'BLOCK':
             macros += width * height
+        elif name.startswith(SPARE_PREFIX):
+            spares += width * height
+            spare_count += 1
+        elif is_filler(component['master'], cell_class):
+            fillers += width * height
         else:
             cells += width * height
     core = polygon_area(outline['core'])
@@ -53,7 +72,8 @@ def check_utilization(design, outline, settings, sizes, report):
     low, high = settings['utilization_band']
     report.result('utilization', low <= utilization <= high,
                   f'{utilization:.3f} over the L core of {core / 1e6:.3f} mm2 (band {low} to {high}), '
-                  f'cells and taps {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2')
+                  f'cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2, left out taps, fill and decap '
+                  f'{fillers / 1e6:.3f} mm2 and {spare_count} spare cells {spares / 1e6:.3f} mm2')
 
 
 def check_keepouts(design, outline, settings, sizes, lef_pins, report):
@@ -68,13 +88,20 @@ def check_keepouts(design, outline, settings, sizes, lef_pins, report):
         keepouts.append(('soft blockage' if blockage['soft'] else 'blockage', tuple(blockage['box'])))
     keepouts.append(('notch', notch))
 
+    # A soft blockage keeps only the placer out. The ECO puts buffers for
+    # the SRAM pins into the channels, and fill and the router's diodes go
+    # there as well, so only other cells count in one.
     faults = []
     for name, component in design['components'].items():
-        if sizes[component['master']][2] == 'BLOCK' or component['x'] is None:
+        cell_class = sizes[component['master']][2]
+        if cell_class == 'BLOCK' or component['x'] is None:
             continue
         box = box_of(component, sizes)
         for label, area in keepouts:
-            if 'blockage' in label and sizes[component['master']][2] == 'WELLTAP':
+            if 'blockage' in label and cell_class == 'WELLTAP':
+                continue
+            if label == 'soft blockage' and (is_filler(component['master'], cell_class) or cell_class == 'ANTENNACELL'
+                                             or REPEATERS.search(component['master'])):
                 continue
             if overlaps(box, area):
                 faults.append(f'{name} in {label}')
@@ -167,8 +194,8 @@ def check_macros(design, outline, settings, sizes, report):
 
 
 def repeater_output(master, lef_pins):
-    """Output pin of a buffer or inverter, which repair puts on any net."""
-    if re.search(r'__(clk)?(buf|inv|dlygate|dlymetal)', master) is None:
+    """Output pin of a buffer, inverter or delay cell, which repair puts on any net."""
+    if REPEATERS.search(master) is None:
         return None
     pins = lef_pins.get(master, set())
     return 'X' if 'X' in pins else 'Y' if 'Y' in pins else None
@@ -227,21 +254,45 @@ def near_pin(component, pin, reach):
     return abs(component['x'] - pin['x']) + abs(component['y'] - pin['y']) <= reach
 
 
-def check_chains(design, scan, synchronizers, lef_pins, report):
+def falling_faults(index, chain, kinds, rule):
+    if rule == 'head':
+        if any(kinds[k] and not kinds[k - 1] for k in range(1, len(kinds))):
+            return [f'chain {index} has a falling-edge flop behind a rising one']
+        return []
+    faults = []
+    if kinds and kinds[0]:
+        faults.append(f'chain {index} starts on the falling-edge flop {chain[0]}')
+    if any(kinds[k] and kinds[k - 1] for k in range(1, len(kinds))):
+        faults.append(f'chain {index} has a falling-edge flop behind another')
+    return faults
+
+
+def check_chains(design, scan, synchronizers, lef_pins, rule, report):
     components = design['components']
     connections = design['connections']
-    flops = {n for n, c in components.items() if 'SCD' in lef_pins.get(c['master'], set())}
+    scan_flops = {n for n, c in components.items() if 'SCD' in lef_pins.get(c['master'], set())}
+    spares = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    flops = scan_flops - spares
 
+    # The clock is followed up through the tree's buffers, inverters and
+    # delay cells and through clock gates, which pass it unchanged.
     def falling(inst):
         pins = lef_pins[components[inst]['master']]
         inverted = 'CLK' not in pins
         net = connections.get((inst, 'CLK' if 'CLK' in pins else 'CLK_N'))
         while net is not None:
-            drivers = [(i, p) for i, p in design['nets'].get(net, []) if i != 'PIN' and p in ('X', 'Y')]
-            if not drivers or not re.search(r'__(clk)?(buf|inv)_', components[drivers[0][0]]['master']):
+            drivers = [(i, p) for i, p in design['nets'].get(net, []) if i != 'PIN' and p in ('X', 'Y', 'GCLK')]
+            if not drivers:
                 break
-            inverted ^= drivers[0][1] == 'Y'
-            net = connections.get((drivers[0][0], 'A'))
+            driver, pin = drivers[0]
+            master = components[driver]['master']
+            if pin == 'GCLK':
+                net = connections.get((driver, 'CLK'))
+            elif pin == repeater_output(master, lef_pins):
+                inverted ^= pin == 'Y'
+                net = connections.get((driver, 'A'))
+            else:
+                break
         return inverted
 
     def first_stage(inst):
@@ -266,6 +317,8 @@ def check_chains(design, scan, synchronizers, lef_pins, report):
             if inst in seen:
                 faults.append(f'chain {i} loops at {inst}')
                 break
+            if inst in spares:
+                faults.append(f'spare cell {inst} is in chain {i}')
             seen.add(inst)
             chain.append(inst)
             net = connections.get((inst, 'Q'))
@@ -285,15 +338,14 @@ def check_chains(design, scan, synchronizers, lef_pins, report):
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f'lengths {min(lengths)} to {max(lengths)}')
     for i, chain in enumerate(chains):
-        kinds = [falling(inst) for inst in chain]
-        if any(kinds[k] and not kinds[k - 1] for k in range(1, len(kinds))):
-            faults.append(f'chain {i} has a falling-edge flop behind a rising one')
+        faults += falling_faults(i, chain, [falling(inst) for inst in chain], rule)
         if chain and first_stage(chain[-1]):
             faults.append(f'chain {i} ends on the synchronizer first stage {chain[-1]}')
-    heads = sum(falling(inst) for inst in flops)
+    falls = sum(falling(inst) for inst in flops)
+    placement = 'all due at the heads' if rule == 'head' else 'each due behind a rising one'
     report.result('scan chains', not faults and len(chains) == scan['chain_count'],
-                  f'{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {heads} falling-edge flops at the heads'
-                  + (f', faults {faults[:4]}' if faults else ''))
+                  f'{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {falls} falling-edge flops, {placement}, '
+                  f'{len(spares)} spare scan flops off the chains' + (f', faults {faults[:4]}' if faults else ''))
 
 
 def check_layers(design, settings, report):
@@ -324,8 +376,12 @@ def main():
     parser.add_argument('--outline', required=True)
     parser.add_argument('--synchronizers', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--falling', choices=('partner', 'head'), default='partner',
+                        help='falling-edge flops each behind a rising one, or all at the chain heads')
     parser.add_argument('--turn-macro', nargs=2, metavar=('BANK', 'ORIENT'),
                         help='turn one macro before the checks, to see them fail')
+    parser.add_argument('--disconnect', nargs=2, metavar=('INSTANCE', 'PIN'),
+                        help='take one pin off its net before the checks, to see them fail')
     args = parser.parse_args()
 
     settings_dir = Path(args.settings)
@@ -340,6 +396,11 @@ def main():
         bank, orient = args.turn_macro
         macro = next(n for n in design['components'] if n.startswith(bank + '.') and sizes[design['components'][n]['master']][2] == 'BLOCK')
         design['components'][macro]['orient'] = {'R90': 'W', 'R180': 'S', 'R270': 'E', 'MY': 'FN'}.get(orient, orient)
+    if args.disconnect:
+        member = tuple(args.disconnect)
+        if member not in design['connections']:
+            sys.exit(f'check_floorplan: {member[0]} has no pin {member[1]} on a net')
+        design['nets'][design['connections'].pop(member)].remove(member)
 
     report = Report()
     check_outline(design, outline, report)
@@ -347,7 +408,7 @@ def main():
     check_keepouts(design, outline, settings, sizes, lef_pins, report)
     check_pins(design, outline, settings, report)
     check_macros(design, outline, settings, sizes, report)
-    check_chains(design, scan, synchronizers, lef_pins, report)
+    check_chains(design, scan, synchronizers, lef_pins, args.falling, report)
     check_layers(design, settings, report)
     print(f'{7 - report.failed} passed, {report.failed} failed')
     sys.exit(1 if report.failed else 0)
