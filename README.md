@@ -98,8 +98,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of the sign-off command (lock, design, bench, coverage, mutants), the
 flow through detailed placement, the floorplan check, the equivalence proof
 of the placed netlist, the scan shift and reset simulations with their bad
-inputs, and the early sign-off run on the placed DEF. It ends with a line
-`N passed, N failed`.
+inputs, the scan shift of a small hand-built chain case, and the early
+sign-off run on the placed DEF. It ends with a line `N passed, N failed`.
 
 `make signoff` builds the block from the checkout to GDS, runs the whole
 sign-off (`signoff run signoff/csi_aggregator.toml --record`), and then the
@@ -117,10 +117,27 @@ picture into `doc/layout.png`), `make pin-table`, `make model` (the Murphi
 models, which need the Debian package rumur), and the bad-input cases of
 every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
 `restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
-`reset-check-bad`, `check-bad`). `build/` should be a link to a folder
-outside the checkout. Each stage keeps a digest of the files that it reads
-under `build/stamps/`, and is redone when their content changes, not their
-dates.
+`scan-sim-final-bad`, `scan-sim-case-bad`, `reset-check-bad`,
+`reset-check-final-bad`, `check-bad`, `check-final-bad`). `build/` should
+be a link to a folder outside the checkout. Each stage keeps a digest of
+the files that it reads under `build/stamps/`, and is redone when their
+content changes, not their dates.
+
+The scan shift, the reset check and the floorplan check also run on the
+final layout as it is handed off (`make scan-sim-final`,
+`reset-check-final` and `check-final`), without rebuilding it. The final
+scan run traces the eight chains through the buffers and delay cells that
+repair and the ECO put on them, compares each chain flop by flop with the
+order that the scan stage writes to `build/scan/chain_order.txt`, and
+checks the bit in every flop while the pattern shifts. No chain may start
+on a falling-edge flop, and each falling-edge flop must follow a rising one.
+Layouts stitched with those flops at the chain heads, such as release
+1.0, are checked with `SCAN_FALLING=head`. Spare cells (`spare_*`) must
+stay off every chain and are counted apart. The floorplan check leaves
+tap, fill and decap cells and the spare cells out of the utilization, and
+shows the spare cells on their own. The column channels, which a soft
+blockage keeps clear of the placer, may hold buffers, inverters, delay
+cells, fill and antenna diodes but no other cell.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the tools listed with their versions, and the step each one runs, in
