@@ -335,16 +335,24 @@ def interpolate(points, values, x):
             return values[number] + share * (values[number + 1] - values[number])
 
 
-def table_at(library, group, related_slew, constrained_slew):
-    """A constraint table's value at the related and constrained pins' slews."""
+def table_lookup(library, group, points):
+    """A table's value at the points given for its template's variables."""
     variables, (index_1, index_2) = template_indices(library, group.args[0])
     rows = table_values(group)
-    slews = {'related_pin_transition': related_slew, 'constrained_pin_transition': constrained_slew}
-    first = slews[variables[0]]
+    missing = [variable for variable in variables if variable and variable not in points]
+    if missing:
+        raise ViewError(f'{group.kind}({group.args[0]}): no value for {" ".join(missing)}')
+    first = points[variables[0]]
     if index_2 is None:
         return interpolate(index_1, rows[0], first)
-    second = slews[variables[1]]
+    second = points[variables[1]]
     return interpolate(index_1, [interpolate(index_2, row, second) for row in rows], first)
+
+
+def table_at(library, group, related_slew, constrained_slew):
+    """A constraint table's value at the related and constrained pins' slews."""
+    return table_lookup(library, group, {'related_pin_transition': related_slew,
+                                         'constrained_pin_transition': constrained_slew})
 
 
 # ----------------------------------------------------------------------------

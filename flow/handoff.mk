@@ -12,6 +12,7 @@ FINAL_DEF    := $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS    := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 LIB_TYPICAL   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 CELL_LIB.tt_025C_1v80 = $(LIB_TYPICAL)
@@ -21,6 +22,17 @@ RC_RULES.tt_025C_1v80 = $(RC_RULES).nom.calibre
 # only scan data pins, which capture nothing in the functional mode. The
 # model cannot carry either exception, so their checks are left out.
 UNTIMED_INPUTS := core_rst_n rx_rst?_n scan_in*
+
+# The shift constraints hold scan_en high, which leaves the switch between
+# shift and capture untimed. The shift views lift that case analysis, so
+# that they carry scan_en's setup and hold. scan_en reaches only the scan
+# enables of the flip-flops and the test enables of the clock gates, which
+# start no arc, so nothing else changes. test_mode keeps its case analysis,
+# because it selects the clocks and resets.
+SHIFT_MODEL_EDITS := -e '/^ *set_driving_cell /d' -e '/^ *set_case_analysis .*scan_en/d'
+
+# Input transition of every port in the shift port sessions, in ns
+SHIFT_PORT_SLEW := 0.1
 
 .PHONY: handoff handoff-bad pin-table
 
@@ -36,7 +48,7 @@ handoff: $(HANDOFF_DIR)/check_views.txt
 INPUTS.handoff := $(FINAL_DB) $(FINAL_DIR)/$(DESIGN_TOP).v flow/handoff.mk tools/handoff.mk flow/views.tcl \
   flow/timing_model.tcl flow/read_views.tcl flow/checks.tcl flow/block_views.py flow/abstract.py flow/timing_model.py flow/interface_sdc.py \
   scripts/check_views.py scripts/capture_margin.tcl scripts/capture_margin.py scripts/timing_setup.tcl \
-  $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_SRAM) $(SRAM_LEF)
+  scripts/shift_ports.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_SRAM) $(SRAM_LEF)
 
 $(HANDOFF_DIR)/check_views.txt: $(call stamp,handoff)
 	test -f $(FINAL_DEF) -a -f $(FINAL_GDS) || (echo "handoff: no final DEF or GDS in $(FINAL_DIR)"; false)
@@ -57,6 +69,9 @@ $(HANDOFF_DIR)/check_views.txt: $(call stamp,handoff)
 	sed '/^ *set_driving_cell /d' $(SDC_FILE) > $(HANDOFF_WORK)/model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(corner)))
 
+	sed $(SHIFT_MODEL_EDITS) $(SHIFT_SDC_FILE) > $(HANDOFF_WORK)/shift_model.sdc
+	$(foreach corner,$(SHIFT_CORNERS),$(call shift_view,$(corner)))
+
 	$(call capture_margin,$(FINAL_DEF),ss_100C_1v60,$(HANDOFF_DIR)/$(DESIGN_TOP)_ss_100C_1v60.spef,$(HANDOFF_WORK)/margin)
 	$(call capture_margin,$(FINAL_DEF),ff_n40C_1v95,$(HANDOFF_DIR)/$(DESIGN_TOP)_ff_n40C_1v95.spef,$(HANDOFF_WORK)/margin)
 	$(PYTHON) scripts/capture_margin.py $(HANDOFF_WORK)/margin/capture_margin_ss_100C_1v60.csv \
@@ -64,7 +79,8 @@ $(HANDOFF_DIR)/check_views.txt: $(call stamp,handoff)
 	  --layout $(FINAL_DEF) --out $(HANDOFF_WORK)/capture_margin
 
 	$(call read_views,$(HANDOFF_WORK)/read_views.log,BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef \
-	  BLOCK_LIBS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)")
+	  BLOCK_LIBS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	  $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_$(corner).lib)")
 	$(call check_views,$(HANDOFF_DIR),$@)
 
 # $(call timing_view,corner)
@@ -72,42 +88,79 @@ define timing_view
 	mkdir -p $(HANDOFF_WORK)/$(1)
 	$(call view_session,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)/timing_model.log,FINAL_DB=$(FINAL_DB) CORNER=$(1) \
 	  CELL_LIB=$(CELL_LIB.$(1)) RC_RULES=$(RC_RULES.$(1)) MODEL_SDC_FILES="$(HANDOFF_WORK)/model.sdc $(SCAN_SDC_FILE)" \
-	  SPEF_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef MODEL_OUT=$(HANDOFF_WORK)/$(1)/model.lib)
+	  SPEF_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef MODEL_OUT=$(HANDOFF_WORK)/$(1)/model.lib \
+	  LIBRARY_NAME=$(DESIGN_TOP)_$(1))
 	$(PYTHON) flow/timing_model.py --model $(HANDOFF_WORK)/$(1)/model.lib --sdc $(HANDOFF_DIR)/$(DESIGN_TOP).sdc \
 	  --top $(DESIGN_TOP) --untimed $(UNTIMED_INPUTS) --out $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib
 
 endef
 
+SHIFT_PORTS_ENV = SDC_FILES=$(HANDOFF_WORK)/shift_model.sdc PORT_SLEW=$(SHIFT_PORT_SLEW)
+
+# Shift model of a corner on the parasitics of its functional model, and
+# the timing of the scan ports on the same parasitics for the view check
+# $(call shift_view,corner)
+define shift_view
+	mkdir -p $(HANDOFF_WORK)/shift_$(1)
+	$(call view_session,flow/timing_model.tcl,$(HANDOFF_WORK)/shift_$(1)/timing_model.log,FINAL_DB=$(FINAL_DB) CORNER=$(1) \
+	  CELL_LIB=$(CELL_LIB.$(1)) MODEL_SDC_FILES=$(HANDOFF_WORK)/shift_model.sdc \
+	  SPEF_IN=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef MODEL_OUT=$(HANDOFF_WORK)/shift_$(1)/model.lib \
+	  LIBRARY_NAME=$(DESIGN_TOP)_shift_$(1))
+	$(PYTHON) flow/timing_model.py --model $(HANDOFF_WORK)/shift_$(1)/model.lib --sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc \
+	  --top $(DESIGN_TOP) --out $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_$(1).lib
+	$(call timing_session,scripts/shift_ports.tcl,$(FINAL_DEF),$(1),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).spef,$(HANDOFF_WORK)/shift_$(1),$(SHIFT_PORTS_ENV)) \
+	  || (tail -20 $(HANDOFF_WORK)/shift_$(1)/shift_ports_$(1).log; false)
+
+endef
+
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --def $(FINAL_DEF) --corners $(VIEW_CORNERS) \
+  --margin $(HANDOFF_WORK)/capture_margin.csv --layers met1 met2 met3 met4 --supply-layer met5 \
+  --shift-corners $(SHIFT_CORNERS) --shift-ports $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF_WORK)/shift_$(corner)/shift_ports_$(corner).csv) \
+  --shift-constraints $(SHIFT_SDC_FILE)
+
 # $(call check_views,views_dir,report)
 define check_views
-	$(PYTHON) scripts/check_views.py --views $(1) --top $(DESIGN_TOP) --def $(FINAL_DEF) --corners $(VIEW_CORNERS) \
-	  --margin $(HANDOFF_WORK)/capture_margin.csv --layers met1 met2 met3 met4 --supply-layer met5 \
-	  > $(2).new; status=$$?; cat $(2).new; test $$status -eq 0 && mv $(2).new $(2)
+	$(CHECK_VIEWS) --views $(1) > $(2).new; status=$$?; cat $(2).new; test $$status -eq 0 && mv $(2).new $(2)
 endef
 
 # ----------------------------------------------------------------------------
 # Broken views
 # ----------------------------------------------------------------------------
 
-# Copies of the views in which the LEF has one pin moved by a track, or
-# one pin's direction flipped. The check must refuse each.
-handoff-bad: $(HANDOFF_DIR)/check_views.txt tests/cases/broken_lef.py
-	for case in moved flipped; do \
-	  rm -rf $(HANDOFF_DIR)_bad/$$case && mkdir -p $(HANDOFF_DIR)_bad/$$case && \
-	  for file in $(HANDOFF_DIR)/*.*; do ln -s $$(realpath $$file) $(HANDOFF_DIR)_bad/$$case/; done && \
-	  rm $(HANDOFF_DIR)_bad/$$case/$(DESIGN_TOP).lef && \
-	  $(PYTHON) tests/cases/broken_lef.py --case $$case --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
-	    --out $(HANDOFF_DIR)_bad/$$case/$(DESIGN_TOP).lef || exit 1; \
-	  if $(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR)_bad/$$case --top $(DESIGN_TOP) --def $(FINAL_DEF) \
-	    --corners $(VIEW_CORNERS) --margin $(HANDOFF_WORK)/capture_margin.csv --layers met1 met2 met3 met4 \
-	    --supply-layer met5 > $(HANDOFF_DIR)_bad/$$case.txt; then \
-	    cat $(HANDOFF_DIR)_bad/$$case.txt; echo "handoff-bad: the $$case pin was not caught"; exit 1; \
-	  fi; \
-	  grep '^FAIL' $(HANDOFF_DIR)_bad/$$case.txt; \
-	done
+# Copies of the views in which the LEF has one pin moved by a track or one
+# pin's direction flipped, and in which one shift view has lost the
+# clock-to-output arcs of a scan_out bit, has scan_in[0] flipped to an
+# output, or has the setup tables of scan_en raised by 50 ps. The check
+# must refuse each.
+LEF_CASES         := moved flipped
+SHIFT_CASES       := arc pin setup
+BROKEN_SHIFT_VIEW := $(DESIGN_TOP)_shift_ff_n40C_1v95.lib
+LEF_CASE           = tests/cases/broken_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef --case
+SHIFT_CASE         = tests/cases/broken_shift_lib.py --top $(DESIGN_TOP) --lib $(HANDOFF_DIR)/$(BROKEN_SHIFT_VIEW) --case
+
+handoff-bad: $(HANDOFF_DIR)/check_views.txt tests/cases/broken_lef.py tests/cases/broken_shift_lib.py
+	$(foreach case,$(LEF_CASES),$(call bad_case,$(case),$(DESIGN_TOP).lef,$(LEF_CASE) $(case)))
+	$(foreach case,$(SHIFT_CASES),$(call bad_case,shift_$(case),$(BROKEN_SHIFT_VIEW),$(SHIFT_CASE) $(case)))
 	grep -q '^FAIL lef pin shapes' $(HANDOFF_DIR)_bad/moved.txt
 	grep -q '^FAIL directions' $(HANDOFF_DIR)_bad/flipped.txt
-	@echo "handoff-bad: the moved and the flipped pin failed the view check as expected"
+	grep -q '^FAIL liberty shift ff_n40C_1v95' $(HANDOFF_DIR)_bad/shift_arc.txt
+	grep -q '^FAIL directions' $(HANDOFF_DIR)_bad/shift_pin.txt
+	grep -q '^FAIL shift ports' $(HANDOFF_DIR)_bad/shift_setup.txt
+	@echo "handoff-bad: the moved and flipped LEF pins and the broken shift views failed the view check as expected"
+
+# A copy of the views with one file replaced by the output of a case script
+# $(call bad_case,case,replaced_file,case_script_and_options)
+define bad_case
+	rm -rf $(HANDOFF_DIR)_bad/$(1) && mkdir -p $(HANDOFF_DIR)_bad/$(1)
+	for file in $(HANDOFF_DIR)/*.*; do ln -s $$(realpath $$file) $(HANDOFF_DIR)_bad/$(1)/; done
+	rm $(HANDOFF_DIR)_bad/$(1)/$(2)
+	$(PYTHON) $(3) --out $(HANDOFF_DIR)_bad/$(1)/$(2)
+	if $(CHECK_VIEWS) --views $(HANDOFF_DIR)_bad/$(1) > $(HANDOFF_DIR)_bad/$(1).txt; then \
+	  cat $(HANDOFF_DIR)_bad/$(1).txt; echo "handoff-bad: the $(1) case was not caught"; exit 1; \
+	fi
+	grep -A2 '^FAIL' $(HANDOFF_DIR)_bad/$(1).txt
+
+endef
 
 # ----------------------------------------------------------------------------
 # Pin table of the integration document

@@ -21,10 +21,16 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(SPEF_OUT)
-read_spef $::env(SPEF_OUT)
+# A second mode of the same corner reads the parasitics that the first one
+# extracted, so that both models rest on the same SPEF view.
+if {[info exists ::env(SPEF_IN)]} {
+  read_spef $::env(SPEF_IN)
+} else {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::env(SPEF_OUT)
+  read_spef $::env(SPEF_OUT)
+}
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -33,4 +39,4 @@ report_worst_slack -min -digits 3
 # Model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $::env(MODEL_OUT)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(DESIGN_TOP) $::env(MODEL_OUT)

@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / 'flow'))
 from block_views import (ViewError, area, bounding_box, in_outline, liberty_cell, liberty_pins,  # noqa: E402
                          outline_boxes, overlap, read_def_pins, read_lef_macro, read_liberty, sdc_commands,
-                         table_at)
+                         table_at, table_lookup)
 
 DIRECTIONS = {'INPUT': 'input', 'OUTPUT': 'output', 'INOUT': 'inout', 'I': 'input', 'O': 'output', 'B': 'inout'}
 SUPPLIES = {'POWER', 'GROUND'}
@@ -105,7 +105,7 @@ def gds_has_cell(path, name):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_files(views, top, corners, report):
+def check_files(views, top, corners, shift_corners, report):
     files = {
         'lef': views / f'{top}.lef',
         'gds': views / f'{top}.gds',
@@ -117,6 +117,8 @@ def check_files(views, top, corners, report):
     for corner in corners:
         files[f'lib_{corner}'] = views / f'{top}_{corner}.lib'
         files[f'spef_{corner}'] = views / f'{top}_{corner}.spef'
+    for corner in shift_corners:
+        files[f'lib_shift_{corner}'] = views / f'{top}_shift_{corner}.lib'
     missing = [f'{path} is missing or empty' for path in files.values() if not path.is_file() or not path.stat().st_size]
     report.result('files', missing, f'{len(files)} views')
     return files, not missing
@@ -236,10 +238,10 @@ def check_directions(design, lef, libraries, netlists, spefs, report):
     sources = {'DEF': {name: DIRECTIONS[pin['direction']] for name, pin in design['pins'].items()},
                'LEF': {name: DIRECTIONS.get(pin['direction']) for name, pin in lef['pins'].items()}}
     supplies = {name for name, pin in design['pins'].items() if pin['use'] in SUPPLIES}
-    for corner, (_, library, cell) in libraries.items():
+    for label, (_, library, cell) in libraries.items():
         pins = {name: pin.attribute('direction') for name, pin in liberty_pins(cell).items()}
         pins.update({group.args[0]: 'inout' for group in cell.all('pg_pin')})
-        sources[f'Liberty {corner}'] = pins
+        sources[f'Liberty {label}'] = pins
     for label, ports in netlists.items():
         sources[label] = ports
     for corner, ports in spefs.items():
@@ -264,8 +266,8 @@ def check_directions(design, lef, libraries, netlists, spefs, report):
 
 def check_constraints(files, design, report):
     problems = []
-    clocks = {}
-    for key in ('sdc', 'sdc_shift'):
+    clocks = {'sdc': {}, 'sdc_shift': {}}
+    for key in clocks:
         for command in sdc_commands(files[key]):
             if re.match(r'(source|set|proc|if|foreach|expr)\b', command) or '$' in command or '[expr' in command:
                 problems.append(f'{files[key].name}: not plain: {command[:80]}')
@@ -274,12 +276,15 @@ def check_constraints(files, design, report):
                     if not fnmatch.filter(design['pins'], pattern.replace('[', '[[]')):
                         problems.append(f'{files[key].name}: no port matches {pattern}')
             clock = re.match(r'create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)', command)
-            if clock and key == 'sdc':
-                clocks[clock.group(1)] = float(clock.group(2))
-    if not clocks:
-        problems.append(f'{files["sdc"].name}: no clock')
-    report.result('constraints', problems, 'clocks ' + ', '.join(f'{name} {period:g} ns' for name, period in clocks.items()))
-    return clocks
+            if clock:
+                clocks[key][clock.group(1)] = float(clock.group(2))
+    for key, found in clocks.items():
+        if not found:
+            problems.append(f'{files[key].name}: no clock')
+    summary = '; '.join(f'{mode} ' + ', '.join(f'{name} {period:g} ns' for name, period in clocks[key].items())
+                        for mode, key in (('clocks', 'sdc'), ('shift', 'sdc_shift')))
+    report.result('constraints', problems, summary)
+    return clocks['sdc'], clocks['sdc_shift']
 
 
 def arcs(pin):
@@ -369,6 +374,155 @@ def check_lane_windows(margin, libraries, tolerance, report):
                   f'{worst:.4f} ns against {tolerance} ns')
 
 
+# ----------------------------------------------------------------------------
+# Shift views
+# ----------------------------------------------------------------------------
+
+SCAN_INPUT = re.compile(r'scan_in\[\d+\]$|scan_en$')
+SCAN_OUTPUT = re.compile(r'scan_out\[\d+\]$')
+STATIC_INPUTS = ['test_mode']
+SHIFT_CLOCK = 'core_clk'
+
+
+def edges(found, kind):
+    """Clock edges of the arcs of one kind against the shift clock."""
+    return sorted(edge for related, timing_type in found for edge in ('rising', 'falling')
+                  if related == SHIFT_CLOCK and timing_type == kind.format(edge=edge))
+
+
+def check_shift_model(corner, top, library, cell, functional, clocks, report):
+    problems = []
+    if library.args[0] != f'{top}_shift_{corner}':
+        problems.append(f'library {library.args[0]}, not {top}_shift_{corner}')
+    pins = liberty_pins(cell)
+    other = liberty_pins(functional)
+    for name in sorted(set(other) - set(pins)):
+        problems.append(f'{name}: in the functional view only')
+    for name in sorted(set(pins) - set(other)):
+        problems.append(f'{name}: in the shift view only')
+
+    seen = {}
+    for name, pin in sorted(pins.items()):
+        found = arcs(pin)
+        if pin.attribute('capacitance') is None:
+            problems.append(f'{name}: no capacitance')
+        if SCAN_INPUT.match(name):
+            setup, hold = edges(found, 'setup_{edge}'), edges(found, 'hold_{edge}')
+            if not setup or setup != hold:
+                problems.append(f'{name}: setup on {" ".join(setup) or "no edge"}, hold on {" ".join(hold) or "no edge"} '
+                                f'of {SHIFT_CLOCK}')
+            seen.setdefault(name.split('[')[0], set()).update(setup)
+        elif SCAN_OUTPUT.match(name):
+            launch = [timing for timing in pin.all('timing') if timing.attribute('related_pin') == SHIFT_CLOCK
+                      and timing.attribute('timing_type') in ('rising_edge', 'falling_edge')]
+            early = [timing for timing in launch if timing.attribute('sdf_cond') is not None]
+            if not launch or len(early) * 2 != len(launch):
+                problems.append(f'{name}: {len(launch) - len(early)} late and {len(early)} early clock-to-output arcs '
+                                f'against {SHIFT_CLOCK}')
+            seen.setdefault(name.split('[')[0], set()).update(timing.attribute('timing_type').replace('_edge', '') for timing in launch)
+        elif name in STATIC_INPUTS and pin.all('timing'):
+            problems.append(f'{name}: {len(pin.all("timing"))} arcs on a static input')
+    for clock, period in clocks.items():
+        found = arcs(pins[clock]) if clock in pins else {}
+        for kind in ('minimum_period', 'min_pulse_width'):
+            if (clock, kind) not in found:
+                problems.append(f'{clock}: no {kind}')
+        if (clock, 'minimum_period') in found:
+            for table in found[(clock, 'minimum_period')].groups:
+                if float(table.attribute('values')[0]) < period - 1e-6:
+                    problems.append(f'{clock}: minimum period {table.attribute("values")[0]} ns under the shift '
+                                    f'period {period:g} ns')
+    for name in ('scan_in', 'scan_en', 'scan_out'):
+        if name not in seen:
+            problems.append(f'no {name} pin')
+    summary = ', '.join(f'{name} on {" ".join(sorted(found)) or "no edge"}' for name, found in sorted(seen.items()))
+    periods = ' '.join(f'{clock} {period:g} ns' for clock, period in clocks.items())
+    report.result(f'liberty shift {corner}', problems, f'library {library.args[0]}, {len(pins)} pins, {summary}, '
+                  f'period {periods}')
+
+
+def cell_derates(path):
+    """The constraints' early and late derates on cell delays, which must equal those on nets."""
+    derates = {}
+    for command in sdc_commands(path):
+        found = re.fullmatch(r'set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay', command)
+        if found:
+            derates[(found.group(1), found.group(3))] = float(found.group(2))
+    if len(derates) != 4 or any(derates[(edge, 'cell')] != derates[(edge, 'net')] for edge in ('early', 'late')):
+        raise ViewError(f'{path}: derates {derates}, not one early and one late value on cells and nets')
+    return {'early': derates[('early', 'cell')], 'late': derates[('late', 'cell')]}
+
+
+def check_shift_ports(tables, libraries, corners, derates, tolerance, report):
+    problems = []
+    rows = []
+    for table in tables:
+        with open(table) as handle:
+            rows += list(csv.DictReader(handle))
+    measured = sorted({row['corner'] for row in rows})
+    for corner in sorted(set(corners) - set(measured)):
+        problems.append(f'{corner}: no shift port timing')
+    compared = 0
+    worst = 0.0
+    for row in rows:
+        corner, name = row['corner'], row['port']
+        if corner not in libraries:
+            problems.append(f'{corner}: no shift view')
+            continue
+        library, cell = libraries[corner][1:]
+        pin = liberty_pins(cell).get(name)
+        if pin is None:
+            problems.append(f'{corner} {name}: not in the shift view')
+            continue
+        edge = 'rising' if row['edge'] == 'rise' else 'falling'
+        label = f'{corner} {name} {row["check"]} {edge} {row["transition"]}'
+        timings = [timing for timing in pin.all('timing') if timing.attribute('related_pin') == SHIFT_CLOCK]
+        if row['check'] in ('setup', 'hold'):
+            timings = [timing for timing in timings if timing.attribute('timing_type') == f'{row["check"]}_{edge}']
+            table_name = f'{row["transition"]}_constraint'
+            scale = 1.0
+        else:
+            # The model's delays carry no derate. The top level derates the
+            # block's cell as it does its own cells, with the same factors.
+            early = row['check'] == 'early'
+            timings = [timing for timing in timings if timing.attribute('timing_type') == f'{edge}_edge'
+                       and (timing.attribute('sdf_cond') is not None) == early]
+            table_name = f'cell_{row["transition"]}'
+            scale = derates[row['check']]
+        if row['value_ns'] == '':
+            if timings:
+                problems.append(f'{label}: arc in the view, no path in the run')
+            continue
+        if not timings:
+            problems.append(f'{label}: path in the run, no arc in the view')
+            continue
+        if len(timings) != 1 or not timings[0].all(table_name):
+            problems.append(f'{label}: {len(timings)} arcs in the view, {len(timings[0].all(table_name))} {table_name}')
+            continue
+        points = {'related_pin_transition': float(row['clock_slew_ns']),
+                  'input_net_transition': float(row['clock_slew_ns'])}
+        if row['port_slew_ns']:
+            points['constrained_pin_transition'] = float(row['port_slew_ns'])
+        if row['load_pf']:
+            points['total_output_net_capacitance'] = float(row['load_pf'])
+        value = scale * table_lookup(library, timings[0].all(table_name)[0], points)
+        difference = value - float(row['value_ns'])
+        compared += 1
+        worst = max(worst, abs(difference))
+        if abs(difference) > tolerance:
+            problems.append(f'{label}: Liberty {value:.4f} ns, run {float(row["value_ns"]):.4f} ns')
+    for corner in measured:
+        if corner in libraries:
+            wanted = {name for name in liberty_pins(libraries[corner][2]) if SCAN_INPUT.match(name) or SCAN_OUTPUT.match(name)}
+            seen = {row['port'] for row in rows if row['corner'] == corner}
+            problems += [f'{corner} {name}: not in the run' for name in sorted(wanted - seen)]
+    if compared == 0:
+        problems.append('nothing compared')
+    report.result('shift ports', problems, f'{compared} values at {" ".join(measured)}, largest difference '
+                  f'{worst:.4f} ns against {tolerance} ns, clock-to-output with derates {derates["early"]:g} '
+                  f'and {derates["late"]:g}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--views', type=Path, required=True)
@@ -381,10 +535,15 @@ def main():
     # The model's tables are read between their slew points, and the model's
     # timer and the table's differ by up to 4 ps on the same parasitics.
     parser.add_argument('--tolerance', type=float, default=0.01, help='lane window rounding in ns')
+    parser.add_argument('--shift-corners', nargs='+', required=True)
+    parser.add_argument('--shift-ports', nargs='+', type=Path, required=True,
+                        help='scan port timing of the shift mode on the same parasitics, one table a corner')
+    parser.add_argument('--shift-constraints', type=Path, required=True, help='shift constraints with the derates')
+    parser.add_argument('--shift-tolerance', type=float, default=0.01, help='shift port rounding in ns, as for the lanes')
     args = parser.parse_args()
 
     report = Report()
-    files, complete = check_files(args.views, args.top, args.corners, report)
+    files, complete = check_files(args.views, args.top, args.corners, args.shift_corners, report)
     try:
         if not complete:
             raise ViewError('views missing')
@@ -398,22 +557,35 @@ def main():
         for corner in args.corners:
             text, library = read_liberty(files[f'lib_{corner}'])
             libraries[corner] = (text, library, liberty_cell(library, args.top))
+        shift_libraries = {}
+        for corner in args.shift_corners:
+            text, library = read_liberty(files[f'lib_shift_{corner}'])
+            shift_libraries[corner] = (text, library, liberty_cell(library, args.top))
         netlists = {'netlist': verilog_ports(files['netlist'], args.top),
                     'netlist with supplies': verilog_ports(files['netlist_pg'], args.top)}
         spefs = {}
         counts = {}
         for corner in args.corners:
             spefs[corner], counts[corner] = spef_ports(files[f'spef_{corner}'], args.top)
-        check_directions(design, lef, libraries, netlists, spefs, report)
+        views = dict(libraries)
+        views.update({f'shift {corner}': view for corner, view in shift_libraries.items()})
+        check_directions(design, lef, views, netlists, spefs, report)
         report.result('parasitics', [] if len(set(counts.values())) == 1 else [f'net counts differ: {counts}'],
                       ', '.join(f'{corner} {count} nets' for corner, count in counts.items()))
         report.result('gds', [] if gds_has_cell(files['gds'], args.top) else [f'no cell {args.top}'],
                       f'{files["gds"].stat().st_size / 1e6:.1f} MB')
 
-        clocks = check_constraints(files, design, report)
+        clocks, shift_clocks = check_constraints(files, design, report)
         for corner, (_, library, cell) in libraries.items():
             check_model(corner, library, cell, clocks, report)
         check_lane_windows(args.margin, libraries, args.tolerance, report)
+
+        for corner, (_, library, cell) in shift_libraries.items():
+            if corner not in libraries:
+                raise ViewError(f'shift corner {corner} has no functional view')
+            check_shift_model(corner, args.top, library, cell, libraries[corner][2], shift_clocks, report)
+        check_shift_ports(args.shift_ports, shift_libraries, args.shift_corners, cell_derates(args.shift_constraints),
+                          args.shift_tolerance, report)
     except (ViewError, OSError, ValueError, KeyError) as error:
         report.failed += 1
         report.lines.append(f'FAIL unread: {error}')
