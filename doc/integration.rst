@@ -202,36 +202,45 @@ The views are built from the final layout with ``make handoff`` into
 ``build/handoff``, and are not kept in the repository. They are the
 following.
 
-==============================  =================================================
-File                            Contents
-==============================  =================================================
-csi_aggregator.gds              the merged layout, as streamed for sign-off
-csi_aggregator.lef              abstract: bounding box, signal pins as in the
-                                final DEF, VPWR and VGND straps on met5,
-                                obstructions on met1 to met4 over the L
-csi_aggregator_CORNER.lib       timing model at ss_100C_1v60, ff_n40C_1v95 and
-                                tt_025C_1v80, each written in a session of its
-                                own
-csi_aggregator.v                netlist without supply pins
-csi_aggregator_pg.v             netlist with VPWR and VGND
-csi_aggregator_CORNER.spef      parasitics of each corner with the kit's
-                                max, min and nominal rules
-csi_aggregator.sdc              interface constraints of the functional mode
-csi_aggregator_shift.sdc        interface constraints of the shift mode
-check_views.txt                 the views checked against each other
-==============================  =================================================
+=================================  =================================================
+File                               Contents
+=================================  =================================================
+csi_aggregator.gds                 the merged layout, as streamed for sign-off
+csi_aggregator.lef                 abstract: bounding box, signal pins as in the
+                                   final DEF, VPWR and VGND straps on met5,
+                                   obstructions on met1 to met4 over the L
+csi_aggregator_CORNER.lib          timing model at ss_100C_1v60, ff_n40C_1v95 and
+                                   tt_025C_1v80, each written in a session of its
+                                   own
+csi_aggregator_shift_CORNER.lib    timing model of the shift mode at ss_100C_1v60
+                                   and ff_n40C_1v95, each written in a session of
+                                   its own (section 10)
+csi_aggregator.v                   netlist without supply pins
+csi_aggregator_pg.v                netlist with VPWR and VGND
+csi_aggregator_CORNER.spef         parasitics of each corner with the kit's
+                                   max, min and nominal rules
+csi_aggregator.sdc                 interface constraints of the functional mode
+csi_aggregator_shift.sdc           interface constraints of the shift mode
+check_views.txt                    the views checked against each other
+=================================  =================================================
 
-The timing models are written from the functional-mode constraints without
-the driving cell, with the extracted parasitics of their corner. They carry
+The functional models are written from the functional-mode constraints
+without the driving cell, with the extracted parasitics of their corner. They carry
 the lane windows, the setup and hold of me_req_* and tu_* against core_clk,
 the clock-to-output of me_out_*, pin capacitances, clock insertion, minimum
 pulse widths and minimum periods. The minimum period of each clock is the
 period at which the block was timed (13.333 ns and 20.0 ns), where the
 timer found a shorter one. The reset pins and scan_in carry no checks,
-because their paths end in exceptions that a model cannot hold. The shift
-mode has no model. The tt_025C_1v80 model uses the kit's typical library
-and nominal rules, which the flow does not time otherwise, and every model
-rests on the SRAM's typical-only view.
+because their paths end in exceptions that a model cannot hold. The
+tt_025C_1v80 model uses the kit's typical library and nominal rules, which
+the flow does not time otherwise, and every model rests on the SRAM's
+typical-only view.
+
+The clock-to-output arcs of every model carry no derate, and their late and
+early tables differ by a few picoseconds only. The top level must derate
+the block's cell as it derates its own cells, by 5% early and late, which
+gives the block's own late and early figures. The setup and hold checks
+already hold the block's derates.
 
 The interface constraints are made from the constraint files with every
 value resolved and nothing sourced. They hold the clocks, case analysis,
@@ -242,16 +251,108 @@ The view check compares every pin's direction across the DEF, LEF, models,
 netlists and SPEF files, the abstract's outline and pin shapes with the
 final DEF, its obstructions with the outline, and the models' lane windows
 with a capture-margin table made on the same parasitics, within 10 ps. It
-fails on a missing or unread view, and ``make handoff-bad`` shows it failing
-on a LEF with one pin moved and on one with a direction flipped.
+holds the shift models to the functional models' pins, and their scan port
+figures to a timing run of the block in shift mode on the same parasitics,
+also within 10 ps. It fails on a missing or unread view. ``make
+handoff-bad`` shows it failing on a LEF with one pin moved, on one with a
+direction flipped, and on a shift model that has lost the clock-to-output
+arcs of scan_out[2], has scan_in[0] turned into an output, or has the setup
+of scan_en raised by 50 ps.
 
-10. Sign-off
+10. Scan shift
+==============
+
+In shift mode test_mode and scan_en are high, and core_clk runs at 40 ns
+(25 MHz). The top level then times the block with the shift models
+``csi_aggregator_shift_ss_100C_1v60.lib`` and
+``csi_aggregator_shift_ff_n40C_1v95.lib`` in place of the functional ones.
+Their cell is ``csi_aggregator`` with the same pins, so either can be
+swapped in. Each is written in a session of its own from the shift
+constraints without the driving cell, on the SPEF of its corner, which the
+functional model of that corner also uses.
+
+The models hold test_mode at 1 by case analysis, as sign-off does. It
+selects core_clk at every clock mux, makes core_rst_n the direct clear of
+every register and turns the lane delay stages away from their pins. The
+test_mode pin therefore carries only its capacitance, and it must stay at 1
+throughout shift. Without the case analysis the timer would take test_mode
+for a data input, with setup and hold against core_clk and an arc to
+scan_out through the gates at the scan_out pins. scan_en is left free,
+unlike in sign-off, so that the models carry the setup and hold of the
+switch between shift and capture. It reaches only scan and test enables, so
+its case analysis changes no other arc.
+
+The eight chains start at the falling-edge lane capture flip-flops, so
+scan_in is checked against the falling edge of core_clk, half a period
+after it is launched. scan_out is launched on the rising edge. The shift
+budgets are 16.0 ns of input and output delay outside the block (40% of the
+period) and -min 0.0 ns, counted from the mean arrival of core_clk at the
+registers, with 0.4 ns of setup and 0.05 ns of hold uncertainty.
+
+The input checks that the models carry are given below, as the largest
+over the bits and both data transitions. The figures count from the
+core_clk edge at the pin, for a 0.1 ns transition at the pins. The slacks
+come from the timing run of the block that the view check uses, with the
+shift budgets above and the same transitions.
+
+=============  =========  ============  ============  ============  ============
+Check          Edge       Figure at     Figure at     Slack at      Slack at
+                          ss_100C_1v60  ff_n40C_1v95  ss_100C_1v60  ff_n40C_1v95
+=============  =========  ============  ============  ============  ============
+scan_in setup  falling    -0.397 ns     -0.173 ns     0.985 ns      2.569 ns
+scan_in hold   falling    1.381 ns      0.517 ns      21.293 ns     20.521 ns
+scan_en setup  rising     5.581 ns      1.901 ns      15.008 ns     20.496 ns
+scan_en setup  falling    1.879 ns      0.638 ns      -1.291 ns     1.758 ns
+scan_en hold   rising     3.191 ns      1.175 ns      -0.516 ns     -0.137 ns
+scan_en hold   falling    -0.253 ns     -0.092 ns     22.926 ns     21.130 ns
+=============  =========  ============  ============  ============  ============
+
+The clock figures and the clock-to-output of scan_out are given below,
+the latter at 20 fF and 0.1 ns of clock transition, with the top level's 5%
+derate applied (section 9).
+
+===================================  ============  ============
+Figure                               ss_100C_1v60  ff_n40C_1v95
+===================================  ============  ============
+scan_out clock-to-output, late       8.014 ns      2.781 ns
+scan_out clock-to-output, early      5.517 ns      1.970 ns
+Slack to the 16.0 ns output delay    18.600 ns     22.022 ns
+Slack to the 0.0 ns -min delay       2.743 ns      0.833 ns
+core_clk minimum period              40.0 ns       40.0 ns
+core_clk minimum pulse, high         1.424 ns      1.097 ns
+core_clk minimum pulse, low          1.275 ns      1.115 ns
+===================================  ============  ============
+
+The minimum period is the shift period, where the timer found 12.986 ns at
+ss_100C_1v60 and 4.388 ns at ff_n40C_1v95. The reset pins, me_req_*, tu_*
+and me_out_* carry their checks and arcs at 40 ns as the shift constraints
+time them. The lane pins carry none, and rx_clk0 and rx_clk1 are not clocks
+in this mode.
+
+scan_in and scan_out meet their budgets at both corners. scan_en does not,
+and sign-off does not see it, because it holds scan_en constant in both
+modes. With 0.1 ns transitions at the pins, the falling-edge capture
+flip-flops need scan_en 1.29 ns before its budget at ss_100C_1v60, so it
+must reach the pin within 14.7 ns of the mean arrival. The FIFO rows of lane
+1, which are clocked last, need it held 0.52 ns after the mean arrival at
+ss_100C_1v60 and 0.14 ns at ff_n40C_1v95. A top level that switches scan_en
+on a running shift clock must time it with these models. One that changes
+scan_en only while core_clk is stopped needs neither check.
+
+The shift models leave out the timing of test_mode, which is static, the
+lane pins, and the derate of their delays, which the top level applies.
+They do not cover capture cycles, in which scan_en is low and test_mode
+high, because sign-off times no such mode. Like every model they rest on
+the SRAM's typical-only view.
+
+11. Sign-off
 ============
 
 Run r10, a ``make signoff`` from a clean checkout of commit b0bac47, gave
 SIGNOFF PASS, and the project's own checks and the view check passed on
-the same layout. The views above were built in that run. The following is
-left outside that verdict:
+the same layout. The views above were built in that run, except the shift
+models, which were built later from the same final layout. The following
+is left outside that verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.
@@ -259,4 +360,5 @@ left outside that verdict:
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
   346 of its 28,634 compare points, in the rotator.
-- The shift mode has no timing model.
+- The timing of scan_en in shift mode, which sign-off holds constant. The
+  shift models carry it, and it misses the shift budget (section 10).
