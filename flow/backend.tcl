@@ -9,6 +9,7 @@ set db [ord::get_db]
 foreach {old new} $npc_swaps {
   set_dont_use [get_lib_cells $old]
 }
+set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------
 # Netlist queries
@@ -274,6 +275,9 @@ proc capture_flops {lane} {
     set name [get_full_name $flop]
     set inst [$block findInst $name]
     set delay [driver_instance [[$inst findITerm D] getNet]]
+    if {[$delay findITerm A0] eq "NULL"} {
+      set delay [driver_instance [[$delay findITerm A] getNet]]
+    }
     set port [[source_port [[$delay findITerm A0] getNet]] getName]
     regexp {\[(\d+)\]} $port all bit
     if {![info exists bit] || [string match *frame* $port]} {

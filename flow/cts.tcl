@@ -110,6 +110,7 @@ set capture_cells {}
 set lane_clock_nets {}
 foreach lane $lanes {
   set clock_mux [$block findInst $lane.lane_clock_mux.select_cell]
+  $clock_mux swapMaster [$db findMaster $lane_mux_cell]
   set mux_master [$clock_mux getMaster]
   set rise_flops [get_cells $lane.capture.rise_capture*]
   set fall_flops [get_cells $lane.capture.fall_capture*]
@@ -126,13 +127,24 @@ foreach lane $lanes {
         set fall_inst $candidate
       }
     }
-    $delay_inst swapMaster $mux_master
+    $delay_inst swapMaster [$db findMaster $capture_delay_cell]
+
+    # The clock reaches the flops through a further buffer or inverter
+    # behind its mux, so the data arrived up to 0.58 ns before the clock at
+    # ss. A delay cell with equal rise and fall behind the data mux centres
+    # the two data edges on the clock edge.
+    set data_pins [list [$rise_inst getName]/D [$fall_inst getName]/D]
+    set data_buffer [insert_buffer -buffer_cell $capture_data_cell -load_pins $data_pins \
+      -location [port_point $port] -buffer_name ${lane}_capture_data -net_name ${lane}_capture_data]
+    set data_inst [$block findInst [get_full_name $data_buffer]]
+
     set y [lindex [port_point $port] 1]
     set x [place_in_row $port_buffer $core_x0 $y]
     set x [place_in_row $delay_inst $x $y]
+    set x [place_in_row $data_inst $x $y]
     set x [place_in_row $rise_inst $x $y]
     place_in_row $fall_inst $x $y
-    lappend capture_cells $port_buffer $delay_inst $rise_inst $fall_inst
+    lappend capture_cells $port_buffer $delay_inst $data_inst $rise_inst $fall_inst
   }
 
   set clock_buffer [driver_instance [[$clock_mux findITerm A0] getNet]]
@@ -159,21 +171,34 @@ foreach lane $lanes {
   place_in_row [$block findInst [get_full_name $capture_buffer_inst]] $x_after_mux $row_above
   place_in_row $inverter $x_after_mux $row_below
 
-  # Second branch: a root buffer beside the mux for the deframer and the
-  # FIFO write side, whose tree is built below
+  # Second branch: a run from the mux to a root at the centroid of the
+  # deframer and the FIFO write side, whose tree is built below. Placement
+  # puts a lane's logic up to 1,000 um from its clock pin, and a root at the
+  # pin spent two heavily loaded levels of its tree on that distance.
   set rest {}
+  set sink_x 0.0
+  set sink_y 0.0
   foreach iterm [$lane_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && $inst ne $inverter && [$inst getName] ne [get_full_name $capture_buffer_inst]} {
       lappend rest [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [pin_point $iterm] x y
+      set sink_x [expr {$sink_x + $x}]
+      set sink_y [expr {$sink_y + $y}]
     }
   }
-  set root [insert_buffer -buffer_cell $lane_root_cell -load_pins $rest \
-    -location [list $x_after_mux $clock_y] -buffer_name ${lane}_clock_root -net_name ${lane}_clock]
-  set root_inst [$block findInst [get_full_name $root]]
-  place_in_row $root_inst $x_after_mux $clock_y
-  lappend capture_cells $root_inst
-  lappend lane_clock_nets [[$root_inst findITerm X] getNet]
+  set sink_x [expr {$sink_x / [llength $rest]}]
+  set sink_y [expr {$sink_y / [llength $rest]}]
+  set path [list $x_after_mux $clock_y $sink_x $clock_y $sink_x $sink_y]
+  set run [buffer_run $rest $path $lane_run_cell $run_stage_length ${lane}_clock 1]
+  lappend capture_cells {*}$run
+  dict set lane_clock_nets $lane [[[lindex $run end] findITerm X] getNet]
+  foreach inst $run {
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+  puts [format "lane %s: %d sinks, root at %.1f %.1f, %d run buffers" $lane [llength $rest] $sink_x $sink_y \
+    [llength $run]]
 }
 
 # ----------------------------------------------------------------------------
@@ -332,8 +357,17 @@ clock_tree_synthesis -clk_nets [lmap net $gate_nets {$net getName}] -buf_list $t
   -max_skew $tree_max_skew -sink_clustering_size $gate_cluster_size \
   -sink_clustering_max_diameter $gate_cluster_span -apply_ndr none
 
-set tree_nets [lmap net [concat $branch_nets $lane_clock_nets] {$net getName}]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -max_skew $tree_max_skew \
+# Each branch tree is built in a call of its own, so that it depends on its
+# own sinks only. Built together, a change to one branch or to the lane
+# trees gave the arm or column3 trees another level (0.1 to 0.15 ns).
+foreach net $branch_nets {
+  clock_tree_synthesis -clk_nets [list [$net getName]] -buf_list $tree_buffers -max_skew $tree_max_skew \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
+}
+
+# The lane trees follow in a call of their own.
+set lane_nets [lmap net [dict values $lane_clock_nets] {$net getName}]
+clock_tree_synthesis -clk_nets $lane_nets -buf_list $tree_buffers -max_skew $tree_max_skew \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
 
 # A pass on the hub net sizes the branch trees as one. The delay buffers
@@ -378,7 +412,38 @@ while {$removed > 0} {
     }
   }
 }
+
+# The trees are built of clkbuf cells, and the tree builder sizes each level
+# for its driver. Each then becomes the buf cell of the same strength, which
+# at ss is 0.04 to 0.07 ns faster on either edge at these loads, and has the
+# same output slew. Built with buf_16 in its list or on the runs, the tree
+# builder made deeper trees. The capture branches keep their cells, since
+# the lane window is set against them, and so do the buffers that a clock
+# gate drives. A buf input loads the gate 1.8 times as much, and the ECO
+# then made the gate's leaves smaller, whose flops passed the typical clock
+# slew limit of 150 ps by up to 0.1 ps.
+set swapped_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $tree_buffer_swaps $master] || [lsearch -exact $capture_cells $inst] >= 0} {
+    continue
+  }
+  set driver [driver_instance [[$inst findITerm A] getNet]]
+  if {$driver ne {} && [string match $clock_gate_pattern [[$driver getMaster] getName]]} {
+    continue
+  }
+  set held [expr {[lsearch -exact $trunk_cells $inst] >= 0}]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst swapMaster [$db findMaster [dict get $tree_buffer_swaps $master]]
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+  incr swapped_buffers
+}
+puts "trees: $swapped_buffers clock buffers swapped for buf cells"
 legalize
+fix_cells $trunk_cells
 
 # ----------------------------------------------------------------------------
 # Repair on the built tree

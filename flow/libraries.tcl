@@ -13,5 +13,9 @@ read_liberty $::env(LIB_SRAM)
 read_constraints $::env(SDC_FILE)
 read_constraints $::env(SCAN_SDC_FILE)
 
+# The probe cells pass timing as buffers, but the parasitics extraction of
+# sign-off wrote a net driven by probe_p_8 without its pins.
+set_dont_use [get_lib_cells $dont_use_cells]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers

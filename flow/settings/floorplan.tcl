@@ -16,6 +16,9 @@ set site_name           unithd
 set site_width          0.46
 set row_height          2.72
 
+# Cells that no layout stage adds, as in synthesis
+set dont_use_cells      {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
