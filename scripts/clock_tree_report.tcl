@@ -134,6 +134,41 @@ foreach {clock group pins} $groups {
 emit $report ""
 
 # ----------------------------------------------------------------------------
+# Lane insertion
+# ----------------------------------------------------------------------------
+
+set columns "%-9s %-16s %6s %8s %8s"
+emit $report [format $columns clock sinks count min_ns max_ns]
+foreach {clock lane} $lanes {
+  set low {}
+  set high {}
+  set total 0
+  foreach group {{capture flops} {other registers}} {
+    lassign [dict get $summary $clock $group] count reached earliest latest
+    incr total $count
+    if {$reached == 0} {
+      continue
+    }
+    if {$low eq {} || [lindex $earliest 0] < $low} {
+      set low [lindex $earliest 0]
+    }
+    if {$high eq {} || [lindex $latest 0] > $high} {
+      set high [lindex $latest 0]
+    }
+  }
+  lassign [dict get $summary $clock {capture flops}] count reached earliest latest
+  foreach {group number minimum maximum} [list {every sink} $total $low $high \
+      {capture flops} $count [lindex $earliest 0] [lindex $latest 0]] {
+    if {$minimum eq {}} {
+      emit $report [format $columns $clock $group $number - -]
+    } else {
+      emit $report [format $columns $clock $group $number [format %.3f $minimum] [format %.3f $maximum]]
+    }
+  }
+}
+emit $report ""
+
+# ----------------------------------------------------------------------------
 # Core clock branches
 # ----------------------------------------------------------------------------
 
@@ -240,11 +275,14 @@ judge $report "core_clk skew" [expr {$core eq {} ? {} : [lindex $core 1] - [lind
   $::env(CORE_SKEW_LIMIT)
 judge $report "core_clk insertion" [lindex $core 1] $::env(CORE_INSERTION_LIMIT)
 
+# The insertion limit holds over every sink of a lane clock, and the skew
+# limit over its capture flops.
 foreach {clock lane} $lanes {
   set capture [spread $summary $clock {{capture flops}}]
+  set every [spread $summary $clock {{capture flops} {other registers}}]
   judge $report "$clock capture skew" [expr {$capture eq {} ? {} : [lindex $capture 1] - [lindex $capture 0]}] \
     $::env(LANE_SKEW_LIMIT)
-  judge $report "$clock capture insertion" [lindex $capture 1] $::env(LANE_INSERTION_LIMIT)
+  judge $report "$clock insertion" [lindex $every 1] $::env(LANE_INSERTION_LIMIT)
 }
 
 # The capture set and the macro clocks are counted, so that a renamed or

@@ -79,8 +79,10 @@ clock-report: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
 
 # A copy of the layout with u_bank3's port 0 clock hung on the core_clk port
 # net, off the tree. The copy's wires no longer match its nets, so it is
-# timed on placement estimates, and each corner must fail the core skew.
-clock-report-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/sram_clock_on_root.tcl
+# timed on placement estimates, and each corner must fail the core skew. A
+# second copy with the lane 1 tree root moved 3,000 um away must fail the
+# lane insertion at ss.
+clock-report-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/sram_clock_on_root.tcl tests/cases/lane_root_far.tcl
 	rm -rf $(TIMING_DIR)/clock_bad && mkdir -p $(TIMING_DIR)/clock_bad
 	$(call layout_case,tests/cases/sram_clock_on_root.tcl,$(TIMING_LAYOUT),$(TIMING_DIR)/clock_bad/$(DESIGN_TOP).def)
 	if $(call clock_tree_report,$(TIMING_DIR)/clock_bad/$(DESIGN_TOP).def,ss_100C_1v60,placement,$(TIMING_DIR)/clock_bad); then \
@@ -92,6 +94,13 @@ clock-report-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/sram_clock_on_r
 	grep -q '^FAIL core_clk skew' $(TIMING_DIR)/clock_bad/clock_tree_ss_100C_1v60.rpt
 	grep -q '^FAIL core_clk skew' $(TIMING_DIR)/clock_bad/clock_tree_ff_n40C_1v95.rpt
 	@echo "clock-report-bad: the SRAM clock off the tree failed the core_clk skew as expected"
+	rm -rf $(TIMING_DIR)/clock_bad_lane && mkdir -p $(TIMING_DIR)/clock_bad_lane
+	$(call layout_case,tests/cases/lane_root_far.tcl,$(TIMING_LAYOUT),$(TIMING_DIR)/clock_bad_lane/$(DESIGN_TOP).def)
+	if $(call clock_tree_report,$(TIMING_DIR)/clock_bad_lane/$(DESIGN_TOP).def,ss_100C_1v60,placement,$(TIMING_DIR)/clock_bad_lane); then \
+	  echo "clock-report-bad: the distant lane root was not caught at ss_100C_1v60"; exit 1; \
+	fi
+	grep -q '^FAIL rx_clk1 insertion' $(TIMING_DIR)/clock_bad_lane/clock_tree_ss_100C_1v60.rpt
+	@echo "clock-report-bad: the distant lane 1 root failed the rx_clk1 insertion as expected"
 
 # ----------------------------------------------------------------------------
 # Lane capture margin
