@@ -232,12 +232,19 @@ ci:
 # ----------------------------------------------------------------------------
 
 # The project's own checks run whatever the sign-off verdict, and the target
-# fails when the verdict is FAIL or any of them fails.
-SIGNOFF_JOBS ?= 10
+# fails when the verdict is FAIL or any of them fails. The record check
+# compares the run's figures with runs/signoff.csv, so a layout that moves
+# them is recorded first with signoff-record, and the file committed.
+SIGNOFF_JOBS   ?= 10
+SIGNOFF_CHECKS := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
+  restart restart-gate tracker-proof handoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-record
 signoff: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in scan-sim reset-check-place clock-report capture-margin restart restart-gate tracker-proof handoff; do $(MAKE) $$check || status=1; done; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
+	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS)
