@@ -151,11 +151,13 @@ $(SCAN_DIR)/$(DESIGN_TOP).odb: $(call stamp,scan)
 
 place: $(PLACE_DIR)/$(DESIGN_TOP).def
 
-INPUTS.place := $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/timing_summary.py $(STAGE_INPUTS)
+INPUTS.place := $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/spares.tcl flow/timing_summary.py $(STAGE_INPUTS)
 
-$(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DESIGN_TOP).v &: $(call stamp,place)
+$(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DESIGN_TOP).v $(PLACE_DIR)/spares.txt &: \
+  $(call stamp,place)
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(SCAN_DIR)/$(DESIGN_TOP).odb $(call layout,flow/place.tcl,$(PLACE_DIR))
+	cat $(PLACE_DIR)/spare_clusters.rpt
 	$(PYTHON) flow/cell_area.py --netlist $(PLACE_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
 	  | tee $(PLACE_DIR)/cells.txt
 	cat $(PLACE_DIR)/wns.rpt $(PLACE_DIR)/tns.rpt $(PLACE_DIR)/hold_wns.rpt

@@ -25,12 +25,28 @@ proc read_constraints {file} {
   }
 }
 
-proc check_constraints {report} {
+# A warning whose listed pins all lie on spare cells is waived, as a spare
+# flop's clock pin stays tied until a metal-only change uses the flop.
+proc check_constraints {report {spare_prefix {}}} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
   set text [read [set channel [open $report]]]
   close $channel
-  if {[regexp {Warning} $text]} {
+  set warnings [regexp -all -inline -line {^Warning:.*(?:\n[ \t]+\S.*)*} $text]
+  set faults [expr {[regexp -all {Warning} $text] - [llength $warnings]}]
+  set waived 0
+  foreach warning $warnings {
+    set pins [lmap line [lrange [split $warning \n] 1 end] {string trim $line}]
+    if {$spare_prefix ne {} && [llength $pins] > 0 && [llength [lsearch -all -not -glob $pins $spare_prefix*]] == 0} {
+      incr waived [llength $pins]
+    } else {
+      incr faults
+    }
+  }
+  if {$faults > 0} {
     fail "unconstrained endpoints or unclocked registers, see $report"
+  }
+  if {$waived > 0} {
+    puts "timing: $waived unclocked pins of spare cells waived"
   }
 }
 
@@ -176,4 +192,80 @@ proc check_taps {tap_master distance} {
     fail "$faults rows lack taps"
   }
   puts "taps: every row site within $distance um of a tap"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Master, origin, orientation, placement status and the net on each signal
+# pin of every spare cell, as a line keyed by its name
+proc spare_states {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set states {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName]=[$net getName]
+      }
+    }
+    lassign [$inst getLocation] x y
+    dict set states [$inst getName] [format "%-28s %10.3f %10.3f %-4s %-6s %s" [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] [$inst getPlacementStatus] [lsort $pins]]
+  }
+  return $states
+}
+
+proc write_spares {file prefix} {
+  set channel [open $file w]
+  puts $channel [format "%-34s %-28s %10s %10s %-4s %-6s %s" spare master x_um y_um orient status pins]
+  dict for {name state} [spare_states $prefix] {
+    puts $channel [format "%-34s %s" $name $state]
+  }
+  close $channel
+}
+
+# Differences from a record that write_spares made
+proc spare_changes {file prefix} {
+  set channel [open $file]
+  set lines [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  set recorded {}
+  foreach line $lines {
+    regexp {^(\S+)\s+(.*)$} $line all name state
+    dict set recorded $name $state
+  }
+  if {[dict size $recorded] == 0} {
+    return [list "$file lists no spare cells"]
+  }
+  set states [spare_states $prefix]
+  set changes {}
+  dict for {name state} $recorded {
+    if {![dict exists $states $name]} {
+      lappend changes "$name removed"
+    } elseif {[dict get $states $name] ne $state} {
+      lappend changes "$name was: $state"
+      lappend changes "$name now: [dict get $states $name]"
+    }
+  }
+  foreach name [dict keys $states] {
+    if {![dict exists $recorded $name]} {
+      lappend changes "$name added"
+    }
+  }
+  return $changes
+}
+
+proc check_spares {file prefix} {
+  set changes [spare_changes $file $prefix]
+  if {[llength $changes] > 0} {
+    fail "spare cells differ from $file:\n[join $changes \n]"
+  }
+  puts "spares: [dict size [spare_states $prefix]] cells as recorded in $file"
 }

@@ -25,6 +25,8 @@ if {[worst_slack -max] < 0} {
   repair_timing -setup
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # The legalizer ignores soft blockages and fills the column channels from
 # the crowded rows at their ends. Hard copies hold the channels empty while
 # it runs, and go again so that the fixed taps in them stay legal.
@@ -40,6 +42,13 @@ foreach blockage [$block getBlockages] {
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Spare cells keep the place of the first legalization from here on.
+foreach inst [$block getInsts] {
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Legalization moves cells by up to 250 um out of the crowded rows, which
 # breaks slew limits on some of their nets, so they are repaired again.
@@ -57,7 +66,7 @@ check_placement -verbose
 
 check_macros $core_polygon $macro_grid {R0 MX}
 check_supplies [list $power_net $ground_net] $stage_dir
-check_constraints $stage_dir/constraints.rpt
+check_constraints $stage_dir/constraints.rpt $spare_prefix
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
@@ -83,6 +92,8 @@ set_pdnsim_net_voltage -net $power_net -voltage $supply_voltage
 set_pdnsim_net_voltage -net $ground_net -voltage 0
 analyze_power_grid -net $power_net -source_type BUMPS -voltage_file $stage_dir/drop_$power_net.csv
 analyze_power_grid -net $ground_net -source_type BUMPS -voltage_file $stage_dir/drop_$ground_net.csv
+
+write_spares $stage_dir/spares.txt $spare_prefix
 
 write_db      $stage_dir/$top.odb
 write_def     $stage_dir/$top.def
