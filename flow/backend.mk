@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl
 
 export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
-.PHONY: cts route eco gds final quick image
+.PHONY: cts route eco spares-bad gds final quick image
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -67,15 +67,31 @@ $(ROUTE_DIR)/$(DESIGN_TOP).def $(ROUTE_DIR)/$(DESIGN_TOP).odb &: $(call stamp,ro
 
 eco: $(ECO_DIR)/$(DESIGN_TOP).def
 
-INPUTS.eco := $(ROUTE_DIR)/$(DESIGN_TOP).odb flow/eco.tcl $(ROUTE_INPUTS)
+INPUTS.eco := $(ROUTE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/spares.txt flow/eco.tcl $(ROUTE_INPUTS)
 
 $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v &: $(call stamp,eco)
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb $(call layout,flow/eco.tcl,$(ECO_DIR))
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb SPARE_RECORD=$(PLACE_DIR)/spares.txt \
+	  $(call layout,flow/eco.tcl,$(ECO_DIR))
 	$(PYTHON) flow/cell_area.py --netlist $(ECO_DIR)/$(DESIGN_TOP).v --lef $(SC_LEF) $(SRAM_LEF) --macro $(MACRO) \
 	  | tee $(ECO_DIR)/cells.txt
 	cat $(ECO_DIR)/slack.rpt $(ECO_DIR)/clocks.rpt
 	tail -1 $(ECO_DIR)/window.rpt
+
+# The ECO checks the spares against the placement's record. A copy of the
+# final layout with one spare moved and one resized must fail that check,
+# after the unchanged layout has passed it.
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+
+spares-bad: $(FINAL_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/spares.txt tests/cases/spare_moved.tcl flow/checks.tcl
+	rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
+	LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP).def BAD_LAYOUT=$(SPARES_BAD_DIR)/$(DESIGN_TOP).def SPARE_RECORD=$(PLACE_DIR)/spares.txt \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit tests/cases/spare_moved.tcl > $(SPARES_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep -E '^(spare_moved|FLOW-FAIL|spare_)' $(SPARES_BAD_DIR)/check.log; \
+	if test $$status -ne 1; then echo "spares-bad: the check ended with $$status, not the refusal"; exit 1; fi
+	grep -q '^spare_status_nand2_0 now:' $(SPARES_BAD_DIR)/check.log
+	grep -q '^spare_channel1_inv_0 now: sky130_fd_sc_hd__inv_4 ' $(SPARES_BAD_DIR)/check.log
+	@echo "spares-bad: the moved and the resized spare failed the check as expected"
 
 # ----------------------------------------------------------------------------
 # GDS and picture

@@ -13,6 +13,9 @@ source $::env(FLOW_DIR)/backend.tcl
 set stage_dir $::env(STAGE_DIR)
 set top       $::env(DESIGN_TOP)
 
+# The spares must reach the ECO and leave it as the placement left them.
+check_spares $::env(SPARE_RECORD) $spare_prefix
+
 foreach mode {func shift} {
   set_mode $mode
   set_max_transition $eco_max_slew [current_design]
@@ -209,6 +212,7 @@ extract_corners $stage_dir
 # Checks and reports
 # ----------------------------------------------------------------------------
 
+check_spares $::env(SPARE_RECORD) $spare_prefix
 check_placement -verbose
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 set faults [check_wiring]
