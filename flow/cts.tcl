@@ -449,6 +449,17 @@ fix_cells $trunk_cells
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 
+# The netlist ties 42 loads at both ends of the die to one low output, and
+# the buffered net behind it came out at 0.61 ns of slew at sign-off, over
+# the limit of 0.5. Each load gets a tie of its own once the trees stand.
+# Split at placement, the ties moved the trees enough that the shift ports
+# missed setup and hold at sign-off, against a lane flop as reference.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation $tie_separation $tie_library/$tie_cell/$port
+}
+legalize
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_mode func

@@ -81,3 +81,7 @@ set gate_cluster_span   400
 
 set setup_margin        0.05
 set hold_margin         0.10
+
+# A separation above zero keeps repair from merging the ties again.
+set tie_cell            sky130_fd_sc_hd__conb_1
+set tie_separation      1.0
