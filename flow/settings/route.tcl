@@ -54,11 +54,12 @@ set filler_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_
 
 # The ECO holds data slews to a tighter limit than the constraints' 0.5 ns,
 # as sign-off's extraction read some routed nets up to 25% slower, clock
-# nets too. A clock gate cannot be split, so the leaf buffers behind one
+# nets too, and one net into an SRAM address pin 30% slower (0.43 against
+# 0.56 ns). A clock gate cannot be split, so the leaf buffers behind one
 # whose net is too slow are swapped for the smaller size given. The
 # setup margin covers the 36 ps by which sign-off read the worst routed path
 # slower than the flow.
-set eco_max_slew        0.45
+set eco_max_slew        0.42
 set eco_clock_slew      0.45
 set gate_leaf_sizes     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set eco_setup_margin    0.06
