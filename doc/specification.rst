@@ -462,6 +462,73 @@ cross each macro's met4 supply stripes, which is where the macros join the
 grid. Signals and clocks route on met1 to met4. Static drop must stay
 within 3% of 1.8 V on each rail, with 6 mW in each macro.
 
+6.5 Spare cells
+---------------
+
+Spare gates and flip-flops let a small change to the register map, the
+frame parser or the status queue be made in the metal layers alone. They
+are added in the placement stage after the scan chains are stitched, so no
+spare is on a chain, and every spare and its tie cell is named with the
+prefix ``spare_``. Each spare has a ``sky130_fd_sc_hd__conb_1`` of its own
+beside it, whose low output holds all of its inputs, including the clock
+and scan pins of a flip-flop. Outputs are left open. The spares are fixed
+once legalized. The gates, the ties and the tie nets are marked dont_touch,
+but the flip-flops are not, because a dont_touch flip-flop stops the tree
+builder. A spare flip-flop is therefore on no clock tree, and its tied clock
+pin is the only unclocked register pin that the flow accepts.
+
+The cells of a unit cluster and of a channel cluster, and the totals over
+the three unit and four channel clusters, are given below.
+
+==============================  =======  =======  =====  ==========
+Cell                            Unit     Channel  Total  Area (um2)
+==============================  =======  =======  =====  ==========
+sky130_fd_sc_hd__sdfxtp_1       3        1        13     341.6
+sky130_fd_sc_hd__mux2_1         2        1        10     112.6
+sky130_fd_sc_hd__nand2_1        2        2        14     52.6
+sky130_fd_sc_hd__nor2_1         2        1        10     37.5
+sky130_fd_sc_hd__xor2_1         1        1        7      61.3
+sky130_fd_sc_hd__inv_2          2        1        10     37.5
+sky130_fd_sc_hd__buf_2          1        1        7      35.0
+sky130_fd_sc_hd__conb_1 (ties)  13       8        71     266.5
+All                             26       16       142    944.6
+==============================  =======  =======  =====  ==========
+
+The 142 cells take 945 um2, 0.015% of the L core, and are left out of
+the utilization of section 6.1. A unit's cluster stands at the unit's cell
+nearest to the centroid of the unit's cells, among the cells clear of the
+macro halos and the blockages and at least 150 um from an earlier cluster.
+The channel clusters stand in the middle of the read channel at each bank
+column, where the bank controller and the assembler drive the banks. The
+clusters of the placed layout are listed below.
+
+==========  ==================  =====  ===========================================
+Cluster     Centre (um)         Cells  Place
+==========  ==================  =====  ===========================================
+registers   1,005.9, 702.3      26     read channel below bank 1, beside the
+                                       counters
+status      1,989.8, 632.0      26     read channel at column 2, among the status
+                                       queue's entries
+parser      847.4, 1,171.3      26     arm, above bank 1 beside the parser's word
+                                       register, as the parser's centroid falls on
+                                       bank 1
+channel0    797.0, 599.8        16     read channel, column 0
+channel1    1,560.1, 599.8      16     read channel, column 1
+channel2    2,323.2, 599.8      16     read channel, column 2
+channel3    3,086.4, 599.8      16     read channel, column 3
+==========  ==================  =====  ===========================================
+
+A metal-only change can use the flip-flops for a new configuration or
+status bit, with a mux to hold or load it, the NAND, NOR and XOR gates for
+a changed decode of a header field or a register address, and the
+inverters and buffers for a changed polarity or a longer wire. To use a
+spare, its tie net is cut and its inputs are joined to the new signals. A
+flip-flop's clock must then be joined to a leaf of the core_clk tree near
+it, and its scan pins stay tied, so a flip-flop taken into use is on no
+chain. The ECO stage compares the master, origin, orientation, placement
+status and pin nets of every spare with the record of the placement stage,
+at its start and at its end, and stops on any difference.
+
 7. Clock trees and scan
 =======================
 
