@@ -47,7 +47,7 @@ STAGE_INPUTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILE) $(SCA
 include flow/content.mk
 
 .PHONY: all views synth equiv equiv-place floorplan global scan place image check check-bad check-final check-final-bad
-.PHONY: record early clean
+.PHONY: constraints-bad record early clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -205,6 +205,21 @@ check-final-bad:
 	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/final_turned.log,macros)
 	$(FLOORPLAN_CHECK) --def $(FINAL_LAYOUT) --disconnect '$(SCAN_CUT)' SCD > $(CHECKS_DIR)/floorplan/final_cut.log; \
 	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/final_cut.log,scan chains)
+
+# The place stage's constraint check waives the spare flops' tied clock
+# pins. On the placed design with one counter flop's clock cut it must
+# still fail, after passing the design as it is.
+CONSTRAINTS_BAD_DIR = $(CHECKS_DIR)/constraints_bad
+
+constraints-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/flop_unclocked.tcl flow/checks.tcl
+	rm -rf $(CONSTRAINTS_BAD_DIR) && mkdir -p $(CONSTRAINTS_BAD_DIR)
+	LAYOUT=$< REPORT_DIR=$(CONSTRAINTS_BAD_DIR) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  tests/cases/flop_unclocked.tcl > $(CONSTRAINTS_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep -E '^(timing|flop_unclocked|FLOW-FAIL):' $(CONSTRAINTS_BAD_DIR)/check.log; \
+	if test $$status -ne 1; then echo "constraints-bad: the check ended with $$status, not the refusal"; exit 1; fi
+	grep -q -E '^timing: [0-9]+ unclocked pins of spare cells waived' $(CONSTRAINTS_BAD_DIR)/check.log
+	grep -q '^FLOW-FAIL: unconstrained endpoints or unclocked registers' $(CONSTRAINTS_BAD_DIR)/check.log
+	@echo "constraints-bad: the unclocked counter flop failed the check as expected"
 
 record: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) flow/record_run.py --build $(BUILD) --run $(RUN) --table runs/runs.csv
