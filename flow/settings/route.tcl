@@ -56,12 +56,14 @@ set filler_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_
 # as sign-off's extraction read some routed nets up to 25% slower, clock
 # nets too, and one net into an SRAM address pin 30% slower (0.43 against
 # 0.56 ns). A clock gate cannot be split, so the leaf buffers behind one
-# whose net is too slow are swapped for the smaller size given. The
+# whose net is too slow are swapped for the cell given, whose input loads
+# the gate less. A buf_16 becomes a clkbuf_16 of the same drive, since as a
+# buf_8 it left 14 flops 3.5 ps over the typical clock slew limit. The
 # setup margin covers the 36 ps by which sign-off read the worst routed path
 # slower than the flow.
 set eco_max_slew        0.42
 set eco_clock_slew      0.45
-set gate_leaf_sizes     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set gate_leaf_sizes     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set eco_setup_margin    0.06
 set eco_hold_margin     0.05
 set eco_rounds          6
