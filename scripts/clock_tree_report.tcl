@@ -42,12 +42,22 @@ set macro_clocks [get_pins -of_objects $macros -filter "direction == input && na
 set macro_names  [lmap pin $macro_clocks {get_full_name $pin}]
 
 set clocked [dict create core_clk {} rx_clk0 {} rx_clk1 {}]
+# Spare flip-flops have their clock pins tied until a metal change uses
+# them, so they are counted apart and must have no clock.
 set unclocked {}
+set spares {}
 foreach pin [all_registers -clock_pins] {
   if {[get_full_name $pin] in $macro_names} {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {[string match spare_* [get_full_name $pin]]} {
+    lappend spares $pin
+    if {$clocks ne {}} {
+      lappend unclocked "[get_full_name $pin] (a spare on a clock)"
+    }
+    continue
+  }
   if {$clocks eq {}} {
     lappend unclocked "[get_full_name $pin] (no clock)"
   }
@@ -299,6 +309,7 @@ if {$macro_count == 0 || [llength $macro_clocks] != 2 * $macro_count} {
   emit $report "FAIL [llength $macro_clocks] clock pins on $macro_count SRAM macros"
   incr failures
 }
+emit $report "Spare flip-flops with tied clocks, not counted above: [llength $spares]"
 if {$unclocked ne {}} {
   emit $report "FAIL [llength $unclocked] sinks not reached by a clock, the first of them:"
   incr failures
