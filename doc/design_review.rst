@@ -187,3 +187,69 @@ specification, and each has a directed test.
        of the start of its fill.
      - cases run: one user on both lanes at full rate while requested at
        the rated request rate
+
+4. Release review
+=================
+
+Release 1.0 was read as the chip's integration and test owners would read
+its hand-off. The findings below were settled for release 1.1, and the runs
+are recorded in runs/r11_release_review.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The lane insertion limit was applied to the capture flip-flops only.
+       The deframer and FIFO branch reached 3.158 ns on rx_clk1 at ss,
+       behind a root at the pin that spent two tree levels on the 620 um to
+       the lane's logic.
+     - serious
+     - A buf_16 run from the clock mux to a root at the sinks' centroid,
+       core and lane trees built in calls of their own, and the built
+       trees' clkbuf cells swapped for buf cells.
+     - clock report over every lane sink at ss and ff, which fails on a
+       lane root moved away (`clock-report-bad`)
+   * - 17
+     - Data minus clock lay at -0.576 to -0.459 ns at ss, because the clock
+       passed a further buffer or inverter behind its mux and the data mux
+       falls 0.27 ns slower than it rises.
+     - minor
+     - A delay cell with equal rise and fall behind each data mux, and the
+       data muxes sized to mux2_4.
+     - capture-margin table at ss and ff
+   * - 18
+     - A falling-edge flop headed each scan chain, so scan_in had half a
+       shift period after its budget (+0.065 ns at ss).
+     - minor
+     - Each falling-edge flop follows the rising-edge flop of its data bit.
+     - sign-off slack in shift; scan shift of the final netlist
+   * - 19
+     - No check traced the chains of the netlist handed off, and the reset
+       check and floorplan check ran on the placed netlist.
+     - serious
+     - Scan shift, four-state reset check and floorplan check on the final
+       layout, each with a cut chain or a turned macro as bad input.
+     - `scan-sim-final`, `reset-check-final`, `check-final` in `make signoff`
+   * - 20
+     - The hand-off had no timing model of the shift mode.
+     - minor
+     - Liberty models of the shift mode at ss and ff, one session each.
+     - view check against a timing run of the scan ports
+   * - 21
+     - The release run recorded its figures instead of comparing them.
+     - minor
+     - `make signoff` compares with runs/signoff.csv, `make signoff-record`
+       records.
+     - sign-off record check of the release run
+   * - 22
+     - The block had no spare cells for a metal-only change.
+     - minor
+     - Clusters of spare flip-flops and gates near the register map, the
+       parser, the status path and in the read channel, inputs tied.
+     - specification, section 6.5; ECO stage refuses a changed spare

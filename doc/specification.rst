@@ -110,7 +110,7 @@ run during a lane reset.
 =========== =================================================  ===============
 Reset       Clears                                             Minimum length
 =========== =================================================  ===============
-core_rst_n  all core logic, valid bits, counters, registers,  4 core_clk
+core_rst_n  all core logic, valid bits, counters, registers,   4 core_clk
             and both lanes through the lane reset sequence     cycles
 rx_rst0_n   lane 0, FIFO 0 write and read side                 4 core_clk
                                                                cycles
@@ -133,10 +133,10 @@ power-up.
 3.1 Capture
 -----------
 
-Each data and frame input passes a ``capture_delay`` stage, a
-``sky130_fd_sc_hd__mux2_2`` like the one in the lane's clock mux, so that the
-data and the clock see the same cell delay at the pins. Nine flip-flops
-capture on the rising edge and nine on the falling edge. At each rising edge
+Each data and frame input passes a ``capture_delay`` stage, a 2-input mux
+like the one in the lane's clock mux, and a ``clkdlybuf4s15_1`` delay cell,
+so that both data edges straddle the clock edge at the capture flip-flops.
+Nine flip-flops capture on the rising edge and nine on the falling edge. At each rising edge
 the first stage registers the pair of bytes of the previous rising and
 falling edges, older byte first. The path from the falling-edge flip-flops to
 the first stage is a half-cycle path, timed for a 9.0 ns half period (45%
@@ -543,6 +543,7 @@ and SRAM clock pin.
 
 Each branch is a run of ``sky130_fd_sc_hd__clkbuf_16`` cells from the hub to
 a root at the centroid of its sinks, and a tree is built below each root.
+The runs become ``buf_16`` once the trees stand, as described below.
 The branches are listed below.
 
 ==========  ==================================================================
@@ -557,11 +558,11 @@ lanes       the FIFO read sides and core logic west of the banks
 ==========  ==================================================================
 
 A run is cut into equal stages of at most 1,000 um. The routed runs on met3
-and met4 carry about 0.24 fF and 0.29 ohm per um, so a clkbuf_16 gives
-0.40 ns of slew at the end of a stage at ss, against the limit of 0.5 ns.
-In shift the lane flops take core_clk through a test clock run of three
-stages along the south edge to the lane clock muxes, so that they lie close
-to the core flops. The port budgets of the shift mode count from the
+and met4 carry about 0.24 fF and 0.29 ohm per um, so a clkbuf_16 or a
+buf_16 gives 0.40 ns of slew at the end of a stage at ss, against the limit
+of 0.5 ns. In shift the lane flops take core_clk through a test clock run
+of three ``buf_16`` stages along the south edge to the lane clock muxes, so
+that they lie close to the core flops. The port budgets of the shift mode count from the
 register nearest the mean arrival, and with four stages the lane flops came
 0.8 ns after the core flops, which let that register fall in either group.
 
@@ -581,18 +582,43 @@ deepest, a second one.
 Each lane clock passes its clock mux at the pin and drives two branches. The
 capture branch is one buffer level feeding the 18 capture flip-flops, which
 stand in a region at the pins. The second branch feeds the deframer and the
-FIFO write side. Capture skew must stay within 0.5 ns and insertion within
-3.0 ns, and for every bit the data delay from the pin to its capture flip-flop
-minus the clock insertion to that flip-flop must lie within plus or minus
-1.0 ns.
+FIFO write side, 2,261 registers behind 64 row clock gates and spread over
+about 500 by 600 um. Placement puts a lane's logic up to 620 um from its
+clock pin (lane 1), so this branch is a run of ``buf_16`` cells from the mux
+to a root at the centroid of the branch's sinks, in stages of at most
+1,000 um like the core runs, and the tree below the root is built in a call
+of its own. A root at the pin, as before, spent two heavily loaded tree
+levels on that distance. The clock mux is sized up to ``mux2_8``, which
+rises 0.1 ns sooner at its load at ss.
+
+Capture skew must stay within 0.5 ns and insertion within 3.0 ns over every
+sink of a lane clock, and for every bit the data delay from the pin to its
+capture flip-flop minus the clock insertion to that flip-flop must lie
+within plus or minus 1.0 ns. The trees are built for a latest lane sink of
+about 2.75 ns at ss, which leaves 0.25 ns under the limit for the
+difference between the flow's parasitics and sign-off's.
+
+Every tree is built of ``clkbuf`` cells, and each then becomes the ``buf``
+cell of the same strength, which at ss is 0.04 to 0.07 ns faster on either
+edge at the trees' loads and has the same output slew. With ``buf`` cells
+offered to the tree builder itself, or on the core runs while it worked,
+it made deeper trees. Each core branch tree is built in a call of its own,
+because a change to one branch or to the lane trees gave another branch's
+tree a further level when they were built together.
 
 7.2 Scan
 --------
 
 Every flip-flop is replaced by its scan equivalent after the floorplan, and
 eight chains are stitched by placement after global placement, all on
-core_clk in shift mode. The falling-edge capture flip-flops stand at the head
-of their chains, and no chain ends on the first stage of a synchronizer. Each
+core_clk in shift mode. Each chain begins with two or three pairs of lane
+capture flip-flops, the rising-edge flip-flop of a data bit followed by the
+falling-edge flip-flop of the same bit, and then runs through the rising-edge
+flip-flops in serpentine order. A pair stands in one row, and each of its two
+steps has half a shift period. No chain starts on a falling-edge flip-flop,
+because scan_in would then have only half a period after its 16 ns budget
+(0.065 ns of setup slack at ss in release 1.0). No chain ends on the first
+stage of a synchronizer. Each
 scan_out passes an AND gate with test_mode at its pin, so it is 0 in
 functional mode. scan_en has its own buffer tree. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp_4`` cells with scan_en on their test enable.

@@ -39,3 +39,7 @@ f09_single_load_bypass,eco,0.40,0.00,0.12,0,0,552928,42892
 f10_shift_budgets,eco,0.37,0.00,0.11,0,0,553480,42881
 r09_closing_fixes,eco,0.07,0.00,0.11,0,0,554453,43043
 r10_closing,eco,0.07,0.00,0.11,0,0,554453,43043
+f20_branch_calls,eco,0.30,0.00,0.10,0,0,552112,42775
+f21_runs_buf16,eco,0.11,0.00,0.10,0,0,551390,42630
+f22_buf_trees,eco,0.30,0.00,0.10,0,0,551545,42408
+r11_release_layout,eco,0.07,0.00,0.10,0,0,552440,42764
