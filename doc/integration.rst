@@ -62,22 +62,24 @@ shift mode (test_mode and scan_en high) every flip-flop runs on core_clk at
 40 ns, and the lane clock pins are not used.
 
 The insertion delays that the top level balances against are carried by the
-timing models as clock tree paths. The clock report of run r10 gives them
-over every sink, in ns, with the kit's extraction and the late derate, as
-follows.
+timing models as clock tree paths. The clock report of trial f23 (commit
+8742a13) gives them over every sink, in ns, with the kit's extraction and
+the late derate, as follows.
 
 ==================================  ===============  ===============
 Sinks                               ss_100C_1v60     ff_n40C_1v95
 ==================================  ===============  ===============
-core_clk, registers and SRAMs       2.937 to 3.356   1.061 to 1.256
-rx_clk0, capture flip-flops         0.948 to 1.056   0.326 to 0.331
-rx_clk0, other registers            2.640 to 2.984   0.925 to 1.059
-rx_clk1, capture flip-flops         0.952 to 1.058   0.327 to 0.333
-rx_clk1, other registers            2.898 to 3.158   1.016 to 1.118
+core_clk, registers and SRAMs       2.917 to 3.313   1.068 to 1.233
+rx_clk0, capture flip-flops         0.879 to 1.032   0.321 to 0.339
+rx_clk0, every sink                 0.879 to 2.730   0.321 to 0.989
+rx_clk1, capture flip-flops         0.880 to 1.033   0.322 to 0.339
+rx_clk1, every sink                 0.880 to 2.759   0.322 to 1.012
 ==================================  ===============  ===============
 
-The specification's targets, 3.5 ns of core insertion and 0.6 ns of skew,
-are met at ss_100C_1v60 with 0.144 ns and 0.181 ns to spare.
+The specification's targets are met at ss_100C_1v60: core insertion within
+3.5 ns with 0.187 ns to spare, core skew within 0.6 ns with 0.204 ns, and
+lane insertion over every sink within 3.0 ns with 0.241 ns. The 13 spare
+flip-flops have tied clocks and are on no tree.
 
 4. Resets
 =========
@@ -111,29 +113,28 @@ every synchronized reset is replaced by core_rst_n.
 
 A lane carries one byte on each edge of its forwarded clock. At the pins the
 data and frame bits must be valid from 3.0 ns before to 3.0 ns after each
-edge. Inside the block each bit passes a delay stage of the same cell as the
-clock mux, so data and clock see matched delays, and 18 flip-flops a lane
-capture on the two edges.
+edge. Inside the block each bit passes a 2-input mux like the clock mux and
+a delay cell with equal rise and fall, so that both data edges straddle the
+clock edge at the 18 flip-flops of a lane that capture on the two edges.
 
-The window that the block needs around each clock edge at its pins is given
-below, as the largest setup and hold over every bit, both edges and both
-data transitions. The figures come from the capture-margin sessions of the
-hand-off views of run r10, on the views' own parasitics.
+The capture-margin table of trial f23 gives data minus clock over every
+bit, both edges and both data transitions, on the kit's extraction.
 
 =============================  ============  ============
 Figure                         ss_100C_1v60  ff_n40C_1v95
 =============================  ============  ============
-Setup at the pin               0.413 ns      0.067 ns
-Hold at the pin                0.452 ns      0.150 ns
-Data minus clock               -0.574 to     -0.174 to
-                               -0.459 ns     -0.164 ns
-Margin to the 1.0 ns window    0.426 ns      0.826 ns
+Data minus clock               -0.216 to     -0.063 to
+                               0.236 ns      0.048 ns
+Margin to the 1.0 ns window    0.764 ns      0.937 ns
+Setup slack at the pin         1.833 ns      2.398 ns
+Hold slack at the pin          2.824 ns      2.901 ns
 =============================  ============  ============
 
 The timing models carry these windows as setup and hold checks of each
 rx_data and rx_frame pin against both edges of its lane clock, and the view
 check holds them to the capture-margin table. The table of the final layout,
-bit by bit, is in the lane capture margin document.
+bit by bit, is in the lane capture margin document. The views were last
+built on run r10's layout, whose window was -0.574 to -0.459 ns at ss.
 
 6. Matrix engine and timing unit
 ================================
@@ -282,9 +283,12 @@ unlike in sign-off, so that the models carry the setup and hold of the
 switch between shift and capture. It reaches only scan and test enables, so
 its case analysis changes no other arc.
 
-The eight chains start at the falling-edge lane capture flip-flops, so
-scan_in is checked against the falling edge of core_clk, half a period
-after it is launched. scan_out is launched on the rising edge. The shift
+On run r10's layout, from which the figures below come, the eight chains
+started at the falling-edge lane capture flip-flops, so scan_in was checked
+against the falling edge of core_clk, half a period after it is launched.
+From commit 165de3a each chain starts on a rising-edge flip-flop, and
+scan_in has the whole period (sign-off setup slack +14.11 ns at ss on trial
+f23). scan_out is launched on the rising edge. The shift
 budgets are 16.0 ns of input and output delay outside the block (40% of the
 period) and -min 0.0 ns, counted from the mean arrival of core_clk at the
 registers, with 0.4 ns of setup and 0.05 ns of hold uncertainty.
@@ -349,16 +353,19 @@ the SRAM's typical-only view.
 ============
 
 Run r10, a ``make signoff`` from a clean checkout of commit b0bac47, gave
-SIGNOFF PASS, and the project's own checks and the view check passed on
-the same layout. The views above were built in that run, except the shift
-models, which were built later from the same final layout. The following
-is left outside that verdict:
+SIGNOFF PASS for release 1.0, and the project's own checks and the view
+check passed on the same layout. For the release 1.1 candidate, commit
+8742a13, run r11 (a whole sign-off of the layout before its last ECO fix)
+passed every check but the clock-pin slew at tt, which trial f23 passed
+after the fix. The hand-off views, the shift models included, have not
+been built on the candidate's layout. The following is left outside any
+verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.
 - The DRC deck did not check density, and the SRAMs were checked as black
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
-  346 of its 28,634 compare points, in the rotator.
+  338 of its 28,634 compare points, in the rotator.
 - The timing of scan_en in shift mode, which sign-off holds constant. The
   shift models carry it, and it misses the shift budget (section 10).

@@ -4,8 +4,9 @@ Release review: lane trees, lane window, shift and spare cells
 Release 1.0 (run r10) passed sign-off, but a reading of its hand-off found
 seven things that the chip's integration and test owners would question.
 This record gives the cause and fix of each, with the trials that were
-made and dropped. Trials f11 to f22 ran the flow from the stage that each
-change touched. Insertion is the late arrival at ss, from the flow's own
+made and dropped. Trials f11 to f23 ran the flow from the stage that each
+change touched, and run r11 was a whole sign-off of the layout with the
+spare cells. Insertion is the late arrival at ss, from the flow's own
 extraction (flow) or from the project's clock report on an extraction with
 the kit's rules (kit).
 
@@ -165,4 +166,48 @@ a layout whose figures moved.
 7. Spare cells
 --------------
 
-See the specification, section 6.5.
+142 spare cells (13 scan flip-flops and 58 gates, each with its own tie
+cell) stand in seven clusters, described in the specification, section
+6.5. They are placed after the chains are stitched and fixed, and the ECO
+stage compares each with the placement stage's record at its start and end
+(`make spares-bad` moves one and resizes another in a copy, which fails).
+The spare flip-flops have tied clocks, so the clock report counts them
+apart, and the placement stage's constraint check waives them alone
+(`make constraints-bad`). With the spares in, one netlist tie that drove
+42 loads read 0.61 ns of slew at sign-off, so the tree stage gives each
+tie load a tie of its own, and the ECO holds data slews to 0.42 ns, as
+sign-off read a net into an SRAM address pin 30% slower than the flow.
+
+8. Closing runs
+---------------
+
+Run r11, the whole sign-off with --record on the layout of commit 99ecbff,
+passed every check but one:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 590 s
+         fail slew/func/tt_025C_1v80: 153.46 ps (at most 150),
+         u_stage.buffers[1].words_of_buffer[7].stored_word[6]$_DFF_P_/CLK; 14 of 9345 pins over
+   SIGNOFF FAIL csi_aggregator (not signed off): 28 passed; failed: clocks
+
+The flops hang on a staging clock gate whose net the ECO found too slow.
+It then made the gate's buf_16 leaf a buf_8, which gave its 14 flops the
+slew above. A clkbuf_16 loads the gate almost as little as a buf_8 and
+drives as a buf_16, and the ECO now uses it (trial f23, commit 97cc8c8).
+On f23 sign-off's clocks, slack and electrical checks passed, with the same
+setup and hold slack as r11.
+
+==============================  ================  ================  ================
+Figure                          r10               r11               f23
+==============================  ================  ================  ================
+Setup / hold slack (sign-off)   +0.065 / +0.109   +0.374 / +0.101   +0.374 / +0.101
+Worst shift setup, ss           +0.065            -                 +14.11
+Core insertion / skew, ss       3.356 / 0.419     3.309 / 0.395     3.313 / 0.396
+Lane insertion, every sink, ss  2.984, 3.158      2.730, 2.760      2.730, 2.759
+Data minus clock, ss            -0.576 to -0.459  -0.216 to 0.236   -0.216 to 0.236
+Clock-pin slew at tt            pass              14 pins over      pass
+==============================  ================  ================  ================
+
+A clean ``make signoff`` of the commit with this record (run r12) was
+started but had not ended when the record was written.

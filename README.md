@@ -11,86 +11,93 @@ off at 75 MHz at ss_100C_1v60.
 
 <img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the final layout of run r10: the eight vector banks in two
-rows around the read channel, the tracker bank in the west arm, the logic
-(blue) and flip-flops (orange), the core clock trunk and branch runs
-(magenta) and the met4 and met5 supply stripes as outlines. The notch is
-left to the epoch timing unit.
+The picture shows the final layout of trial f23, commit 8742a13: the eight
+vector banks in two rows around the read channel, the tracker bank in the
+west arm, the logic (blue) and flip-flops (orange), the core clock trunk and
+branch runs (magenta) and the met4 and met5 supply stripes as outlines. The
+notch is left to the epoch timing unit.
 
-## Release 1.0
+## Release 1.1 candidate
 
-Release 1.0 of `csi_aggregator` is commit b0bac47. Its `make signoff` from
-a clean checkout (run r10) built the layout and the hand-off views, gave
-SIGNOFF PASS for `csi_aggregator` with 29 checks passed and none failed,
-and passed every check of the project that the target runs. The commits
-after it change only documents and records. The verdict lines are in
-`runs/r10_signoff_summary.txt`, and the records of the closing work are
-`runs/r07_clock_replan.rst`, `runs/q02_notch_pins.rst` and
-`runs/r09_closing_fixes.rst`.
+Commit 8742a13 answers the release review of release 1.0 (records in
+`runs/r11_release_review.rst`, findings 16 to 22 of the design review). It
+is a candidate and not yet released. What was run on it is as follows.
+
+- Run r11, a whole `signoff run --record` on the layout of commit 99ecbff,
+  which differs from 8742a13's only in one ECO step, passed 28 checks and
+  failed clocks: 14 staging flops had 153.46 ps of clock slew at tt, over
+  the 150 ps limit. Its figures are in `runs/signoff.csv`.
+- Commit 97cc8c8 fixed that step. On the layout it gives (trial f23),
+  `signoff run --only clocks,slack,electrical` passed all three, with
+  setup +0.374 ns and hold +0.101 ns, the figures of r11.
+- The project's clock report, capture-margin table, scan shift and reset
+  check of the final netlist, floorplan check of the final layout and the
+  bad-input cases of each ran on r11's layout or on f23, as the table below
+  gives.
+- A clean `make signoff` of commit 8742a13 (run r12) was started, and had
+  not finished when this state was committed. Until one such run gives
+  SIGNOFF PASS with the record check passing, release 1.0 (commit b0bac47,
+  run r10) stays the signed-off release.
 
 ## Results
 
 The table gives each target of the specification against the measured
-result. Layout figures come from run r10, a `make signoff` from a clean
-checkout of commit b0bac47 (records in `runs/`, figures of the sign-off
-command in `runs/signoff.csv`). Figures that rest on the SRAMs' typical-only
-view are estimates.
+result. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r10 bench, b0bac47 |
-| Request latency | at most 12 cycles | 12 | r10 bench, b0bac47 |
-| Core cycles per vector | 16 with one rotator | 16 | r10 bench, b0bac47 |
-| Lane clock restarts, RTL and final netlist | 100 per lane, no byte lost or doubled | 100 and 100, 14,640 bytes checked, on both | r10 `restart`, `restart-gate`, b0bac47 |
-| Coverage, lines / branches | 90% | 99.38% / 99.43% | r10 sign-off coverage, b0bac47 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r10 sign-off mutants, b0bac47 |
-| Setup / hold slack, every mode and corner | not negative | +0.065 / +0.109 ns | r10 sign-off slack, b0bac47 |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r10 sign-off electrical, b0bac47 |
-| Core clock insertion, ss | at most 3.5 ns | 3.356 ns (margin 0.144 ns) | r10 clock report, b0bac47 |
-| Core clock skew, ss | at most 0.6 ns | 0.419 ns (margin 0.181 ns) | r10 clock report, b0bac47 |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.106 / 1.057 ns | r10 clock report, b0bac47 |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.576 to -0.459 ns, ff -0.173 to -0.165 ns | r10 capture margin, b0bac47 |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r10 sign-off ir, b0bac47 |
-| Router violations | none | 0 | r10 flow, b0bac47 |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r10 sign-off, b0bac47 |
-| Equivalence and RTL proof of the final netlist | proved | pass (346 of 28,634 points by random cycles) | r10 sign-off equiv, rtl, b0bac47 |
-| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r10 sign-off gatesim, b0bac47 |
-| Power, sign-off workload | - | 130.2 mW (estimate) | r10 sign-off power, b0bac47 |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r10 sign-off goals, b0bac47 |
-| Standard cells, placed / final | about 39,000 | 39,711 / 43,043 | r10 flow, b0bac47 |
-| Cell and macro area over the L core | 46% at the first placement | 47.8% placed, 48.4% final (taps and fill excluded) | r10 flow, b0bac47 |
-| Hand-off views checked against each other | all | 12 of 12 | r10 `handoff`, b0bac47 |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r11 bench, 99ecbff |
+| Request latency | at most 12 cycles | 12 | r11 bench, 99ecbff |
+| Core cycles per vector | 16 with one rotator | 16 | r11 bench, 99ecbff |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r11 sign-off coverage, 99ecbff |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r11 sign-off mutants, 99ecbff |
+| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | f23 sign-off slack, 8742a13 |
+| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | f23 sign-off slack, 8742a13 |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | f23 sign-off electrical, 8742a13 |
+| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | f23 sign-off clocks, 8742a13 |
+| Core clock insertion, ss | at most 3.5 ns | 3.313 ns (margin 0.187 ns) | f23 clock report, 8742a13 |
+| Core clock skew, ss | at most 0.6 ns | 0.396 ns (margin 0.204 ns) | f23 clock report, 8742a13 |
+| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | f23 clock report, 8742a13 |
+| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | f23 clock report, 8742a13 |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | f23 clock report, 8742a13 |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | f23 capture margin, 8742a13 |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r11 sign-off ir, 99ecbff |
+| Router violations | none | 0 | f23 flow, 8742a13 |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r11 sign-off, 99ecbff |
+| Equivalence and RTL proof of the final netlist | proved | pass (338 of 28,634 points by random cycles) | r11 sign-off equiv, rtl, 99ecbff |
+| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r11 sign-off gatesim, 99ecbff |
+| Power, sign-off workload | - | 131.1 mW (estimate) | r11 sign-off power, 99ecbff |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r11 sign-off goals, 99ecbff |
+| Standard cells, placed / final | about 39,000 | 39,499 / 42,764, and 142 spare cells | r11 flow, 99ecbff |
+| Scan shift of the final netlist | every flop in place | 8 of 8 chains | r11 `scan-sim-final`, 99ecbff |
+| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r11 `reset-check-final`, 99ecbff |
 
 ## Signed off and open
 
-The block is signed off. The sign-off command passed every check that
-applies (lock, design, size, structure, bench, coverage, crossings, equiv,
-rtl, placement, antenna, grid, macros, parasitics, electrical, slack,
-corners, power, routing, exceptions, constrained, clocks, sdc, ir, gatesim,
-mutants, lvs, drc and goals), and `signoff/pending` is empty. The project's
-scan shift (8 of 8 chains), four-state reset check, clock report,
-capture-margin table, restart runs, tracker proof and view check passed on
-the same run.
+Release 1.0 is signed off. Of release 1.1, these items are open:
 
-These limits of what was checked are open:
-
+- The clean release run r12 of commit 8742a13 had not ended, so its
+  verdict, its record check against `runs/signoff.csv`, and the project's
+  checks in it (restart runs, tracker proof, hand-off views and view check
+  with the shift models) are not reported for this layout. The restart runs
+  and the hand-off views were last run on r10's layout.
+- The whole sign-off of the fixed layout was not run. r11 ran it on the
+  layout before the ECO fix, whose DRC, LVS and other layout checks passed.
+- scan_en misses the 40% shift budget at the falling-edge capture flops
+  (setup) and the latest lane flops (hold), figures in the integration
+  notes, section 10, from r10's layout. Sign-off holds scan_en constant in
+  both modes, so it does not see this. A tester must change scan_en while
+  core_clk is stopped, or the top level must time it with the shift models.
 - Power, IR drop and every path through an SRAM rest on the SRAM's
-  typical-only view and are estimates.
-- The DRC deck did not check density, and the SRAMs are black boxes to it.
+  typical-only view and are estimates. The DRC deck did not check density.
 - The proof of the final netlist against the RTL rests on 20,000 random
-  cycles in 64 runs for 346 of its 28,634 compare points, in the rotator.
-- The scan shift and four-state reset simulations and the floorplan check
-  run on the placed netlist. On the final netlist the scan planner stops at
-  its assign statements, and the floorplan check counts the fill cells, so
-  neither was run there. The sign-off gate-level runs cover the final
-  netlist in functional mode.
+  cycles for 338 of its 28,634 compare points, in the rotator.
 - Two mutants of the sign-off draw survive. The tracker one is proved
   equivalent (`make tracker-proof`), and the FIFO row 58 one has a written
   argument in `tb/README.rst`.
-- The clock report's insertion, 3.356 ns, is 0.056 ns past the flow's
-  target of 3.30 ns, although within the specification's 3.5 ns, because
-  the flow's own extraction reads the trees up to 0.15 ns earlier than the
-  kit's.
+- The flow's own setup slack after the ECO is +0.068 ns at ss, while
+  sign-off reads +0.374 ns, because the ECO holds slews to 0.42 ns, which
+  sign-off's extraction read up to 30% slower on some nets.
 
 ## Building and testing
 
@@ -102,14 +109,16 @@ inputs, the scan shift of a small hand-built chain case, and the early
 sign-off run on the placed DEF. It ends with a line `N passed, N failed`.
 
 `make signoff` builds the block from the checkout to GDS, runs the whole
-sign-off (`signoff run signoff/csi_aggregator.toml --record`), and then the
-project's own checks: scan shift and the four-state reset check of the
-placed netlist, the clock report and the capture-margin table of the final
-layout, the restart run on the RTL and on the final netlist, the proof of
-the tracker mutant, and `make handoff`, which builds and checks the views
-for chip integration in `build/handoff`. The layout repeats exactly from the
-same commit: the trial r09, made at 5 threads, and run r10, at 8, gave the
-same DEF.
+sign-off (`signoff run signoff/csi_aggregator.toml`), whose record check
+compares the run's figures with `runs/signoff.csv`, and then the project's
+own checks: scan shift and the four-state reset check of the placed and of
+the final netlist, the floorplan check of the final layout, the clock report
+and the capture-margin table, the restart run on the RTL and on the final
+netlist, the proof of the tracker mutant, and `make handoff`, which builds
+and checks the views for chip integration in `build/handoff`. After a change
+that moves the figures, `make signoff-record` runs the whole sign-off with
+`--record`, and the new `runs/signoff.csv` is committed. The layout repeats
+exactly from the same commit at 5, 6 and 8 threads.
 
 Other targets are `make place` (synthesis to detailed placement), `make
 final` (clock trees, routing, ECO, GDS and picture), `make image` (the
@@ -118,7 +127,8 @@ models, which need the Debian package rumur), and the bad-input cases of
 every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
 `restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
 `scan-sim-final-bad`, `scan-sim-case-bad`, `reset-check-bad`,
-`reset-check-final-bad`, `check-bad`, `check-final-bad`). `build/` should
+`reset-check-final-bad`, `check-bad`, `check-final-bad`, `spares-bad`,
+`constraints-bad`). `build/` should
 be a link to a folder outside the checkout. Each stage keeps a digest of
 the files that it reads under `build/stamps/`, and is redone when their
 content changes, not their dates.
