@@ -64,7 +64,7 @@ shift mode (test_mode and scan_en high) every flip-flop runs on core_clk at
 The insertion delays that the top level balances against are carried by the
 timing models as clock tree paths. The clock report of trial f23 (commit
 8742a13) gives them over every sink, in ns, with the kit's extraction and
-the late derate, as follows.
+the late derate, as follows. Its DEF equals run r12's.
 
 ==================================  ===============  ===============
 Sinks                               ss_100C_1v60     ff_n40C_1v95
@@ -133,8 +133,8 @@ Hold slack at the pin          2.824 ns      2.901 ns
 The timing models carry these windows as setup and hold checks of each
 rx_data and rx_frame pin against both edges of its lane clock, and the view
 check holds them to the capture-margin table. The table of the final layout,
-bit by bit, is in the lane capture margin document. The views were last
-built on run r10's layout, whose window was -0.574 to -0.459 ns at ss.
+bit by bit, is in the lane capture margin document. The view check of run
+r12 held the models' lane windows to it within 0.0056 ns.
 
 6. Matrix engine and timing unit
 ================================
@@ -354,12 +354,12 @@ the SRAM's typical-only view.
 
 Run r10, a ``make signoff`` from a clean checkout of commit b0bac47, gave
 SIGNOFF PASS for release 1.0, and the project's own checks and the view
-check passed on the same layout. For the release 1.1 candidate, commit
-8742a13, run r11 (a whole sign-off of the layout before its last ECO fix)
-passed every check but the clock-pin slew at tt, which trial f23 passed
-after the fix. The hand-off views, the shift models included, have not
-been built on the candidate's layout. The following is left outside any
-verdict:
+check passed on the same layout. Run r12, a ``make signoff`` from a clean
+checkout of commit 8742a13, gave SIGNOFF PASS for release 1.1 and built
+and checked the views of this document on the same layout, the shift
+models included (15 of 15). The figures of sections 3 and 5 come from
+trial f23, whose DEF equals r12's. Section 10's figures are from r10's
+layout. The following is left outside the verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.

@@ -209,5 +209,9 @@ Data minus clock, ss            -0.576 to -0.459  -0.216 to 0.236   -0.216 to 0.
 Clock-pin slew at tt            pass              14 pins over      pass
 ==============================  ================  ================  ================
 
-A clean ``make signoff`` of the commit with this record (run r12) was
-started but had not ended when the record was written.
+Run r12, a clean ``make signoff`` of commit 8742a13 at 8 threads, built
+the same DEF as f23 (made at 6 threads) and gave SIGNOFF PASS with 30
+checks passed, the record check comparing r11's figures among them (19 of
+19 within 2%). Every project check of the target passed, and the view
+check passed 15 of 15 with the shift models. The verdict lines are in
+runs/r12_signoff_summary.txt.

@@ -44,3 +44,4 @@ f21_runs_buf16,eco,0.11,0.00,0.10,0,0,551390,42630
 f22_buf_trees,eco,0.30,0.00,0.10,0,0,551545,42408
 r11_release_layout,eco,0.07,0.00,0.10,0,0,552440,42764
 f23_gate_leaf_clkbuf,eco,0.07,0.00,0.10,0,0,552595,42743
+r12_release,eco,0.07,0.00,0.10,0,0,552595,42743

@@ -11,33 +11,32 @@ off at 75 MHz at ss_100C_1v60.
 
 <img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the final layout of trial f23, commit 8742a13: the eight
+The picture shows the final layout of trial f23, the same as run r12's of
+commit 8742a13: the eight
 vector banks in two rows around the read channel, the tracker bank in the
 west arm, the logic (blue) and flip-flops (orange), the core clock trunk and
 branch runs (magenta) and the met4 and met5 supply stripes as outlines. The
 notch is left to the epoch timing unit.
 
-## Release 1.1 candidate
+## Release 1.1
 
-Commit 8742a13 answers the release review of release 1.0 (records in
-`runs/r11_release_review.rst`, findings 16 to 22 of the design review). It
-is a candidate and not yet released. What was run on it is as follows.
-
-- Run r11, a whole `signoff run --record` on the layout of commit 99ecbff,
-  which differs from 8742a13's only in one ECO step, passed 28 checks and
-  failed clocks: 14 staging flops had 153.46 ps of clock slew at tt, over
-  the 150 ps limit. Its figures are in `runs/signoff.csv`.
-- Commit 97cc8c8 fixed that step. On the layout it gives (trial f23),
-  `signoff run --only clocks,slack,electrical` passed all three, with
-  setup +0.374 ns and hold +0.101 ns, the figures of r11.
-- The project's clock report, capture-margin table, scan shift and reset
-  check of the final netlist, floorplan check of the final layout and the
-  bad-input cases of each ran on r11's layout or on f23, as the table below
-  gives.
-- A clean `make signoff` of commit 8742a13 (run r12) was started, and had
-  not finished when this state was committed. Until one such run gives
-  SIGNOFF PASS with the record check passing, release 1.0 (commit b0bac47,
-  run r10) stays the signed-off release.
+Release 1.1 of `csi_aggregator` is commit 8742a13. Its `make signoff` from
+a clean checkout (run r12, 8 threads) built the layout and the hand-off
+views, gave SIGNOFF PASS with 30 checks passed and none failed, the record
+check among them comparing with `runs/signoff.csv` (19 of 19 figures
+within 2%), and passed every check of the project that the target runs:
+scan shift and reset check of the placed and final netlists (8 of 8
+chains, 3 of 3 runs), floorplan check of the final layout (7 of 7), clock
+report, capture-margin table, restart runs on the RTL and the final
+netlist (100 and 100 restarts, 14,640 bytes each), tracker proof and view
+check (15 of 15, the shift models included). Later commits change only
+documents and records. The verdict lines are in
+`runs/r12_signoff_summary.txt`, and the record of the release work is
+`runs/r11_release_review.rst`. The figures in `runs/signoff.csv` come from
+run r11, a whole `signoff run --record` of the layout one ECO step earlier,
+which failed only the clock-pin slew at tt, fixed by commit 97cc8c8. The
+bad-input case of each check failed as expected on trial f23, whose layout
+is the one r12 built.
 
 ## Results
 
@@ -46,46 +45,40 @@ result. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r11 bench, 99ecbff |
-| Request latency | at most 12 cycles | 12 | r11 bench, 99ecbff |
-| Core cycles per vector | 16 with one rotator | 16 | r11 bench, 99ecbff |
-| Coverage, lines / branches | 90% | 99.38% / 99.43% | r11 sign-off coverage, 99ecbff |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r11 sign-off mutants, 99ecbff |
-| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | f23 sign-off slack, 8742a13 |
-| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | f23 sign-off slack, 8742a13 |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass | f23 sign-off electrical, 8742a13 |
-| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | f23 sign-off clocks, 8742a13 |
-| Core clock insertion, ss | at most 3.5 ns | 3.313 ns (margin 0.187 ns) | f23 clock report, 8742a13 |
-| Core clock skew, ss | at most 0.6 ns | 0.396 ns (margin 0.204 ns) | f23 clock report, 8742a13 |
-| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | f23 clock report, 8742a13 |
-| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | f23 clock report, 8742a13 |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | f23 clock report, 8742a13 |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | f23 capture margin, 8742a13 |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r11 sign-off ir, 99ecbff |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r12 bench, 8742a13 |
+| Request latency | at most 12 cycles | 12 | r12 bench, 8742a13 |
+| Core cycles per vector | 16 with one rotator | 16 | r12 bench, 8742a13 |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r12 sign-off coverage, 8742a13 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r12 sign-off mutants, 8742a13 |
+| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | r12 sign-off slack, 8742a13 |
+| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | r12 sign-off slack, 8742a13 |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r12 sign-off electrical, 8742a13 |
+| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r12 sign-off clocks, 8742a13 |
+| Core clock insertion, ss | at most 3.5 ns | 3.313 ns (margin 0.187 ns) | r12 clock report, 8742a13 |
+| Core clock skew, ss | at most 0.6 ns | 0.396 ns (margin 0.204 ns) | r12 clock report, 8742a13 |
+| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | r12 clock report, 8742a13 |
+| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | r12 clock report, 8742a13 |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | r12 clock report, 8742a13 |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | r12 capture margin, 8742a13 |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r12 sign-off ir, 8742a13 |
 | Router violations | none | 0 | f23 flow, 8742a13 |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r11 sign-off, 99ecbff |
-| Equivalence and RTL proof of the final netlist | proved | pass (338 of 28,634 points by random cycles) | r11 sign-off equiv, rtl, 99ecbff |
-| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r11 sign-off gatesim, 99ecbff |
-| Power, sign-off workload | - | 131.1 mW (estimate) | r11 sign-off power, 99ecbff |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r11 sign-off goals, 99ecbff |
-| Standard cells, placed / final | about 39,000 | 39,499 / 42,764, and 142 spare cells | r11 flow, 99ecbff |
-| Scan shift of the final netlist | every flop in place | 8 of 8 chains | r11 `scan-sim-final`, 99ecbff |
-| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r11 `reset-check-final`, 99ecbff |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r12 sign-off, 8742a13 |
+| Equivalence and RTL proof of the final netlist | proved | pass (338 of 28,634 points by random cycles) | r12 sign-off equiv, rtl, 8742a13 |
+| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r12 sign-off gatesim, 8742a13 |
+| Power, sign-off workload | - | 131.1 mW (estimate) | r12 sign-off power, 8742a13 |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r12 sign-off goals, 8742a13 |
+| Standard cells, placed / final | about 39,000 | 39,499 / 42,743, and 142 spare cells | r12 flow, 8742a13 |
+| Scan shift of the final netlist | every flop in place | 8 of 8 chains | r12 `scan-sim-final`, 8742a13 |
+| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r12 `reset-check-final`, 8742a13 |
 
 ## Signed off and open
 
-Release 1.0 is signed off. Of release 1.1, these items are open:
+Release 1.1 is signed off. These limits of what was checked are open:
 
-- The clean release run r12 of commit 8742a13 had not ended, so its
-  verdict, its record check against `runs/signoff.csv`, and the project's
-  checks in it (restart runs, tracker proof, hand-off views and view check
-  with the shift models) are not reported for this layout. The restart runs
-  and the hand-off views were last run on r10's layout.
-- The whole sign-off of the fixed layout was not run. r11 ran it on the
-  layout before the ECO fix, whose DRC, LVS and other layout checks passed.
 - scan_en misses the 40% shift budget at the falling-edge capture flops
   (setup) and the latest lane flops (hold), figures in the integration
-  notes, section 10, from r10's layout. Sign-off holds scan_en constant in
+  notes, section 10, from r10's layout (the shift models of r12 carry the
+  new figures). Sign-off holds scan_en constant in
   both modes, so it does not see this. A tester must change scan_en while
   core_clk is stopped, or the top level must time it with the shift models.
 - Power, IR drop and every path through an SRAM rest on the SRAM's
