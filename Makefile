@@ -235,6 +235,7 @@ include scripts/timing_checks.mk
 include model/model.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
