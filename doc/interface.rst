@@ -144,7 +144,8 @@ return 0. The register map is given below.
 =======  ====================  ======  ==========  ===============================
 Address  Name                  Access  Reset       Contents
 =======  ====================  ======  ==========  ===============================
-0x00     IDENT                 RO      0x43534901  block identifier
+0x00     IDENT                 RO      0x43534902  [31:8] block identifier
+                                                   0x435349, [7:0] revision
 0x04     K_PHASE               RW      0x00004000  [15:0] phase gain, unsigned,
                                                    value / 65536
 0x05     K_RATE                RW      0x00000CCD  [15:0] rate gain, unsigned,
@@ -159,6 +160,8 @@ Address  Name                  Access  Reset       Contents
                                                    when read (bank above 8: 0)
 0x0A     NOW                   RO      0x00000000  [15:0] current superframe
                                                    count
+0x0B     DROP_FLAGS            W1C     0x00000000  [0] lane 0 dropped a frame,
+                                                   [1] lane 1 dropped a frame
 0x10     REPORTS_COMMITTED     RO      0           reports written to the banks
 0x11     REPORTS_STALE         RO      0           age above AGE_LIMIT
 0x12     REPORTS_FUTURE        RO      0           timestamp ahead of NOW
@@ -183,6 +186,29 @@ Address  Name                  Access  Reset       Contents
 
 Counters are 16 bits wide, wrap, read zero-extended, and are cleared only by
 core_rst_n. The sum of AGE_LIMIT and ROUND_TRIP must stay below 32768.
+
+The low byte of IDENT is the revision of the block, 1 for release 1.1 and 2
+for release 1.2. DROP_FLAGS exists from revision 2. On revision 1 its address
+is unused and reads 0. A flag is set in every cycle in which one of the four
+drop counters of its lane (CRC errors, length errors, type errors, overflows)
+steps. FRAMES_ABANDONED does not set a flag. Writing 1 to a bit clears that
+flag, and writing 0 leaves it unchanged. The outcomes where a drop and an
+access meet are listed below.
+
+===============================  ==============================================
+Case                             Outcome
+===============================  ==============================================
+Step and clearing write in the   the flag stays set, so that no drop goes
+same cycle                       unnoticed
+Read in the cycle of a step      the value before the step, as for the counters
+Clearing write while the read's  the status word keeps the value of the cycle
+status word waits in the queue   in which the parser executed the read
+===============================  ==============================================
+
+A read of DROP_FLAGS produces its status word in the status queue like every
+other register read, in the order in which the parser took the reads. The
+flags are cleared by core_rst_n and by nothing else, so a lane reset leaves
+them as they are.
 
 4.2 Status words
 ----------------

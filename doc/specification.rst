@@ -107,6 +107,16 @@ core_clk cycles is sampled low by the two-stage synchronizer at least twice,
 which holds the lane clear for at least two cycles. The lane clock need not
 run during a lane reset.
 
+The two DROP_FLAGS flip-flops of revision 2 are added by the ECO as plain
+flip-flops without a reset pin (section 6.5), so they have no asynchronous
+clear. They clear synchronously, at
+every rising core_clk edge that samples the synchronized core reset low, and a
+lane reset leaves them unchanged. The synchronized reset falls with core_rst_n
+and rises on the second rising edge after the pin rises, so for a pulse of the
+minimum four cycles it stays low for more than five cycles, over at least five
+rising edges. The first of them clears the flags, well before the core leaves
+reset.
+
 =========== =================================================  ===============
 Reset       Clears                                             Minimum length
 =========== =================================================  ===============
