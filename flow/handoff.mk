@@ -5,11 +5,14 @@
 
 include tools/handoff.mk
 
-HANDOFF_DIR  := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-FINAL_DB     := $(FINAL_DIR)/$(DESIGN_TOP).odb
-FINAL_DEF    := $(FINAL_DIR)/$(DESIGN_TOP).def
-FINAL_GDS    := $(FINAL_DIR)/$(DESIGN_TOP).gds
+# Views of another layout are made with their own HANDOFF_DIR and stamp,
+# given on the command line with its FINAL_* files.
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_WORK  := $(HANDOFF_DIR)/work
+HANDOFF_STAMP := handoff
+FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_DEF     := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -45,12 +48,12 @@ handoff: $(HANDOFF_DIR)/check_views.txt
 # The final DEF and GDS are read but not listed, because their rules would
 # rebuild the layout from its stages. They come from the same ECO database
 # as the one listed.
-INPUTS.handoff := $(FINAL_DB) $(FINAL_DIR)/$(DESIGN_TOP).v flow/handoff.mk tools/handoff.mk flow/views.tcl \
+INPUTS.$(HANDOFF_STAMP) := $(FINAL_DB) $(FINAL_NETLIST) flow/handoff.mk tools/handoff.mk flow/views.tcl \
   flow/timing_model.tcl flow/read_views.tcl flow/checks.tcl flow/block_views.py flow/abstract.py flow/timing_model.py flow/interface_sdc.py \
   scripts/check_views.py scripts/capture_margin.tcl scripts/capture_margin.py scripts/timing_setup.tcl \
   scripts/shift_ports.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE) $(LIB_SRAM) $(SRAM_LEF)
 
-$(HANDOFF_DIR)/check_views.txt: $(call stamp,handoff)
+$(HANDOFF_DIR)/check_views.txt: $(call stamp,$(HANDOFF_STAMP))
 	test -f $(FINAL_DEF) -a -f $(FINAL_GDS) || (echo "handoff: no final DEF or GDS in $(FINAL_DIR)"; false)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)/margin
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds

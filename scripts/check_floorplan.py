@@ -267,12 +267,20 @@ def falling_faults(index, chain, kinds, rule):
     return faults
 
 
-def check_chains(design, scan, synchronizers, lef_pins, rule, report):
+def is_flop(pins):
+    return 'Q' in pins and ('CLK' in pins or 'CLK_N' in pins)
+
+
+# Flip-flops without a scan data pin are refused unless they are listed
+# as added off the chains by a later change.
+def check_chains(design, scan, synchronizers, lef_pins, rule, off_chain, report):
     components = design['components']
     connections = design['connections']
     scan_flops = {n for n, c in components.items() if 'SCD' in lef_pins.get(c['master'], set())}
     spares = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
     flops = scan_flops - spares
+    plain_flops = {n for n, c in components.items()
+                   if is_flop(lef_pins.get(c['master'], set())) and n not in scan_flops and not n.startswith(SPARE_PREFIX)}
 
     # The clock is followed up through the tree's buffers, inverters and
     # delay cells and through clock gates, which pass it unchanged.
@@ -335,6 +343,11 @@ def check_chains(design, scan, synchronizers, lef_pins, rule, report):
     lengths = [len(c) for c in chains]
     if len(flops - seen) > 0:
         faults.append(f'{len(flops - seen)} scan flops on no chain')
+    for name in sorted(set(off_chain) - plain_flops):
+        faults.append(f'{name}, allowed off the chains, is no flop without scan data')
+    unlisted = sorted(plain_flops - set(off_chain))
+    if unlisted:
+        faults.append(f'{len(unlisted)} flops without scan data, first {unlisted[:3]}')
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f'lengths {min(lengths)} to {max(lengths)}')
     for i, chain in enumerate(chains):
@@ -345,7 +358,9 @@ def check_chains(design, scan, synchronizers, lef_pins, rule, report):
     placement = 'all due at the heads' if rule == 'head' else 'each due behind a rising one'
     report.result('scan chains', not faults and len(chains) == scan['chain_count'],
                   f'{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {falls} falling-edge flops, {placement}, '
-                  f'{len(spares)} spare scan flops off the chains' + (f', faults {faults[:4]}' if faults else ''))
+                  f'{len(spares)} spare scan flops off the chains'
+                  + (f', {len(plain_flops)} flops without scan data, {len(off_chain)} allowed' if plain_flops or off_chain else '')
+                  + (f', faults {faults[:4]}' if faults else ''))
 
 
 def check_layers(design, settings, report):
@@ -382,6 +397,8 @@ def main():
                         help='turn one macro before the checks, to see them fail')
     parser.add_argument('--disconnect', nargs=2, metavar=('INSTANCE', 'PIN'),
                         help='take one pin off its net before the checks, to see them fail')
+    parser.add_argument('--off-chain', nargs='*', default=[], metavar='INSTANCE',
+                        help='flip-flops that a later change added without scan')
     args = parser.parse_args()
 
     settings_dir = Path(args.settings)
@@ -408,7 +425,7 @@ def main():
     check_keepouts(design, outline, settings, sizes, lef_pins, report)
     check_pins(design, outline, settings, report)
     check_macros(design, outline, settings, sizes, report)
-    check_chains(design, scan, synchronizers, lef_pins, args.falling, report)
+    check_chains(design, scan, synchronizers, lef_pins, args.falling, args.off_chain, report)
     check_layers(design, settings, report)
     print(f'{7 - report.failed} passed, {report.failed} failed')
     sys.exit(1 if report.failed else 0)

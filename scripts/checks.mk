@@ -20,6 +20,12 @@ SCAN_CUT       = u_bank_controller.port0_write_data[40]$$_DFF_P_
 # ones have them at the head instead, and are checked with SCAN_FALLING=head.
 SCAN_FALLING   ?= partner
 
+# Flip-flops that an ECO added without scan, which the chain checks allow
+# off the chains, and registers without a reset pin, which the reset check
+# reads by name at the end of the reset
+UNCHAINED_FLOPS ?=
+RESET_PROBED    ?=
+
 .PHONY: scan-sim scan-sim-bad scan-sim-final scan-sim-final-bad scan-sim-case scan-sim-case-bad
 .PHONY: reset-check reset-check-bad reset-check-place reset-check-final reset-check-final-bad
 
@@ -54,7 +60,7 @@ endef
 define scan_plan
 	$(PYTHON) scripts/scan_shift.py plan --netlist $(2) --lef $(SC_LEF) $(SRAM_LEF_KIT) --chains $(3) \
 	  --falling $(SCAN_FALLING) --margin $(SCAN_MARGIN) --plan $(1)/plan.sv --plusargs $(1)/plusargs.txt \
-	  --traced $(1)/traced_order.txt $(4)
+	  --traced $(1)/traced_order.txt $(if $(UNCHAINED_FLOPS),--off-chain $(UNCHAINED_FLOPS)) $(4)
 endef
 
 # A trace that must fail ends with the given message among its problems.
@@ -165,10 +171,17 @@ reset-check-bad: $(NETLIST) scripts/reset_check.py tests/reset/reset_check_tb.sv
 	$(call file_list,$(RESET_SIM_DIR)/bad/files.f,$(RESET_SIM_DIR)/bad/$(DESIGN_TOP).v,tests/reset/reset_check_tb.sv)
 	$(call expect_failure,$(RESET_SIM_DIR)/bad/files.f,reset_check_tb,$(RESET_SIM_DIR)/bad/sim.log,)
 
-reset-check-final: tests/reset/reset_check_tb.sv
+# $(call reset_files,dir,netlist)
+define reset_files
+	$(if $(RESET_PROBED),$(PYTHON) scripts/reset_check.py --netlist $(2) $(foreach register,$(RESET_PROBED),--probe '$(register)') \
+	  --probes $(1)/reset_probes.svh)
+	$(call file_list,$(1)/files.f,$(2),$(if $(RESET_PROBED),+define+RESET_PROBES +incdir+$(1)) tests/reset/reset_check_tb.sv)
+endef
+
+reset-check-final: scripts/reset_check.py tests/reset/reset_check_tb.sv
 	test -f $(FINAL_NETLIST)
 	rm -rf $(RESET_SIM_DIR)/final && mkdir -p $(RESET_SIM_DIR)/final
-	$(call file_list,$(RESET_SIM_DIR)/final/files.f,$(FINAL_NETLIST),tests/reset/reset_check_tb.sv)
+	$(call reset_files,$(RESET_SIM_DIR)/final,$(FINAL_NETLIST))
 	$(call expect_pass,$(RESET_SIM_DIR)/final/files.f,reset_check_tb,$(RESET_SIM_DIR)/final/sim.log,)
 
 reset-check-final-bad: scripts/reset_check.py tests/reset/reset_check_tb.sv
@@ -176,7 +189,7 @@ reset-check-final-bad: scripts/reset_check.py tests/reset/reset_check_tb.sv
 	rm -rf $(RESET_SIM_DIR)/final-bad && mkdir -p $(RESET_SIM_DIR)/final-bad
 	$(PYTHON) scripts/reset_check.py --netlist $(FINAL_NETLIST) --register '$(RESET_REGISTER)' \
 	  --out $(RESET_SIM_DIR)/final-bad/$(DESIGN_TOP).v
-	$(call file_list,$(RESET_SIM_DIR)/final-bad/files.f,$(RESET_SIM_DIR)/final-bad/$(DESIGN_TOP).v,tests/reset/reset_check_tb.sv)
+	$(call reset_files,$(RESET_SIM_DIR)/final-bad,$(RESET_SIM_DIR)/final-bad/$(DESIGN_TOP).v)
 	$(call expect_failure,$(RESET_SIM_DIR)/final-bad/files.f,reset_check_tb,$(RESET_SIM_DIR)/final-bad/sim.log,)
 
 include tb/bench.mk

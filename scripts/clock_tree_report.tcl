@@ -83,6 +83,26 @@ foreach {clock lane} $lanes {
   lappend groups $clock {capture flops} $capture $clock {other registers} $others
 }
 
+# Flip-flops that an ECO added are named, and each must be a functional
+# core_clk sink, so that one hung on the wrong clock or left unclocked is
+# not lost among the core registers.
+set added_names [expr {[info exists ::env(ADDED_FLOPS)] ? $::env(ADDED_FLOPS) : {}}]
+set core_names [lmap pin [dict get $clocked core_clk] {get_full_name $pin}]
+set added {}
+set misplaced {}
+foreach name $added_names {
+  set cell [get_cells -quiet $name]
+  set pin [expr {$cell eq {} ? {} : [get_pins -quiet -of_objects $cell -filter "is_register_clock"]}]
+  if {[llength $pin] == 1 && [get_full_name $pin] in $core_names} {
+    lappend added $pin
+  } else {
+    lappend misplaced $name
+  }
+}
+if {$added_names ne {}} {
+  lappend groups core_clk {added flops} $added
+}
+
 # ----------------------------------------------------------------------------
 # Insertion of every sink
 # ----------------------------------------------------------------------------
@@ -308,6 +328,17 @@ set macro_count [llength $macros]
 if {$macro_count == 0 || [llength $macro_clocks] != 2 * $macro_count} {
   emit $report "FAIL [llength $macro_clocks] clock pins on $macro_count SRAM macros"
   incr failures
+}
+if {$added_names ne {}} {
+  set verdict [expr {$misplaced eq {} ? "PASS" : "FAIL"}]
+  emit $report [format "%s %-28s %d of %d named flops" $verdict "core_clk added flops" [llength $added] \
+    [llength $added_names]]
+  foreach name $misplaced {
+    emit $report "  $name is not a core_clk register"
+  }
+  if {$misplaced ne {}} {
+    incr failures
+  }
 }
 emit $report "Spare flip-flops with tied clocks, not counted above: [llength $spares]"
 if {$unclocked ne {}} {

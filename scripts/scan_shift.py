@@ -645,7 +645,12 @@ def plan(arguments):
     chained = {flop for chain in chains for flop in chain['flops']}
     spares = {name for name in netlist.cells if plain_name(name).startswith(SPARE_PREFIX)}
     flops = {name for name, cell in netlist.cells.items() if FLOP.match(base_cell(cell))}
-    unchained = sorted(plain_name(name) for name in flops - chained - spares)
+    allowed = {name for name in flops if plain_name(name) in arguments.off_chain}
+    for name in sorted(set(arguments.off_chain) - {plain_name(flop) for flop in allowed}):
+        problems.append(f'{name}, allowed off the chains, is no flop of the netlist')
+    for name in sorted(allowed & chained):
+        problems.append(f'{plain_name(name)}, allowed off the chains, is in a chain')
+    unchained = sorted(plain_name(name) for name in flops - chained - spares - allowed)
     if unchained:
         problems.append(f'{len(unchained)} flops in no chain, first {", ".join(unchained[:3])}')
     for name in sorted(spares & chained):
@@ -657,6 +662,9 @@ def plan(arguments):
               f'{chain["latency"]:>8}')
     print(f'scan_shift: {len(chained)} flops in {len(chains)} chains, {len(flops & spares)} spare flops '
           f'among {len(spares)} spare cells')
+    if arguments.off_chain:
+        print(f'scan_shift: {len(allowed)} flops allowed off the chains: '
+              f'{" ".join(sorted(plain_name(name) for name in allowed))}')
     if order is not None:
         print(f'scan_shift: traced chains compared with {arguments.order}, falling-edge rule {arguments.falling}')
     for problem in problems:
@@ -712,6 +720,8 @@ def main():
     plan_parser.add_argument('--chains', required=True)
     plan_parser.add_argument('--order')
     plan_parser.add_argument('--falling', choices=('partner', 'head'), default='partner')
+    plan_parser.add_argument('--off-chain', nargs='*', default=[], metavar='INSTANCE',
+                             help='flops that a later change added without scan')
     plan_parser.add_argument('--plan', required=True)
     plan_parser.add_argument('--plusargs', required=True)
     plan_parser.add_argument('--traced')

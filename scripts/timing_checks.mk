@@ -34,13 +34,19 @@ LANE_CORNERS         = ss_100C_1v60 ff_n40C_1v95
 RUN    ?=
 COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with local changes')
 
+# Flip-flops that an ECO added, each of which must be a core_clk register
+ADDED_FLOPS ?=
+
 CLOCK_LIMITS = CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) \
-  LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT)
+  LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT) ADDED_FLOPS='$(ADDED_FLOPS)'
 
 TIMING_SCRIPTS = scripts/timing_setup.tcl scripts/clock_tree_report.tcl scripts/capture_margin.tcl \
   scripts/capture_margin.py $(SDC_FILE) $(SCAN_SDC_FILE) $(LIB_SRAM)
 
-.PHONY: clock-report clock-report-bad capture-margin capture-margin-bad
+# Committed capture-margin table
+MARGIN_DOC = doc/capture_margin.rst
+
+.PHONY: clock-report clock-report-bad capture-margin capture-margin-doc capture-margin-compare-bad capture-margin-bad
 
 # $(call timing_session,script,layout,corner,parasitics,report_dir,environment)
 define timing_session
@@ -106,14 +112,41 @@ clock-report-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/sram_clock_on_r
 # Lane capture margin
 # ----------------------------------------------------------------------------
 
-capture-margin: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
+# $(call margin_table,options)
+define margin_table
 	rm -rf $(TIMING_DIR)/margin && mkdir -p $(TIMING_DIR)/margin
 	$(call capture_margin,$(TIMING_LAYOUT),ss_100C_1v60,$(PARASITICS.ss_100C_1v60),$(TIMING_DIR)/margin)
 	$(call capture_margin,$(TIMING_LAYOUT),ff_n40C_1v95,$(PARASITICS.ff_n40C_1v95),$(TIMING_DIR)/margin)
 	$(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin/capture_margin_ss_100C_1v60.csv \
 	  $(TIMING_DIR)/margin/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) --layout $(TIMING_LAYOUT) \
-	  --corners $(LANE_CORNERS) --out $(TIMING_DIR)/capture_margin \
-	  --doc doc/capture_margin.rst --run "$(RUN)" --commit "$(COMMIT)"
+	  --corners $(LANE_CORNERS) --out $(TIMING_DIR)/capture_margin --run "$(RUN)" --commit "$(COMMIT)" $(1)
+endef
+
+# The check leaves the document as it is and fails when its table differs
+# from the committed one. capture-margin-doc writes the document anew.
+capture-margin: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) $(MARGIN_DOC)
+	$(call margin_table,--compare $(MARGIN_DOC))
+
+capture-margin-doc: $(TIMING_LAYOUT) $(TIMING_SCRIPTS)
+	$(call margin_table,--doc $(MARGIN_DOC))
+
+# The table of the last capture-margin run against a copy of the document
+# in which the first bit's result reads FAIL. The comparison must refuse it.
+capture-margin-compare-bad: scripts/capture_margin.py $(MARGIN_DOC)
+	test -f $(TIMING_DIR)/margin/capture_margin_ss_100C_1v60.csv -a -f $(TIMING_DIR)/margin/capture_margin_ff_n40C_1v95.csv
+	rm -rf $(TIMING_DIR)/margin_compare_bad && mkdir -p $(TIMING_DIR)/margin_compare_bad
+	awk '!done && /^0 +data0 +rise .*PASS$$/ {sub(/PASS$$/, "FAIL"); done = 1} {print}' $(MARGIN_DOC) \
+	  > $(TIMING_DIR)/margin_compare_bad/document.rst
+	! cmp -s $(MARGIN_DOC) $(TIMING_DIR)/margin_compare_bad/document.rst
+	if $(PYTHON) scripts/capture_margin.py $(TIMING_DIR)/margin/capture_margin_ss_100C_1v60.csv \
+	  $(TIMING_DIR)/margin/capture_margin_ff_n40C_1v95.csv --window $(LANE_WINDOW) --layout $(TIMING_LAYOUT) \
+	  --corners $(LANE_CORNERS) --out $(TIMING_DIR)/margin_compare_bad/capture_margin \
+	  --compare $(TIMING_DIR)/margin_compare_bad/document.rst > $(TIMING_DIR)/margin_compare_bad/verdict.txt; then \
+	  cat $(TIMING_DIR)/margin_compare_bad/verdict.txt; echo "capture-margin-compare-bad: the changed table was not caught"; exit 1; \
+	fi
+	cat $(TIMING_DIR)/margin_compare_bad/verdict.txt
+	grep -q '^FAIL capture margin: the table differs' $(TIMING_DIR)/margin_compare_bad/verdict.txt
+	@echo "capture-margin-compare-bad: the changed table failed the comparison as expected"
 
 # A copy of the layout with the delay stage of lane 0 bit 3 moved 2,000 um
 # away from its pin, timed on placement estimates like the clock case. The

@@ -10,6 +10,7 @@ TRACKER_DIR    = $(CHECKS_DIR)/tracker
 BENCH_TOP      := csi_aggregator_tb
 BENCH_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 GATE_NETLIST   = $(FINAL_DIR)/$(DESIGN_TOP).v
+GATE_BENCH     = $(BENCH_FILES)
 RESTART_ARGS   := +test=restart +seed=1
 FIFO_FAULT     := u_lane0.fifo.rows[20].row_word[9]$$_SDFF_PP0_
 SHORT_MESSAGE  := ^ERROR .*: lane 0: 50 restarts, fewer than 100$$
@@ -55,20 +56,20 @@ restart-bad: $(DESIGN_FILES) $(BENCH_FILES)
 
 # The netlist is given by name, since the final one is rebuilt apart from
 # this check.
-restart-gate: $(BENCH_FILES)
+restart-gate: $(GATE_BENCH)
 	test -f $(GATE_NETLIST)
 	rm -rf $(BENCH_DIR)/gate && mkdir -p $(BENCH_DIR)/gate
-	$(call file_list,$(BENCH_DIR)/gate/files.f,$(GATE_NETLIST),$(BENCH_FILES))
+	$(call file_list,$(BENCH_DIR)/gate/files.f,$(GATE_NETLIST),$(GATE_BENCH))
 	$(call expect_restart_pass,$(BENCH_DIR)/gate/files.f,$(BENCH_DIR)/gate/sim.log,$(RESTART_ARGS))
 
 # One data bit of lane 0 FIFO row 20 is written as 0 in a copy of the
 # netlist. Frames keep their length, so only the frame check can tell.
-restart-gate-bad: $(BENCH_FILES) scripts/tie_pin.py
+restart-gate-bad: $(GATE_BENCH) scripts/tie_pin.py
 	test -f $(GATE_NETLIST)
 	rm -rf $(BENCH_DIR)/gate-bad && mkdir -p $(BENCH_DIR)/gate-bad
 	$(PYTHON) scripts/tie_pin.py --netlist $(GATE_NETLIST) --instance '$(FIFO_FAULT)' --pin D --value "1'b0" \
 	  --out $(BENCH_DIR)/gate-bad/$(DESIGN_TOP).v
-	$(call file_list,$(BENCH_DIR)/gate-bad/files.f,$(BENCH_DIR)/gate-bad/$(DESIGN_TOP).v,$(BENCH_FILES))
+	$(call file_list,$(BENCH_DIR)/gate-bad/files.f,$(BENCH_DIR)/gate-bad/$(DESIGN_TOP).v,$(GATE_BENCH))
 	$(call expect_restart_failure,$(BENCH_DIR)/gate-bad/files.f,$(BENCH_DIR)/gate-bad/sim.log,$(RESTART_ARGS),$(FRAME_MESSAGE))
 
 # ----------------------------------------------------------------------------

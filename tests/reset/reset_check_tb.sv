@@ -142,11 +142,26 @@ module reset_check_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Registers without a reset pin
+  // --------------------------------------------------------------------------
+
+  // Registers that clear on the synchronized reset rather than at a reset
+  // pin reach no output during the reset, so a list of them is read by name.
+`ifdef RESET_PROBES
+  `include "reset_probes.svh"
+`else
+  function automatic int unknown_registers();
+    return 0;
+  endfunction
+`endif
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   int passed;
   int failed;
   int request_edge;
+  int unknown_flops;
 
   task automatic wait_edges(int count);
     repeat (count) @(posedge core_clk);
@@ -181,10 +196,11 @@ module reset_check_tb;
     checking = 1'b1;
     check_outputs();
     #(RESET_CYCLES * CORE_PERIOD);
+    unknown_flops = unknown_registers();
     core_rst_n = 1'b1;
     rx_rst0_n  = 1'b1;
     rx_rst1_n  = 1'b1;
-    report("reset", unknown_cycles == 0 && idle_errors == 0 && beat_count == 0);
+    report("reset", unknown_cycles == 0 && idle_errors == 0 && beat_count == 0 && unknown_flops == 0);
     clear_counts();
 
     // Idle after release
