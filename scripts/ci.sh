@@ -28,9 +28,10 @@ step() {
 # Sign-off verdicts other than FAIL and ERROR pass here, since open items
 # stand in signoff/pending with their reasons.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/csi_aggregator.toml "$@" --out "$out" -j "${CI_CORES:-8}" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$config.toml" "$@" --out "$out" -j "${CI_CORES:-8}" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
 }
@@ -38,7 +39,11 @@ signoff_step() {
 mkdir -p build/ci
 
 # Function
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
+
+# Function of the ECO's patched sources
+step eco-source make eco-source
+step eco-function signoff_step csi_aggregator_eco build/ci/eco_function --only lock,design,bench
 
 # Flow through placement and its checks
 step place make place
@@ -51,7 +56,7 @@ step scan-case make scan-sim-case
 step scan-case-bad make scan-sim-case-bad
 step reset make reset-check-place
 step reset-bad make reset-check-bad
-step early signoff_step build/ci/early --early build/place/csi_aggregator.def
+step early signoff_step csi_aggregator build/ci/early --early build/place/csi_aggregator.def
 
 echo
 for name in "${failures[@]}"; do
