@@ -45,3 +45,5 @@ f22_buf_trees,eco,0.30,0.00,0.10,0,0,551545,42408
 r11_release_layout,eco,0.07,0.00,0.10,0,0,552440,42764
 f23_gate_leaf_clkbuf,eco,0.07,0.00,0.10,0,0,552595,42743
 r12_release,eco,0.07,0.00,0.10,0,0,552595,42743
+d00_drop_flags_select,eco,0.07,0.00,0.10,0,0,552763,42759
+d01_drop_flags,eco,0.07,0.00,0.10,0,0,552766,42759
