@@ -253,3 +253,75 @@ are recorded in runs/r11_release_review.rst.
      - Clusters of spare flip-flops and gates near the register map, the
        parser, the status path and in the read channel, inputs tied.
      - specification, section 6.5; ECO stage refuses a changed spare
+
+5. ECO review
+=============
+
+Release 1.2 adds DROP_FLAGS as an ECO on the release 1.1 layout. The cases
+below were worked through the change before its layout, and each names the
+test or run that covers it. The runs are recorded in
+runs/d01_drop_flags_eco.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A drop counter steps in the cycle of a write of 1 to its flag. A
+       clear that wins would hide the drop.
+     - serious
+     - The step wins, so the flag stays set.
+     - patched bench, drop_flags run; `eco-bench-bad` (same-cycle clear)
+   * - 24
+     - The flag flip-flops have no reset pin, so an asynchronous clear is
+       not available, and a reset shorter than one core_clk edge would
+       leave them unknown.
+     - serious
+     - The flags clear synchronously on the synchronized core reset, which
+       stays low over at least five edges for the minimum reset of four
+       cycles (specification, section 2.2).
+     - patched bench, resets at the minimum length;
+       `eco-reset-check-final`, which fails with the clear tied off
+   * - 25
+     - The flag flip-flops are not scan flops, and a chain check that
+       counts only chained flops would pass a flop lost from a chain.
+     - minor
+     - The two flops are named from the change file and allowed off the
+       chains, any other flop without scan data fails, and scan coverage
+       is two flops less.
+     - `eco-scan-sim-final`, `eco-check-final` and their bad cases
+   * - 26
+     - On the spare cells the change needs 25 gates, while the register
+       block's cluster holds 10 and the next holds 7 at 335 um, beyond a
+       buf_2's 340 um reach within the slew limit once loaded. The best
+       spare assignment left 13 nets over 0.5 ns.
+     - serious
+     - 16 new cells in place of fill beside the register logic, each net
+       under the ECO's 0.42 ns target; the spares stay for a later change.
+     - runs/drop_flags_mapping.txt; sign-off electrical and frozen on the
+       ECO layout
+   * - 27
+     - The ECO must start from release 1.1 as the tree builds it, not from
+       a kept database.
+     - minor
+     - `make` rebuilds release 1.1 from the unchanged RTL and scripts, and
+       the ECO stage starts from its final database.
+     - sign-off frozen check against the rebuilt release 1.1 DEF
+   * - 28
+     - The read data of bits 0 and 1 reach the status queue inverted, and
+       IDENT's bit 0 is folded into the read logic of address 0.
+     - minor
+     - The mapping checks each head's polarity by random runs with the
+       address held, and the new muxes invert.
+     - sign-off equiv of the ECO netlist against the patched RTL
+   * - 29
+     - A new cell and its output net of the same name stop a netlist
+       reader.
+     - minor
+     - New nets take the prefix eco_net_.
+     - sign-off frozen and structure on the ECO layout

@@ -369,3 +369,41 @@ layout. The following is left outside the verdict:
   338 of its 28,634 compare points, in the rotator.
 - The timing of scan_en in shift mode, which sign-off holds constant. The
   shift models carry it, and it misses the shift budget (section 10).
+
+12. Release 1.2
+===============
+
+Release 1.2 adds the DROP_FLAGS register and IDENT revision 2 (interface
+notes, section 4.1) as an ECO on the release 1.1 layout. The ECO places 16
+cells on fill sites beside the register logic and reroutes the nets that
+they join (specification, section 6.6). Its views are built with ``make
+eco-handoff`` into ``build/drop_flags/handoff`` and checked as in section 9
+(15 of 15 on layout d01). Compared with the views of release 1.1, the top
+level sees the changes below.
+
+==============================  ===============================================
+View                            Change from release 1.1
+==============================  ===============================================
+LEF                             none: outline, pins and obstructions equal,
+                                only the header names the ECO's DEF
+Pins                            none (section 2 holds)
+Interface constraints           none
+Netlists                        16 more cells, two of them flip-flops on the
+                                core_clk tree, no change of ports
+Functional Liberty models       cell area 3,114,557 um2 (171 um2 more), arcs
+                                within 0.6 ps at ss_100C_1v60, 0.8 ps at
+                                ff_n40C_1v95 and 1.3 ps at tt_025C_1v80
+Shift Liberty models            core_rst_n gains setup and hold of its falling
+                                edge against core_clk, since in shift mode it
+                                reaches the flags' synchronous clear (at
+                                ss_100C_1v60 setup 2.99 to 3.38 ns, hold -2.33
+                                to -1.94 ns); its other arcs move by less than
+                                1 ps
+GDS and SPEF                    the new cells and the rerouted nets
+==============================  ===============================================
+
+The two flag flip-flops have no scan pins and are on no chain, so the
+chains and their lengths are as in release 1.1. On the ECO layout the
+project's clock report reads core_clk insertion 3.315 ns and skew 0.398 ns
+at ss_100C_1v60, 2 ps more than in section 3, with the two flags at 3.291
+and 3.295 ns. The lane clocks are unchanged.

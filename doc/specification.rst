@@ -539,6 +539,41 @@ chain. The ECO stage compares the master, origin, orientation, placement
 status and pin nets of every spare with the record of the placement stage,
 at its start and at its end, and stops on any difference.
 
+6.6 Release 1.2 change
+----------------------
+
+Release 1.2 adds DROP_FLAGS and IDENT revision 2 as an ECO on the release
+1.1 database, which make rebuilds from the unchanged tree. The change needs
+25 spare gates and two spare flip-flops when it is built from the spares'
+cell types. The registers cluster holds 10 gates, and the nearest other
+cluster (channel0) holds 7 more at 335 um, while a spare buf_2 drives about
+340 um of wire within the 0.5 ns slew limit at ss and a nor2_1 about 70 um.
+Taps on the read data of bits 0 and 1 lie 130 to 210 um from the registers
+cluster. The best assignment found on the spares left 13 nets over the slew
+limit, so the change is built from 16 new cells placed on fill sites beside
+the register logic, each in place of the fill cells that the change file
+lists. No other cell moves, and every spare stays as placed for a later
+change. The new cells are listed below.
+
+==========================  =============================  ====================================
+Cell                        Type                           Function
+==========================  =============================  ====================================
+eco_drop_select             sky130_fd_sc_hd__and3b_4       read of 0x0B, no bank read pending
+eco_drop_write              sky130_fd_sc_hd__and3_1        write to 0x0B
+eco_drop_step0, 1           sky130_fd_sc_hd__or4_2         any drop counter of the lane steps
+eco_drop_keep0, 1           sky130_fd_sc_hd__nand2_1       no clearing write to the bit
+eco_drop_hold0, 1           sky130_fd_sc_hd__a21o_1        step, or flag kept
+eco_drop_next0, 1           sky130_fd_sc_hd__and2_1        synchronous clear on the core reset
+eco_drop_flag0, 1           sky130_fd_sc_hd__dfxtp_2       the flags, on an ungated core_clk leaf
+eco_read_mask0, 1           nor2b_2, nand2_1               IDENT bit 0 cleared, bit 1 set
+eco_read_mux0, 1            sky130_fd_sc_hd__mux2i_4       flag onto the read data of the bit
+==========================  =============================  ====================================
+
+The flag flip-flops have no scan pins and stay off the chains, so scan
+covers two flip-flops less than the register count. The read data of bits 0
+and 1 reach the status queue inverted, so the new read muxes are inverting
+muxes placed ahead of the existing repeaters of each bit.
+
 7. Clock trees and scan
 =======================
 
