@@ -43,6 +43,9 @@ $(ECO_NETLIST): $(call stamp,eco-synth)
 
 drop-flags: $(ECO_STAGE_DIR)/$(DESIGN_TOP).def
 
+# The release final rule copies the database and netlist beside its DEF.
+$(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).def ;
+
 INPUTS.drop-flags := $(FINAL_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/spares.txt $(ECO_CHANGE) eco/drop_flags.tcl \
   $(ROUTE_INPUTS)
 
@@ -67,6 +70,8 @@ $(ECO_FINAL_DIR)/$(DESIGN_TOP).def: $(call stamp,drop-flags-final)
 	mkdir -p $(ECO_FINAL_DIR)
 	cp $(ECO_STAGE_DIR)/$(DESIGN_TOP).odb $(ECO_STAGE_DIR)/$(DESIGN_TOP).v $(ECO_FINAL_DIR)
 	cp $(ECO_STAGE_DIR)/$(DESIGN_TOP).def $@
+
+$(ECO_FINAL_DIR)/$(DESIGN_TOP).odb $(ECO_FINAL_DIR)/$(DESIGN_TOP).v: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def ;
 
 INPUTS.drop-flags-gds := $(ECO_FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
 
