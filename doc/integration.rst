@@ -357,7 +357,9 @@ SIGNOFF PASS for release 1.0, and the project's own checks and the view
 check passed on the same layout. Run r12, a ``make signoff`` from a clean
 checkout of commit 8742a13, gave SIGNOFF PASS for release 1.1 and built
 and checked the views of this document on the same layout, the shift
-models included (15 of 15). The figures of sections 3 and 5 come from
+models included (15 of 15). Run r14, a ``make signoff`` from a clean checkout of
+commit d346b1b, gave SIGNOFF PASS for release 1.1 and for the release 1.2
+ECO, and built and checked the views of both layouts (15 of 15 each). The figures of sections 3 and 5 come from
 trial f23, whose DEF equals r12's. Section 10's figures are from r10's
 layout. The following is left outside the verdict:
 
@@ -366,7 +368,8 @@ layout. The following is left outside the verdict:
 - The DRC deck did not check density, and the SRAMs were checked as black
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
-  338 of its 28,634 compare points, in the rotator.
+  338 of its 28,634 compare points in release 1.1 and 337 of 28,640 in
+  release 1.2, in the rotator.
 - The timing of scan_en in shift mode, which sign-off holds constant. The
   shift models carry it, and it misses the shift budget (section 10).
 

@@ -11,69 +11,95 @@ off at 75 MHz at ss_100C_1v60.
 
 <img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the final layout of trial f23, the same as run r12's of
-commit 8742a13: the eight
-vector banks in two rows around the read channel, the tracker bank in the
-west arm, the logic (blue) and flip-flops (orange), the core clock trunk and
-branch runs (magenta) and the met4 and met5 supply stripes as outlines. The
-notch is left to the epoch timing unit.
+The picture shows the final layout of release 1.2 (ECO layout d01, the
+same as run r14's of commit d346b1b): the eight vector banks in two rows
+around the read channel, the tracker bank in the west arm, the logic
+(blue) and flip-flops (orange), the core clock trunk and branch runs
+(magenta) and the met4 and met5 supply stripes as outlines. The notch is
+left to the epoch timing unit. The 16 cells of the ECO sit beside the
+register block, below bank 1, and are too small to see at this scale.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 of `csi_aggregator` is commit 8742a13. Its `make signoff` from
-a clean checkout (run r12, 8 threads) built the layout and the hand-off
-views, gave SIGNOFF PASS with 30 checks passed and none failed, the record
-check among them comparing with `runs/signoff.csv` (19 of 19 figures
-within 2%), and passed every check of the project that the target runs:
-scan shift and reset check of the placed and final netlists (8 of 8
-chains, 3 of 3 runs), floorplan check of the final layout (7 of 7), clock
-report, capture-margin table, restart runs on the RTL and the final
-netlist (100 and 100 restarts, 14,640 bytes each), tracker proof and view
-check (15 of 15, the shift models included). Later commits change only
+Release 1.2 of `csi_aggregator` is commit d346b1b. It adds the DROP_FLAGS
+register (0x0B, write one to clear) and IDENT revision 2 (0x43534902) as an
+ECO on release 1.1, which is its base and which make still builds from the
+unchanged `rtl/`, `flow/` and main configuration. The RTL and bench change
+is the patch `eco/drop_flags.patch`, which make applies to a copy in
+`build/drop_flags/source`. The ECO stage `eco/drop_flags.tcl` applies the
+change file `eco/drop_flags.change` to the release 1.1 final database, and
+`signoff/csi_aggregator_eco.toml` signs it off with the same locked limits,
+a frozen table against the rebuilt release 1.1 layout and goals on its
+figures.
+
+No spare cell is used, and all 142 are left for a later change. On the
+spares the change needed 25 gates, and the best assignment left 13 nets
+over the 0.5 ns slew limit, so it takes 16 new cells on fill sites beside
+the register logic in place of 39 fill cells, with no other cell moved or
+resized (specification, section 6.6; `runs/d01_drop_flags_eco.rst`).
+
+Run r14, a `make signoff` of commit d346b1b from a clean checkout (8
+layout threads, 78 minutes), built both layouts and gave SIGNOFF PASS for
+both configurations: `csi_aggregator` with 30 checks passed and
+`csi_aggregator_eco` with 31, the frozen check among them (16 cells added,
+none removed, moved or resized), and both record checks comparing with
+`runs/signoff.csv` (19 of 19 figures each). Every project check passed on
+both final layouts: scan shift and reset check (8 of 8 chains, 3 of 3
+runs, the two flags allowed off the chains), floorplan check (7 of 7),
+clock report, capture-margin table equal to the committed one, restart
+runs (100 and 100 restarts, 14,640 bytes), the drop_flags run on the ECO
+netlist, tracker proof and view check (15 of 15 for each layout). r14
+built the same DEFs as the release 1.1 run r12 and as ECO trial d01. The
+ECO figures in `runs/signoff.csv` come from run r13, a whole `signoff run
+--record` of the ECO configuration on d01. Later commits change only
 documents and records. The verdict lines are in
-`runs/r12_signoff_summary.txt`, and the record of the release work is
-`runs/r11_release_review.rst`. The figures in `runs/signoff.csv` come from
-run r11, a whole `signoff run --record` of the layout one ECO step earlier,
-which failed only the clock-pin slew at tt, fixed by commit 97cc8c8. The
-bad-input case of each check failed as expected on trial f23, whose layout
-is the one r12 built.
+`runs/r14_signoff_summary.txt`.
+
+Release 1.1 is commit 8742a13 (run r12, `runs/r12_signoff_summary.txt`,
+`runs/r11_release_review.rst`). Its RTL, scripts and layout are unchanged
+in release 1.2.
 
 ## Results
 
 The table gives each target of the specification against the measured
-result. Figures that rest on the SRAMs' typical-only view are estimates.
+result on release 1.2, from run r14 of commit d346b1b unless the row says
+otherwise. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r12 bench, 8742a13 |
-| Request latency | at most 12 cycles | 12 | r12 bench, 8742a13 |
-| Core cycles per vector | 16 with one rotator | 16 | r12 bench, 8742a13 |
-| Coverage, lines / branches | 90% | 99.38% / 99.43% | r12 sign-off coverage, 8742a13 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r12 sign-off mutants, 8742a13 |
-| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | r12 sign-off slack, 8742a13 |
-| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | r12 sign-off slack, 8742a13 |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r12 sign-off electrical, 8742a13 |
-| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r12 sign-off clocks, 8742a13 |
-| Core clock insertion, ss | at most 3.5 ns | 3.313 ns (margin 0.187 ns) | r12 clock report, 8742a13 |
-| Core clock skew, ss | at most 0.6 ns | 0.396 ns (margin 0.204 ns) | r12 clock report, 8742a13 |
-| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | r12 clock report, 8742a13 |
-| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | r12 clock report, 8742a13 |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | r12 clock report, 8742a13 |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | r12 capture margin, 8742a13 |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r12 sign-off ir, 8742a13 |
-| Router violations | none | 0 | f23 flow, 8742a13 |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r12 sign-off, 8742a13 |
-| Equivalence and RTL proof of the final netlist | proved | pass (338 of 28,634 points by random cycles) | r12 sign-off equiv, rtl, 8742a13 |
-| Gate-level runs of the final netlist | pass | 6 runs, 4 start states each, synthesized and final | r12 sign-off gatesim, 8742a13 |
-| Power, sign-off workload | - | 131.1 mW (estimate) | r12 sign-off power, 8742a13 |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r12 sign-off goals, 8742a13 |
-| Standard cells, placed / final | about 39,000 | 39,499 / 42,743, and 142 spare cells | r12 flow, 8742a13 |
-| Scan shift of the final netlist | every flop in place | 8 of 8 chains | r12 `scan-sim-final`, 8742a13 |
-| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r12 `reset-check-final`, 8742a13 |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r14 bench (ECO) |
+| Request latency | at most 12 cycles | 12 | r14 bench (ECO) |
+| Core cycles per vector | 16 with one rotator | 16 | r14 bench (ECO) |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r14 sign-off coverage (ECO) |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r14 sign-off mutants (ECO) |
+| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | r14 sign-off slack (ECO) |
+| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | r14 sign-off slack (ECO) |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r14 sign-off electrical (ECO) |
+| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r14 sign-off clocks (ECO) |
+| Core clock insertion, ss | at most 3.5 ns | 3.315 ns (margin 0.185 ns) | r14 clock report (ECO) |
+| Core clock skew, ss | at most 0.6 ns | 0.398 ns (margin 0.202 ns) | r14 clock report (ECO) |
+| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | r14 clock report (ECO) |
+| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | r14 clock report (ECO) |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | r14 clock report (ECO) |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | r14 capture margin (ECO), equal to release 1.1 |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r14 sign-off ir (ECO) |
+| Router violations | none | 0 | d01 ECO stage |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r14 sign-off drc, lvs, antenna (ECO) |
+| Equivalence and RTL proof of the final netlist | proved | pass against the patched RTL (337 of 28,640 points by random cycles) | r14 sign-off equiv, rtl (ECO) |
+| Gate-level runs of the final netlist | pass | 7 runs, drop_flags among them, synthesized and final | r14 sign-off gatesim (ECO) |
+| Power, sign-off workload | - | 131.1 mW (estimate) | r14 sign-off power (ECO) |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r14 sign-off goals (ECO) |
+| Standard cells, placed / final | about 39,000 | 39,499 / 42,759, and 142 spare cells, none used | r14 flow (ECO) |
+| Scan shift of the final netlist | every flop in place | 8 of 8 chains, 2 flags off them | r14 `eco-scan-sim-final` |
+| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r14 `eco-reset-check-final` |
+| ECO frozen against release 1.1 | base layers, pins, pin order, outline, met5 | pass: 16 cells added on fill, 0 moved, 0 resized | r14 sign-off frozen, goals |
+| Worst new path, setup at ss / hold at ff | not negative | +2.555 / +0.381 ns | `eco-new-paths` on r13 parasitics |
 
 ## Signed off and open
 
-Release 1.1 is signed off. These limits of what was checked are open:
+Release 1.2 and its base, release 1.1, are signed off. These limits of
+what was checked are open:
 
 - scan_en misses the 40% shift budget at the falling-edge capture flops
   (setup) and the latest lane flops (hold), figures in the integration
@@ -84,7 +110,19 @@ Release 1.1 is signed off. These limits of what was checked are open:
 - Power, IR drop and every path through an SRAM rest on the SRAM's
   typical-only view and are estimates. The DRC deck did not check density.
 - The proof of the final netlist against the RTL rests on 20,000 random
-  cycles for 338 of its 28,634 compare points, in the rotator.
+  cycles for 338 of its 28,634 compare points in release 1.1 and 337 of
+  28,640 in release 1.2, in the rotator.
+- The ECO is not metal-only: the spares could not carry the change within
+  the slew limit, so it takes 16 new cells in place of fill. The spare
+  assignment that showed this is the best one found by a local search,
+  with the cluster capacities and wire reach as the argument.
+- The two DROP_FLAGS flip-flops are not scan flops, so scan covers two
+  flip-flops less in release 1.2. Their random start is exercised in the
+  four-state and gate-level runs, not in a two-state random start of the
+  RTL. The patched bench checks DROP_FLAGS against the range of steps that
+  its timing windows allow, like the counters, and its counter check
+  allows a drop behind a read on the same lane to be counted before the
+  read (`tb/README.rst` of the patched copy).
 - Two mutants of the sign-off draw survive. The tracker one is proved
   equivalent (`make tracker-proof`), and the FIFO row 58 one has a written
   argument in `tb/README.rst`.
@@ -101,16 +139,28 @@ of the placed netlist, the scan shift and reset simulations with their bad
 inputs, the scan shift of a small hand-built chain case, and the early
 sign-off run on the placed DEF. It ends with a line `N passed, N failed`.
 
-`make signoff` builds the block from the checkout to GDS, runs the whole
-sign-off (`signoff run signoff/csi_aggregator.toml`), whose record check
-compares the run's figures with `runs/signoff.csv`, and then the project's
-own checks: scan shift and the four-state reset check of the placed and of
+CI also builds the patched copy of release 1.2 (`make eco-source`) and
+runs the lock, design and bench checks of the ECO's configuration.
+
+`make signoff` builds the release 1.1 block from the checkout to GDS and
+the release 1.2 ECO on it, runs the whole sign-off of both configurations
+side by side (`signoff/csi_aggregator.toml` and
+`signoff/csi_aggregator_eco.toml`, into `build/signoff/NAME`), whose record
+checks compare each run's figures with `runs/signoff.csv`, and then the
+project's own checks on both layouts. For release 1.1 they are scan shift
+and the four-state reset check of the placed and of
 the final netlist, the floorplan check of the final layout, the clock report
 and the capture-margin table, the restart run on the RTL and on the final
 netlist, the proof of the tracker mutant, and `make handoff`, which builds
-and checks the views for chip integration in `build/handoff`. After a change
-that moves the figures, `make signoff-record` runs the whole sign-off with
-`--record`, and the new `runs/signoff.csv` is committed. The layout repeats
+and checks the views for chip integration in `build/handoff`. For the ECO,
+`make eco-checks` runs the same checks on its final layout in
+`build/drop_flags`, the drop_flags run of the patched bench on its netlist
+included, and builds and checks its views in `build/drop_flags/handoff`.
+The capture-margin table is compared with `doc/capture_margin.rst`
+(`make capture-margin-doc` rewrites it), so the target leaves the checkout
+clean. After a change that moves the figures, `make signoff-record` runs
+both whole sign-offs with `--record`, and the new `runs/signoff.csv` is
+committed. The layout repeats
 exactly from the same commit at 5, 6 and 8 threads.
 
 Other targets are `make place` (synthesis to detailed placement), `make
@@ -121,7 +171,10 @@ every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
 `restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
 `scan-sim-final-bad`, `scan-sim-case-bad`, `reset-check-bad`,
 `reset-check-final-bad`, `check-bad`, `check-final-bad`, `spares-bad`,
-`constraints-bad`). `build/` should
+`constraints-bad`, and for the ECO `eco-bench-bad` and `eco-checks-bad`).
+`make eco-map` writes the change file from the release 1.1 layout, `make
+drop-flags-final` builds the ECO layout, `make eco-new-paths` reports the
+worst paths through its new cells. `build/` should
 be a link to a folder outside the checkout. Each stage keeps a digest of
 the files that it reads under `build/stamps/`, and is redone when their
 content changes, not their dates.
@@ -136,7 +189,9 @@ checks the bit in every flop while the pattern shifts. No chain may start
 on a falling-edge flop, and each falling-edge flop must follow a rising one.
 Layouts stitched with those flops at the chain heads, such as release
 1.0, are checked with `SCAN_FALLING=head`. Spare cells (`spare_*`) must
-stay off every chain and are counted apart. The floorplan check leaves
+stay off every chain and are counted apart, and on the ECO layout the two
+flag flip-flops that the change file adds are allowed off the chains by
+name. The floorplan check leaves
 tap, fill and decap cells and the spare cells out of the utilization, and
 shows the spare cells on their own. The column channels, which a soft
 blockage keeps clear of the placer, may hold buffers, inverters, delay
@@ -145,7 +200,7 @@ cells, fill and antenna diodes but no other cell.
 The project needs the installed `signoff` command, which is its sign-off,
 and the tools listed with their versions, and the step each one runs, in
 `tools/README.rst`. No package was replaced by another. Only SIGNOFF PASS
-from a whole `signoff run signoff/csi_aggregator.toml` counts as signed off.
+from a whole `signoff run` of each configuration counts as signed off.
 
 ## Documents
 
