@@ -215,4 +215,8 @@ from a whole `signoff run` of each configuration counts as signed off.
 - `constraints/README.rst`: modes and timing exceptions with reasons.
 - `tb/README.rst`: the testbench, its runs, figures and surviving mutants.
 - `model/README.rst`: the Murphi models and what they leave out.
-- `runs/`: the run table and a record of each run that decided something.
+- `eco/`: the release 1.2 change: the RTL and bench patch, the change
+  file and its mapping script, the ECO stage and its make rules.
+- `runs/`: the run table and a record of each run that decided something,
+  `runs/d01_drop_flags_eco.rst` and `runs/drop_flags_mapping.txt` for the
+  ECO.
