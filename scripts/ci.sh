@@ -41,10 +41,6 @@ mkdir -p build/ci
 # Function
 step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
 
-# Function of the ECO's patched sources
-step eco-source make eco-source
-step eco-function signoff_step csi_aggregator_eco build/ci/eco_function --only lock,design,bench
-
 # Flow through placement and its checks
 step place make place
 step floorplan make check

@@ -59,6 +59,25 @@ Release 1.1 is commit 8742a13 (run r12, `runs/r12_signoff_summary.txt`,
 `runs/r11_release_review.rst`). Its RTL, scripts and layout are unchanged
 in release 1.2.
 
+## Building releases 1.1 and 1.2
+
+Each release is built from its own commit, for example in a worktree of
+its own (`git worktree add DIR COMMIT`), with `make signoff`. The current
+tree no longer builds release 1.2.
+
+Release 1.1 is the tree at commit 8742a13. Its `make signoff` builds the
+block from the checkout to GDS, runs the whole sign-off of
+`signoff/csi_aggregator.toml` and then the project's checks on the final
+layout. Run r12 is this build from a clean checkout.
+
+Release 1.2 is commit d346b1b. Its `make signoff` builds release 1.1 as
+above, patches a copy of the sources (`make eco-source`), applies the ECO to
+the release 1.1 final database (`make drop-flags-final`), and runs the two
+configurations `signoff/csi_aggregator.toml` and
+`signoff/csi_aggregator_eco.toml` side by side, followed by the project's
+checks on both layouts (`make eco-checks` for the ECO). Run r14 is this
+build from a clean checkout.
+
 ## Results
 
 The table gives each target of the specification against the measured
@@ -139,27 +158,19 @@ of the placed netlist, the scan shift and reset simulations with their bad
 inputs, the scan shift of a small hand-built chain case, and the early
 sign-off run on the placed DEF. It ends with a line `N passed, N failed`.
 
-CI also builds the patched copy of release 1.2 (`make eco-source`) and
-runs the lock, design and bench checks of the ECO's configuration.
-
-`make signoff` builds the release 1.1 block from the checkout to GDS and
-the release 1.2 ECO on it, runs the whole sign-off of both configurations
-side by side (`signoff/csi_aggregator.toml` and
-`signoff/csi_aggregator_eco.toml`, into `build/signoff/NAME`), whose record
-checks compare each run's figures with `runs/signoff.csv`, and then the
-project's own checks on both layouts. For release 1.1 they are scan shift
+`make signoff` builds the block from the checkout to GDS, runs the whole
+sign-off of `signoff/csi_aggregator.toml`, whose record check compares the
+run's figures with `runs/signoff.csv`, and then the project's own checks on
+the final layout. They are scan shift
 and the four-state reset check of the placed and of
 the final netlist, the floorplan check of the final layout, the clock report
 and the capture-margin table, the restart run on the RTL and on the final
 netlist, the proof of the tracker mutant, and `make handoff`, which builds
-and checks the views for chip integration in `build/handoff`. For the ECO,
-`make eco-checks` runs the same checks on its final layout in
-`build/drop_flags`, the drop_flags run of the patched bench on its netlist
-included, and builds and checks its views in `build/drop_flags/handoff`.
+and checks the views for chip integration in `build/handoff`.
 The capture-margin table is compared with `doc/capture_margin.rst`
 (`make capture-margin-doc` rewrites it), so the target leaves the checkout
 clean. After a change that moves the figures, `make signoff-record` runs
-both whole sign-offs with `--record`, and the new `runs/signoff.csv` is
+the whole sign-off with `--record`, and the new `runs/signoff.csv` is
 committed. The layout repeats
 exactly from the same commit at 5, 6 and 8 threads.
 
@@ -171,10 +182,7 @@ every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
 `restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
 `scan-sim-final-bad`, `scan-sim-case-bad`, `reset-check-bad`,
 `reset-check-final-bad`, `check-bad`, `check-final-bad`, `spares-bad`,
-`constraints-bad`, and for the ECO `eco-bench-bad` and `eco-checks-bad`).
-`make eco-map` writes the change file from the release 1.1 layout, `make
-drop-flags-final` builds the ECO layout, `make eco-new-paths` reports the
-worst paths through its new cells. `build/` should
+`constraints-bad`). `build/` should
 be a link to a folder outside the checkout. Each stage keeps a digest of
 the files that it reads under `build/stamps/`, and is redone when their
 content changes, not their dates.
@@ -189,9 +197,7 @@ checks the bit in every flop while the pattern shifts. No chain may start
 on a falling-edge flop, and each falling-edge flop must follow a rising one.
 Layouts stitched with those flops at the chain heads, such as release
 1.0, are checked with `SCAN_FALLING=head`. Spare cells (`spare_*`) must
-stay off every chain and are counted apart, and on the ECO layout the two
-flag flip-flops that the change file adds are allowed off the chains by
-name. The floorplan check leaves
+stay off every chain and are counted apart. The floorplan check leaves
 tap, fill and decap cells and the spare cells out of the utilization, and
 shows the spare cells on their own. The column channels, which a soft
 blockage keeps clear of the placer, may hold buffers, inverters, delay
@@ -215,8 +221,8 @@ from a whole `signoff run` of each configuration counts as signed off.
 - `constraints/README.rst`: modes and timing exceptions with reasons.
 - `tb/README.rst`: the testbench, its runs, figures and surviving mutants.
 - `model/README.rst`: the Murphi models and what they leave out.
-- `eco/`: the release 1.2 change: the RTL and bench patch, the change
-  file and its mapping script, the ECO stage and its make rules.
+- `eco/README.rst`: the mapping scripts kept from the release 1.2 change,
+  which run neither in make nor in CI.
 - `runs/`: the run table and a record of each run that decided something,
   `runs/d01_drop_flags_eco.rst` and `runs/drop_flags_mapping.txt` for the
   ECO.
