@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=errors",
       "+test=findings",
-      "+test=cases"
+      "+test=cases",
+      "+test=drop_flags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -188,12 +188,12 @@ Counters are 16 bits wide, wrap, read zero-extended, and are cleared only by
 core_rst_n. The sum of AGE_LIMIT and ROUND_TRIP must stay below 32768.
 
 The low byte of IDENT is the revision of the block, 1 for release 1.1 and 2
-for release 1.2. DROP_FLAGS exists from revision 2. On revision 1 its address
-is unused and reads 0. A flag is set in every cycle in which one of the four
-drop counters of its lane (CRC errors, length errors, type errors, overflows)
-steps. FRAMES_ABANDONED does not set a flag. Writing 1 to a bit clears that
-flag, and writing 0 leaves it unchanged. The outcomes where a drop and an
-access meet are listed below.
+for releases 1.2 and 1.3. DROP_FLAGS exists from revision 2. On revision 1 its
+address is unused and reads 0. A flag is set in every cycle in which one of
+the four drop counters of its lane (CRC errors, length errors, type errors,
+overflows) steps. FRAMES_ABANDONED does not set a flag. Writing 1 to a bit
+clears that flag, and writing 0 leaves it unchanged. The outcomes where a drop
+and an access meet are listed below.
 
 ===============================  ==============================================
 Case                             Outcome
@@ -207,8 +207,9 @@ status word waits in the queue   in which the parser executed the read
 
 A read of DROP_FLAGS produces its status word in the status queue like every
 other register read, in the order in which the parser took the reads. The
-flags are cleared by core_rst_n and by nothing else, so a lane reset leaves
-them as they are.
+flags are cleared asynchronously by core_rst_n, together with the other
+registers, and by nothing else, so a lane reset leaves them as they are. Like
+the other registers they are on the scan chains.
 
 4.2 Status words
 ----------------

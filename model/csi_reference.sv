@@ -20,6 +20,7 @@ package csi_reference;
   localparam int ADDR_BANK_ADDRESS = 'h08;
   localparam int ADDR_BANK_DATA    = 'h09;
   localparam int ADDR_NOW          = 'h0A;
+  localparam int ADDR_DROP_FLAGS   = 'h0B;
   localparam int ADDR_COUNTERS     = 'h10;
 
   localparam int COUNTER_REPORTS_COMMITTED    = 0;
@@ -36,7 +37,7 @@ package csi_reference;
   localparam int COUNTER_FRAMES_ABANDONED     = 15;
   localparam int COUNTERS                     = 16;
 
-  localparam bit [31:0] IDENT_VALUE      = 32'h4353_4901;
+  localparam bit [31:0] IDENT_VALUE      = 32'h4353_4902;
   localparam int        RESET_K_PHASE    = 'h4000;
   localparam int        RESET_K_RATE     = 'h0CCD;
   localparam int        RESET_AGE_LIMIT  = 'h0400;
@@ -520,6 +521,7 @@ package csi_reference;
     int          bank_address;
     int          now;
     int          counter[COUNTERS];
+    bit [1:0]    drop_flags;
     user_state_t user[USERS];
 
     // Memory words that were written at least once since power-up
@@ -556,12 +558,16 @@ package csi_reference;
       now = 0;
       foreach (counter[i])
         counter[i] = 0;
+      drop_flags = 0;
       foreach (user[u])
         user[u].valid = 0;
     endfunction
 
+    // A lane's four drop counters also set its flag
     function void count(int index);
       counter[index] = (counter[index] + 1) & 'hFFFF;
+      if (index >= COUNTER_LANE_CRC && index < COUNTER_LANE_CRC + 8)
+        drop_flags[(index - COUNTER_LANE_CRC) / 4] = 1;
     endfunction
 
     function void commit(int u, input user_state_t next);
@@ -608,6 +614,7 @@ package csi_reference;
         ADDR_ROUND_TRIP:   round_trip = data[15:0];
         ADDR_AGE_LIMIT:    age_limit = data[14:0];
         ADDR_BANK_ADDRESS: bank_address = data[12:0];
+        ADDR_DROP_FLAGS:   drop_flags = drop_flags & ~data[1:0];
         default: ;
       endcase
     endfunction
@@ -624,6 +631,7 @@ package csi_reference;
         ADDR_BANK_ADDRESS: return bank_address;
         ADDR_BANK_DATA:    return bank_word();
         ADDR_NOW:          return now;
+        ADDR_DROP_FLAGS:   return drop_flags;
         default:           return 0;
       endcase
     endfunction

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # bench.mk
-# Restart run on RTL and netlist, tracker mutant proof
+# Restart and drop flag runs, tracker mutant proof
 # ----------------------------------------------------------------------------
 
 include tools/formal.mk
@@ -15,8 +15,16 @@ RESTART_ARGS   := +test=restart +seed=1
 FIFO_FAULT     := u_lane0.fifo.rows[20].row_word[9]$$_SDFF_PP0_
 SHORT_MESSAGE  := ^ERROR .*: lane 0: 50 restarts, fewer than 100$$
 FRAME_MESSAGE  := ^restart: [0-9]+ frames \([0-9]+ bytes\) not accounted for$$
+DROP_ARGS      := +test=drop_flags +seed=1
+DROP_DIR        = $(BENCH_DIR)/drop_flags
+
+# Each case must fail with its own message
+DROP_BAD_CASES          := same_cycle ident
+DROP_MESSAGE.same_cycle := ^ERROR .*: DROP_FLAGS clear with the step of lane [01] in the same cycle: 0x0+, expected 0x0+[12]$$
+DROP_MESSAGE.ident      := ^ERROR .*: register 0x00 reads 0x43534901, expected 0x43534902$$
 
 .PHONY: restart restart-bad restart-gate restart-gate-bad tracker-proof tracker-proof-bad
+.PHONY: bench-drop-flags bench-drop-flags-bad
 
 # A pass needs a zero exit, BENCH PASS with no error and the closing line
 # of the restart run.
@@ -71,6 +79,45 @@ restart-gate-bad: $(GATE_BENCH) scripts/tie_pin.py
 	  --out $(BENCH_DIR)/gate-bad/$(DESIGN_TOP).v
 	$(call file_list,$(BENCH_DIR)/gate-bad/files.f,$(BENCH_DIR)/gate-bad/$(DESIGN_TOP).v,$(GATE_BENCH))
 	$(call expect_restart_failure,$(BENCH_DIR)/gate-bad/files.f,$(BENCH_DIR)/gate-bad/sim.log,$(RESTART_ARGS),$(FRAME_MESSAGE))
+
+# ----------------------------------------------------------------------------
+# Drop flags run
+# ----------------------------------------------------------------------------
+
+# A pass needs a zero exit, BENCH PASS with no error, and the timing check
+# of both lanes.
+bench-drop-flags: $(DESIGN_FILES) $(BENCH_FILES)
+	rm -rf $(DROP_DIR)/rtl && mkdir -p $(DROP_DIR)/rtl
+	$(call file_list,$(DROP_DIR)/rtl/files.f,$(DESIGN_FILES),$(BENCH_FILES))
+	$(call simulate,$(DROP_DIR)/rtl/files.f,$(BENCH_TOP),$(DROP_DIR)/rtl/sim.log,$(DROP_ARGS)); \
+	status=$$?; $(call sim_messages,$(DROP_DIR)/rtl/sim.log); \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(DROP_DIR)/rtl/sim.log \
+	  && ! grep -q -E '^(BENCH FAIL|ERROR)' $(DROP_DIR)/rtl/sim.log \
+	  && test $$(grep -c -E '^drop flags: reads on lane [01] miss the step of lane [01] from delay -?[0-9]+$$' \
+	    $(DROP_DIR)/rtl/sim.log) -eq 2
+
+# A copy of rtl/ with one case of tests/cases applied, which the run must
+# fail with the case's message rather than the watchdog.
+# $(call drop_bad_case,case)
+define drop_bad_case
+	rm -rf $(DROP_DIR)/$(1) && mkdir -p $(DROP_DIR)/$(1)
+	cp -r rtl $(DROP_DIR)/$(1)/rtl
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(DROP_DIR)/$(1) \
+	  -i $(abspath tests/cases/drop_flags_$(1).patch)
+	$(call file_list,$(DROP_DIR)/$(1)/files.f,$(addprefix $(DROP_DIR)/$(1)/,$(DESIGN_FILES)),$(BENCH_FILES))
+	$(call simulate,$(DROP_DIR)/$(1)/files.f,$(BENCH_TOP),$(DROP_DIR)/$(1)/sim.log,$(DROP_ARGS)); \
+	$(call sim_messages,$(DROP_DIR)/$(1)/sim.log) | grep -E '^(ERROR|BENCH)' | head -5; \
+	if grep -q '^BENCH FAIL$$' $(DROP_DIR)/$(1)/sim.log && ! grep -q 'watchdog expired' $(DROP_DIR)/$(1)/sim.log \
+	  && grep -q -E '$(DROP_MESSAGE.$(1))' $(DROP_DIR)/$(1)/sim.log; then \
+	  echo "bench-drop-flags-bad: $(1) failed as expected"; \
+	else \
+	  echo "bench-drop-flags-bad: $(1) was not caught"; exit 1; \
+	fi
+endef
+
+bench-drop-flags-bad: $(DESIGN_FILES) $(BENCH_FILES) $(foreach case,$(DROP_BAD_CASES),tests/cases/drop_flags_$(case).patch)
+	$(call drop_bad_case,same_cycle)
+	$(call drop_bad_case,ident)
 
 # ----------------------------------------------------------------------------
 # Tracker mutant

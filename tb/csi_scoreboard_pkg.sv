@@ -103,6 +103,7 @@ package csi_scoreboard_pkg;
     bit [31:0]     read_value;
     bit [31:0]     observed;
     bit            dropped;
+    frame_record   clears[2][$];
 
     function new(byte_queue_t frame_bytes, string name);
       bytes = frame_bytes;
@@ -171,6 +172,7 @@ package csi_scoreboard_pkg;
     int              floor_index[USERS];
 
     counter_event    events[$];
+    frame_record     drop_clears[2][$];
 
     int              now_edges[$];
     int              now_values[$];
@@ -339,6 +341,8 @@ package csi_scoreboard_pkg;
       foreach (versions[u])
         void'(add_version(u, model.user[u], null, $realtime, 1));
       events.delete();
+      drop_clears[0].delete();
+      drop_clears[1].delete();
       now_edges.delete();
       now_values.delete();
       now_times.delete();
@@ -439,8 +443,11 @@ package csi_scoreboard_pkg;
         item = events[i];
         if (item.counter != counter || item.state == EVENT_NONE)
           continue;
-        if (item.lane == read.lane && item.order >= read.order)
+        if (item.lane == read.lane && item.order >= read.order) begin
+          if (may_overtake(item, read))
+            high++;
           continue;
+        end
         same_lane_before = (item.lane == read.lane);
         if (same_lane_before || item.early < read.t_status)
           high++;
@@ -455,6 +462,64 @@ package csi_scoreboard_pkg;
         end
       end
       low += (same_lane_sure - 2 > same_lane_done) ? same_lane_sure - 2 : same_lane_done;
+    endfunction
+
+    // A dropped frame is counted as it ends, so while the parser holds back
+    // a read ahead of it on its lane, the count may step before the read.
+    function bit may_overtake(counter_event item, frame_record read);
+      return item.counter >= COUNTER_LANE_CRC && item.counter < COUNTER_LANE_CRC + 8
+          && item.lane == read.lane && item.order > read.order && item.early < read.t_status;
+    endfunction
+
+    // A flag reads 1 after a step of its lane's drop counters that falls
+    // before the read and not before the last clearing write that the parser
+    // took ahead of the read. The last write surely applied bounds the flags
+    // that may be set, the last one perhaps applied those that must be.
+    function void drop_flag_bounds(frame_record read, output bit [1:0] must, output bit [1:0] may);
+      must = 0;
+      may = 0;
+      for (int flag = 0; flag < 2; flag++) begin
+        frame_record surely_cleared;
+        frame_record maybe_cleared;
+        surely_cleared = null;
+        maybe_cleared = null;
+        foreach (read.clears[flag][i]) begin
+          frame_record clear;
+          clear = read.clears[flag][i];
+          if (clear.fate == FATE_APPLIED)
+            surely_cleared = clear;
+          if (clear.fate == FATE_APPLIED || clear.fate == FATE_MAYBE)
+            maybe_cleared = clear;
+        end
+        foreach (events[i]) begin
+          counter_event item;
+          bit           same_lane_before;
+          item = events[i];
+          if (item.state == EVENT_NONE || item.counter < COUNTER_LANE_CRC + 4 * flag
+              || item.counter >= COUNTER_LANE_CRC + 4 * flag + 4)
+            continue;
+          if (item.lane == read.lane && item.order >= read.order) begin
+            if (may_overtake(item, read) && step_may_follow(item, surely_cleared))
+              may[flag] = 1;
+            continue;
+          end
+          same_lane_before = (item.lane == read.lane);
+          if ((same_lane_before || item.early < read.t_status) && step_may_follow(item, surely_cleared))
+            may[flag] = 1;
+          if (item.state == EVENT_SURE && (same_lane_before || item.late() < read.t_done)
+              && (maybe_cleared == null || item.early > maybe_cleared.latest))
+            must[flag] = 1;
+        end
+      end
+    endfunction
+
+    // A step of an earlier frame of the write's lane comes before the write
+    function bit step_may_follow(counter_event item, frame_record clear);
+      if (clear == null)
+        return 1;
+      if (item.lane == clear.lane && item.order < clear.order)
+        return 0;
+      return item.late() >= clear.t_done;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -508,7 +573,15 @@ package csi_scoreboard_pkg;
       if (frame.decoded.kind == FRAME_READ) begin
         frame.bank_address = model.bank_address;
         frame.read_value = model.read_register(frame.decoded.address);
+        if (frame.decoded.address == ADDR_DROP_FLAGS) begin
+          frame.clears[0] = drop_clears[0];
+          frame.clears[1] = drop_clears[1];
+        end
       end
+      if (frame.decoded.kind == FRAME_WRITE && frame.decoded.address == ADDR_DROP_FLAGS)
+        for (int bit_index = 0; bit_index < 2; bit_index++)
+          if (frame.decoded.data[bit_index])
+            drop_clears[bit_index].push_back(frame);
       counter = model.apply_frame(frame.decoded, frame.lane, next, update);
       if (counter >= 0)
         void'(new_event(counter, frame, frame.overflow_possible ? EVENT_MAYBE : EVENT_SURE));
@@ -893,6 +966,17 @@ package csi_scoreboard_pkg;
       // bank words
       if (address == ADDR_BANK_DATA) begin
         check_bank_word(read, value, text);
+        return;
+      end
+
+      // drop flags
+      if (address == ADDR_DROP_FLAGS) begin
+        bit [1:0] must;
+        bit [1:0] may;
+        drop_flag_bounds(read, must, may);
+        if (value[31:2] != 0 || (value[1:0] & must) != must || (value[1:0] & ~may) != 0)
+          error($sformatf("%s: 0x%08x, expected flags 0x%0x set and none outside 0x%0x (model 0x%08x)",
+                          text, value, must, may, read.read_value));
         return;
       end
 

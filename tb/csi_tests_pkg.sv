@@ -66,6 +66,7 @@ package csi_tests_pkg;
         "errors":   test_errors();
         "findings": test_findings();
         "cases":    test_cases();
+        "drop_flags": test_drop_flags();
         default: scoreboard.error($sformatf("unknown test %s", test_name));
       endcase
       finish();
@@ -1946,6 +1947,453 @@ package csi_tests_pkg;
       expiry_at_state_read(16);
       $display("zero serving coefficient");
       zero_coefficient();
+      settle();
+      read_all_counters(0);
+    endtask
+
+    // ========================================================================
+    // Drop flags
+    // ========================================================================
+    function byte_queue_t drop_frame(int kind);
+      byte_queue_t bytes;
+      bytes = write_bytes(ADDR_K_PHASE, $urandom);
+      case (kind)
+        COUNTER_LANE_CRC:    return with_bad_crc(bytes);
+        COUNTER_LANE_LENGTH: return resized(bytes, 10, 1);
+        default:             return retyped(bytes, 8'h04);
+      endcase
+    endfunction
+
+    function string drop_name(int kind);
+      case (kind)
+        COUNTER_LANE_CRC:    return "CRC error";
+        COUNTER_LANE_LENGTH: return "length error";
+        COUNTER_LANE_TYPE:   return "type error";
+        default:             return "FIFO overflow";
+      endcase
+    endfunction
+
+    task expect_flags(int lane, bit [31:0] value, string what);
+      expect_register(lane, ADDR_DROP_FLAGS, value, what);
+    endtask
+
+    task clear_flags(int lane);
+      void'(write(lane, ADDR_DROP_FLAGS, 32'h3, "clear DROP_FLAGS"));
+      barrier(lane);
+    endtask
+
+    task set_both_flags();
+      void'(send(0, drop_frame(COUNTER_LANE_CRC), "CRC error on lane 0"));
+      void'(send(1, drop_frame(COUNTER_LANE_CRC), "CRC error on lane 1"));
+      settle();
+      expect_flags(0, 32'h3, "both lanes after a CRC error");
+    endtask
+
+    // One error frame at a time, and a FIFO overflow on each lane
+    task drop_flag_events();
+      int kinds[3] = '{COUNTER_LANE_CRC, COUNTER_LANE_LENGTH, COUNTER_LANE_TYPE};
+      for (int lane = 0; lane < 2; lane++) begin
+        foreach (kinds[k]) begin
+          clear_flags(0);
+          void'(send(lane, drop_frame(kinds[k]), $sformatf("%s on lane %0d", drop_name(kinds[k]), lane)));
+          settle();
+          void'(read(1 - lane, ADDR_COUNTERS + kinds[k] + 4 * lane));
+          expect_flags(1 - lane, 1 << lane, $sformatf("after a %s on lane %0d", drop_name(kinds[k]), lane));
+        end
+        drop_flag_overflow(lane);
+      end
+    endtask
+
+    task drop_flag_overflow(int lane);
+      int        users[$];
+      bit [31:0] old_count;
+      bit [31:0] new_count;
+      clear_flags(lane);
+      read_wait(lane, ADDR_COUNTERS + COUNTER_LANE_OVERFLOW + 4 * lane, old_count);
+      stop_lane(lane, 4);
+      lanes[lane].configure(8.0, 0.5);
+      lanes[lane].overflow_marking = 1;
+      for (int i = 0; i < 16; i++) begin
+        users.push_back(160 + 2 * i + lane);
+        void'(report(lane, users[i], now_unwrapped, 2));
+      end
+      start_lane(lane, 1.0);
+      drain(lane);
+      stop_lane(lane, 4);
+      lanes[lane].overflow_marking = 0;
+      lanes[lane].configure(20.0, random_duty());
+      start_lane(lane, 2.0);
+      settle();
+      cycles(300);
+      request_users(users);
+      read_wait(lane, ADDR_COUNTERS + COUNTER_LANE_OVERFLOW + 4 * lane, new_count);
+      if (new_count == old_count)
+        scoreboard.error($sformatf("no FIFO overflow on lane %0d, so its flag went untested", lane));
+      expect_flags(lane, 1 << lane, $sformatf("after a FIFO overflow on lane %0d", lane));
+    endtask
+
+    // Lane resets at many delays into the parsing of a report, with no
+    // dropped frame anywhere
+    task drop_flag_abandon();
+      int        users[$];
+      bit [31:0] old_count;
+      bit [31:0] new_count;
+      clear_flags(0);
+      read_wait(0, ADDR_COUNTERS + COUNTER_FRAMES_ABANDONED, old_count);
+      pick_users(users, 8, 0, no_users);
+      set_independent(1);
+      foreach (users[k]) begin
+        frame_record frame;
+        frame = report(0, users[k], now_unwrapped, fresh_beam(users[k]));
+        while (frame.t_done < 0)
+          lane_edges(0, 1);
+        #((4 + 2 * k) * core_period + real'($urandom_range(60, 0)) / 10.0);
+        lane_reset_in_traffic(0);
+      end
+      set_independent(0);
+      settle();
+      read_wait(0, ADDR_COUNTERS + COUNTER_FRAMES_ABANDONED, new_count);
+      $display("drop flags: %0d frames abandoned", (new_count - old_count) & 'hFFFF);
+      if (new_count == old_count)
+        scoreboard.error("no frame abandoned by a lane reset, so FRAMES_ABANDONED went untested");
+      expect_flags(0, 32'h0, "after frames abandoned by lane resets");
+    endtask
+
+    task drop_flag_clears();
+      set_both_flags();
+      void'(write(0, ADDR_DROP_FLAGS, 32'h0));
+      expect_flags(0, 32'h3, "after writing 0");
+      void'(write(0, ADDR_DROP_FLAGS, 32'hFFFF_FFFC));
+      expect_flags(0, 32'h3, "after writing 0xFFFFFFFC");
+      void'(write(0, ADDR_DROP_FLAGS, 32'h1));
+      expect_flags(0, 32'h2, "after writing 1");
+      void'(write(0, ADDR_DROP_FLAGS, 32'h1));
+      expect_flags(0, 32'h2, "after writing 1 again");
+      void'(write(0, ADDR_DROP_FLAGS, 32'h2));
+      expect_flags(0, 32'h0, "after writing 2");
+      set_both_flags();
+      void'(write(1, ADDR_DROP_FLAGS, 32'h2));
+      expect_flags(1, 32'h1, "after writing 2 on lane 1");
+      void'(write(1, ADDR_DROP_FLAGS, 32'h1));
+      expect_flags(1, 32'h0, "after writing 1 on lane 1");
+      set_both_flags();
+      void'(write(1, ADDR_DROP_FLAGS, 32'hFFFF_FFFF));
+      expect_flags(1, 32'h0, "after writing 0xFFFFFFFF");
+    endtask
+
+    // Reads in lane order on an idle bus, then four reads held in the status
+    // queue by beats while a clearing write and the next read execute. A
+    // fifth read finds the queue full and is dropped.
+    task drop_flag_order();
+      frame_record reads[$];
+      int          addresses[4] = '{ADDR_IDENT, ADDR_DROP_FLAGS, ADDR_K_RATE, ADDR_DROP_FLAGS};
+      set_both_flags();
+      foreach (addresses[i])
+        reads.push_back(read(0, addresses[i], $sformatf("read %0d of 0x%02x in a burst", i, addresses[i])));
+      foreach (reads[i])
+        wait_answer(reads[i]);
+      for (int i = 0; i < reads.size(); i++)
+        if (!reads[i].emitted || (i > 0 && reads[i].t_status <= reads[i - 1].t_status))
+          scoreboard.error($sformatf("%s: no status word in lane order", reads[i].label));
+
+      reads.delete();
+      engine_users = '{160, 161};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 0);
+        begin
+          cycles(40);
+          reads.push_back(read(0, ADDR_K_PHASE, "read of K_PHASE behind beats"));
+          reads.push_back(read(0, ADDR_DROP_FLAGS, "read of DROP_FLAGS behind beats"));
+          void'(write(0, ADDR_DROP_FLAGS, 32'h3, "clear DROP_FLAGS behind beats"));
+          reads.push_back(read(0, ADDR_DROP_FLAGS, "read of DROP_FLAGS after the clear"));
+          reads.push_back(read(0, ADDR_IDENT, "read of IDENT behind beats"));
+          reads.push_back(read(0, ADDR_K_RATE, "read of K_RATE with the queue full"));
+          drain(0);
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      barrier(0);
+      for (int i = 0; i < 4; i++)
+        if (!reads[i].emitted)
+          scoreboard.error($sformatf("%s: no status word", reads[i].label));
+      if (!reads[4].dropped)
+        scoreboard.error($sformatf("%s: not dropped", reads[4].label));
+      expect_flags(0, 32'h0, "after a dropped read");
+      if (reads[1].observed != 32'h3 || reads[2].observed != 32'h0)
+        scoreboard.error($sformatf("DROP_FLAGS reads around a clear: 0x%08x and 0x%08x, expected 0x3 and 0x0",
+                                   reads[1].observed, reads[2].observed));
+      if (reads[1].t_status <= reads[2].t_done)
+        scoreboard.error("bench: the first DROP_FLAGS read left the status queue before the clear");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Step against a read and a clearing write in one cycle
+    // ------------------------------------------------------------------------
+    // Both lanes restart at the same phase of core_clk, the event lane a whole
+    // number of cycles from the access lane, so that the pipelines repeat
+    // their timing and only the cycle of the step moves against the access.
+    // The access is a read or a write, both of two words and ending on the
+    // same lane edge, so that the parser executes them in the same cycle.
+    localparam int DROP_COUNTER_READ  = 0;
+    localparam int DROP_FLAGS_READ    = 1;
+    localparam int DROP_FLAGS_WRITE   = 2;
+    localparam int DROP_FIRST_DELAY   = -4;
+    localparam int DROP_LAST_DELAY    = 10;
+
+    task drop_timing_trial(int event_lane, int kind, int delay, output bit [31:0] value);
+      int          access_lane;
+      frame_record access;
+      access_lane = 1 - event_lane;
+      fork
+        lanes[0].stop_at_level(4, 0);
+        lanes[1].stop_at_level(4, 0);
+      join
+      void'(send(event_lane, drop_frame(COUNTER_LANE_CRC), $sformatf("CRC error on lane %0d at delay %0d", event_lane, delay)));
+      if (kind == DROP_FLAGS_WRITE) begin
+        access = write(access_lane, ADDR_DROP_FLAGS, 1 << event_lane, $sformatf("clear at delay %0d", delay));
+      end else begin
+        lanes[access_lane].idle(2);
+        access = read(access_lane, kind == DROP_FLAGS_READ ? ADDR_DROP_FLAGS : ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * event_lane,
+                      $sformatf("read at delay %0d", delay));
+      end
+      @(negedge vif.core_clk);
+      fork
+        begin
+          repeat (delay < 0 ? -delay : 0)
+            @(negedge vif.core_clk);
+          start_lane(access_lane, 3.333);
+        end
+        begin
+          repeat (delay > 0 ? delay : 0)
+            @(negedge vif.core_clk);
+          start_lane(event_lane, 3.333);
+        end
+      join
+      if (kind == DROP_FLAGS_WRITE) begin
+        barrier(access_lane);
+        read_wait(access_lane, ADDR_DROP_FLAGS, value);
+      end else begin
+        wait_answer(access);
+        value = access.observed;
+      end
+      settle();
+    endtask
+
+    function string step_place(int offset);
+      if (offset == 0)
+        return "in the same cycle";
+      return $sformatf("%0d cycles %s", offset < 0 ? -offset : offset, offset < 0 ? "earlier" : "later");
+    endfunction
+
+    // The counter read that first misses the step reads in its cycle. A flag
+    // read there must miss it too, and a clearing write there must leave the
+    // flag set.
+    task drop_timing(int event_lane);
+      int        access_lane;
+      bit [31:0] count;
+      bit [31:0] value;
+      int        flip;
+      access_lane = 1 - event_lane;
+      lanes[0].configure(20.0, 0.5);
+      lanes[1].configure(20.0, 0.5);
+      settle();
+      read_wait(access_lane, ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * event_lane, count);
+
+      flip = DROP_LAST_DELAY + 1;
+      for (int delay = DROP_FIRST_DELAY; delay <= DROP_LAST_DELAY; delay++) begin
+        bit seen;
+        drop_timing_trial(event_lane, DROP_COUNTER_READ, delay, value);
+        seen = (value == ((count + 1) & 'hFFFF));
+        count = (count + 1) & 'hFFFF;
+        if (!seen && flip > DROP_LAST_DELAY)
+          flip = delay;
+        else if (seen && flip <= DROP_LAST_DELAY)
+          scoreboard.error($sformatf("lane %0d counter read at delay %0d saw a step that the read at delay %0d missed", event_lane, delay, flip));
+      end
+      if (flip == DROP_FIRST_DELAY || flip > DROP_LAST_DELAY) begin
+        scoreboard.error($sformatf("lane %0d: the counter reads did not bracket the step (first miss at delay %0d)", event_lane, flip));
+        return;
+      end
+      $display("drop flags: reads on lane %0d miss the step of lane %0d from delay %0d", access_lane, event_lane, flip);
+
+      for (int delay = flip - 2; delay <= flip + 1; delay++) begin
+        bit [31:0] expected;
+        clear_flags(access_lane);
+        drop_timing_trial(event_lane, DROP_FLAGS_READ, delay, value);
+        expected = 32'(delay < flip) << event_lane;
+        if (value != expected)
+          scoreboard.error($sformatf("DROP_FLAGS read with the step of lane %0d %s: 0x%08x, expected 0x%08x",
+                                     event_lane, step_place(delay - flip), value, expected));
+        clear_flags(access_lane);
+        drop_timing_trial(event_lane, DROP_FLAGS_WRITE, delay, value);
+        expected = 32'(delay >= flip) << event_lane;
+        if (value != expected)
+          scoreboard.error($sformatf("DROP_FLAGS clear with the step of lane %0d %s: 0x%08x, expected 0x%08x",
+                                     event_lane, step_place(delay - flip), value, expected));
+      end
+      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    // The pin is low for exactly the minimum length, from a falling edge or
+    // from just behind a rising edge. The first frame on each lane follows
+    // at the lanes' ready time.
+    task drop_core_reset(bit behind_rising);
+      set_both_flags();
+      if (behind_rising) begin
+        @(posedge vif.core_clk);
+        #(0.5);
+      end else begin
+        @(negedge vif.core_clk);
+      end
+      set_core_reset_pin(0);
+      scoreboard.core_reset_assert();
+      repeat (4)
+        if (behind_rising)
+          @(posedge vif.core_clk);
+        else
+          @(negedge vif.core_clk);
+      if (behind_rising)
+        #(0.5);
+      set_core_reset_pin(1);
+      scoreboard.core_reset_release(scoreboard.edge_index);
+      now_unwrapped = 0;
+      fork
+        first_request($urandom_range(255, 0));
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+      begin
+        frame_record first;
+        first = read(0, ADDR_DROP_FLAGS, "first read after a core reset of four cycles");
+        void'(send(1, drop_frame(COUNTER_LANE_TYPE), "type error first after a core reset"));
+        wait_answer(first);
+      end
+      settle();
+      expect_flags(0, 32'h2, "after a type error behind a core reset");
+    endtask
+
+    task drop_lane_reset(int lane);
+      set_both_flags();
+      lane_reset(lane);
+      wait_lane_ready(lane);
+      expect_flags(lane, 32'h3, $sformatf("first read after a reset of lane %0d", lane));
+      void'(write(lane, ADDR_DROP_FLAGS, 1 << lane, $sformatf("clear behind a reset of lane %0d", lane)));
+      expect_flags(lane, 2 >> lane, $sformatf("after a clear behind a reset of lane %0d", lane));
+      lane_reset(lane);
+      wait_lane_ready(lane);
+      expect_flags(lane, 2 >> lane, $sformatf("first read after a reset of lane %0d with its flag clear", lane));
+    endtask
+
+    task drop_lane_resets_together();
+      set_both_flags();
+      fork
+        lane_reset(0);
+        lane_reset(1);
+      join
+      fork
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+      expect_flags(1, 32'h3, "first read after both lane resets");
+    endtask
+
+    // Lane 0 carries every access of DROP_FLAGS, so that no write and read
+    // of it on different lanes can reach the parser in either order.
+    task drop_lane_traffic(int lane, int count, int users[$]);
+      int kinds[3] = '{COUNTER_LANE_CRC, COUNTER_LANE_LENGTH, COUNTER_LANE_TYPE};
+      for (int n = 0; n < count; n++) begin
+        int user;
+        int kind;
+        wait_low_queue(lane, 12);
+        case ($urandom_range(lane == 0 ? 4 : 2, 0))
+          0: begin
+            kind = kinds[$urandom_range(2, 0)];
+            void'(send(lane, drop_frame(kind), $sformatf("%s on lane %0d in traffic", drop_name(kind), lane)));
+          end
+          1: begin
+            user = users[$urandom_range(users.size() - 1, 0)];
+            void'(report(lane, user, now_unwrapped, fresh_beam(user)));
+          end
+          2: void'(read(lane, lane == 0 ? ADDR_DROP_FLAGS : ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * $urandom_range(1, 0)));
+          3: void'(write(lane, ADDR_DROP_FLAGS, $urandom_range(3, 0)));
+          default: void'(read(lane, ADDR_DROP_FLAGS));
+        endcase
+      end
+      drain(lane);
+    endtask
+
+    task drop_reset_in_traffic(int which);
+      int users_0[$];
+      int users_1[$];
+      pick_users(users_0, 8, 0, no_users);
+      pick_users(users_1, 8, 1, no_users);
+      set_independent(1);
+      engine_users = {users_0, users_1};
+      traffic_running = 1;
+      fork
+        engine_traffic(12, 3, 0);
+        begin
+          fork
+            drop_lane_traffic(0, 30, users_0);
+            drop_lane_traffic(1, 30, users_1);
+            begin
+              #(1500.0 + real'($urandom_range(2000, 0)));
+              case (which)
+                0: core_reset_in_traffic(4);
+                1: lane_reset_in_traffic(0);
+                default: lane_reset_in_traffic(1);
+              endcase
+            end
+          join
+          traffic_running = 0;
+        end
+      join
+      set_independent(0);
+      settle();
+      void'(read(0, ADDR_DROP_FLAGS, "read after traffic"));
+      set_both_flags();
+      clear_flags(0);
+      expect_flags(1, 32'h0, "clear after traffic");
+    endtask
+
+    task test_drop_flags();
+      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      power_up(1);
+      $display("drop flags: first reads after the resets from an unknown start state");
+      fork
+        expect_flags(0, 32'h0, "first read after power-up");
+        expect_register(1, ADDR_IDENT, IDENT_VALUE, "identifier");
+      join
+      set_now(400);
+      $display("drop flags: every drop counter of each lane");
+      drop_flag_events();
+      $display("drop flags: frames abandoned by lane resets");
+      drop_flag_abandon();
+      $display("drop flags: clearing writes");
+      drop_flag_clears();
+      $display("drop flags: order in the status queue");
+      drop_flag_order();
+      $display("drop flags: a step against a read and a clearing write");
+      drop_timing(0);
+      drop_timing(1);
+      $display("drop flags: resets");
+      drop_core_reset(0);
+      drop_core_reset(1);
+      drop_lane_reset(0);
+      drop_lane_reset(1);
+      drop_lane_resets_together();
+      $display("drop flags: each reset in traffic");
+      set_now(500);
+      drop_reset_in_traffic(0);
+      drop_reset_in_traffic(1);
+      drop_reset_in_traffic(2);
       settle();
       read_all_counters(0);
     endtask
