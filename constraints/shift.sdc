@@ -15,9 +15,9 @@ set core_period 40.0
 # core_rst_n clears every flop directly
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en high, so every scan flop takes its scan input and every clock
-# gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the shift cycles, the capture cycles and
+# the switch between them are all timed. It is an ordinary input within
+# the shift port budget below.
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -20,7 +20,7 @@ SRAM_GDS         := $(KIT)/sky130_sram_macros/gds/$(MACRO).gds
 LAYER_TECH       := $(PLATFORM_DIR)/sky130hd.lyt
 LAYER_PROPERTIES := $(PLATFORM_DIR)/sky130hd.lyp
 
-CTS_INPUTS   := flow/corners.tcl flow/backend.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+CTS_INPUTS   := flow/corners.tcl flow/backend.tcl flow/scan_enable.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
   flow/settings/scan.tcl flow/settings/cts.tcl $(SDC_FILE) $(SCAN_SDC_FILE) $(SHIFT_SDC_FILE) $(SRAM_LEF) $(LIB_SRAM) \
   $(OUTLINE_TCL)
 ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl

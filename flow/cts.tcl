@@ -465,7 +465,10 @@ estimate_parasitics -placement
 read_mode func
 read_mode shift
 
+source $::env(FLOW_DIR)/scan_enable.tcl
+
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
+size_scan_enable_delays
 
 # Only the failing paths are changed. A repair that sizes the whole design
 # together added 14,000 buffers here for five failing endpoints.

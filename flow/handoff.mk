@@ -26,13 +26,11 @@ RC_RULES.tt_025C_1v80 = $(RC_RULES).nom.calibre
 # model cannot carry either exception, so their checks are left out.
 UNTIMED_INPUTS := core_rst_n rx_rst?_n scan_in*
 
-# The shift constraints hold scan_en high, which leaves the switch between
-# shift and capture untimed. The shift views lift that case analysis, so
-# that they carry scan_en's setup and hold. scan_en reaches only the scan
-# enables of the flip-flops and the test enables of the clock gates, which
-# start no arc, so nothing else changes. test_mode keeps its case analysis,
-# because it selects the clocks and resets.
-SHIFT_MODEL_EDITS := -e '/^ *set_driving_cell /d' -e '/^ *set_case_analysis .*scan_en/d'
+# The shift views are written from the shift constraints, which leave
+# scan_en free, so they carry its setup and hold at both edges of core_clk.
+# test_mode keeps its case analysis, because it selects the clocks and
+# resets.
+SHIFT_MODEL_EDITS := -e '/^ *set_driving_cell /d'
 
 # Input transition of every port in the shift port sessions, in ns
 SHIFT_PORT_SLEW := 0.1

@@ -76,6 +76,30 @@ set gate_cluster_size   34
 set gate_cluster_span   400
 
 # ----------------------------------------------------------------------------
+# Scan enable network
+# ----------------------------------------------------------------------------
+
+# The falling-edge run is cut into stages of at most 650 um of buf_16, each
+# about 0.3 ns at ss, against a budget of about 2.2 ns from the pin. Stages
+# of 400 um took 1.5 ns over the 1,270 um run, where the cells' own delay
+# outweighs the wire's.
+set scan_enable_run_cell      sky130_fd_sc_hd__buf_16
+set scan_enable_root_cell     sky130_fd_sc_hd__buf_16
+set scan_enable_stage_length  650.0
+set scan_enable_pin_offset    10.0
+
+# The lane capture flops of the rising edge are clocked by the one-level
+# lane branch, early, so they need no delay.
+set scan_enable_early_pattern {u_lane*.capture.rise_capture*}
+set scan_enable_delay_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__dlygate4sd3_1
+}
+set scan_enable_delay_limit   4
+set scan_enable_hold_margin   0.15
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 

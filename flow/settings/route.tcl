@@ -30,7 +30,7 @@ set route_slew_margin   20
 # Test pins held by case analysis in each mode, as the constraints set them
 set test_constants {
   func  {scan_en 0 test_mode 0}
-  shift {scan_en 1 test_mode 1}
+  shift {test_mode 1}
 }
 
 # ----------------------------------------------------------------------------
