@@ -77,6 +77,26 @@ foreach left $strip {
   }
 }
 
+# Every wire between the east half and the north arm passes the strip
+# between the upper bank row and the notch, at the inside corner. Logic
+# placed there took the room of those wires, and a placement with 25% more
+# nets across the corner overflowed 455 edges in global routing. The strip
+# is kept free from short of the corner to the east side of the channel
+# beyond it.
+lassign $notch_box notch_x notch_y
+set row_top  0.0
+set strip_x1 [lindex $notch_box 2]
+foreach place $macro_places {
+  lassign $place bank x y orient
+  if {$y + $macro_height < $notch_y} {
+    set row_top [expr {max($row_top, $y + $macro_height)}]
+    if {$x > $notch_x} {
+      set strip_x1 [expr {min($strip_x1, $x)}]
+    }
+  }
+}
+create_blockage -soft -region [list [expr {$notch_x - $corner_strip_reach}] $row_top $strip_x1 $notch_y]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -36,6 +36,9 @@ set tracker_notch_gap   60.0
 set tracker_strip_gap   60.0
 set macro_grid          0.005
 
+# Reach of the corner strip's keep-out west of the inside corner, in um
+set corner_strip_reach  100.0
+
 # Rows of SRAMs routed cleanly with the top edge about 0.8 um above a
 # multiple of 6.9 um, so each macro is moved to the nearest such height.
 set sram_top_pitch      6.9
