@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # spares.tcl
-# Spare gates and flops for metal-only changes
+# Spare gates, flops and relay buffers for metal-only changes
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -22,15 +22,30 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+
+# The column channels are the soft blockages as tall as a bank row.
+set bank_spans {}
+foreach bank $vector_banks {
+  set box [[$block findInst $bank.u_macro] getBBox]
+  lappend bank_spans [list [$box yMin] [$box yMax]]
+}
+set column_channels {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage isSoft] && [list [$box yMin] [$box yMax]] in $bank_spans} {
+    lappend column_channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc in_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
 proc in_keepout {x y keepouts} {
   foreach box $keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    if {[in_box $x $y $box]} {
       return 1
     }
   }
@@ -51,7 +66,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set unit {}
   set length 0
-  foreach {candidate prefix} $spare_units {
+  foreach {candidate prefix mix} $spare_units {
     if {[string first $prefix $name] == 0 && [string length $prefix] > $length} {
       set unit $candidate
       set length [string length $prefix]
@@ -64,7 +79,7 @@ foreach inst [$block getInsts] {
 
 set clusters {}
 set spacing [expr {round($spare_cluster_spacing * $dbu)}]
-foreach {unit prefix} $spare_units {
+foreach {unit prefix mix} $spare_units {
   if {![dict exists $members $unit]} {
     fail "no cells of $prefix for the $unit spares"
   }
@@ -85,7 +100,7 @@ foreach {unit prefix} $spare_units {
       continue
     }
     set crowded 0
-    foreach {other centre mix} $clusters {
+    foreach {other centre other_mix place} $clusters {
       lassign $centre other_x other_y
       incr crowded [expr {abs($x - $other_x) + abs($y - $other_y) < $spacing}]
     }
@@ -100,7 +115,7 @@ foreach {unit prefix} $spare_units {
   if {$best eq {}} {
     fail "no cell of $prefix lies clear of the keep-outs and the other clusters"
   }
-  lappend clusters $unit [lrange $best 1 2] $spare_unit_mix
+  lappend clusters $unit [lrange $best 1 2] [set spare_${mix}_mix] rows
 }
 
 # Read channel clusters: the middle of each bank column, halfway between
@@ -108,8 +123,10 @@ foreach {unit prefix} $spare_units {
 set channel_bottom {}
 set channel_top {}
 set columns {}
+set bank_columns {}
 foreach bank $vector_banks {
   set box [[$block findInst $bank.u_macro] getBBox]
+  lappend bank_columns [list [$box xMin] [$box xMax]]
   if {[[$block findInst $bank.u_macro] getOrient] eq "R0"} {
     set channel_bottom [expr {$channel_bottom eq {} ? [$box yMax] : max($channel_bottom, [$box yMax])}]
     lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -120,8 +137,150 @@ foreach bank $vector_banks {
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 set column 0
 foreach x [lsort -integer $columns] {
-  lappend clusters channel$column [list $x $channel_y] $spare_channel_mix
+  lappend clusters channel$column [list $x $channel_y] $spare_channel_mix rows
   incr column
+}
+
+# ----------------------------------------------------------------------------
+# Relays between clusters
+# ----------------------------------------------------------------------------
+
+proc path_length {path} {
+  set length 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc path_point {path distance} {
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$step > 0 && $distance <= $step} {
+      set share [expr {double($distance) / $step}]
+      return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  lrange $path end-1 end
+}
+
+# Sites cross the bank rows only in the column channels, and wires pass
+# there or round the strip's ends. The channel of the core clock trunk is
+# left to the trunk.
+set bank_columns [lsort -unique -integer -index 0 $bank_columns]
+set core [$block getCoreArea]
+set crossings [list [expr {([$core xMin] + [lindex $bank_columns 0 0]) / 2}]]
+foreach left [lrange $bank_columns 0 end-1] right [lrange $bank_columns 1 end] {
+  lappend crossings [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+lappend crossings [expr {([lindex $bank_columns end 1] + [$core xMax]) / 2}]
+lassign [box_centre [$block findBTerm $spare_trunk_port]] port_x
+set trunk_x [lindex $crossings 0]
+foreach x $crossings {
+  if {abs($x - $port_x) < abs($trunk_x - $port_x)} {
+    set trunk_x $x
+  }
+}
+set clearance [expr {round($spare_trunk_clearance * $dbu)}]
+
+# Clusters in the read channel are linked in a line from west to east, and
+# every other cluster to the read channel by its shortest path.
+set inside {}
+set outside {}
+foreach {cluster centre mix place} $clusters {
+  lassign $centre x y
+  if {$y > $channel_bottom && $y < $channel_top} {
+    lappend inside [list $cluster $x $y]
+  } else {
+    lappend outside [list $cluster $x $y]
+  }
+}
+set inside [lsort -integer -index 1 $inside]
+set links {}
+foreach from [lrange $inside 0 end-1] to [lrange $inside 1 end] {
+  lassign $from from_name from_x from_y
+  lassign $to to_name to_x to_y
+  lappend links $from_name $to_name [list $from_x $from_y $to_x $from_y $to_x $to_y]
+}
+foreach to $outside {
+  lassign $to to_name to_x to_y
+  set best {}
+  foreach from $inside {
+    lassign $from from_name from_x from_y
+    foreach x $crossings {
+      if {$x == $trunk_x} {
+        continue
+      }
+      set path [list $from_x $from_y $x $from_y $x $to_y $to_x $to_y]
+      if {$best eq {} || [path_length $path] < [path_length [lindex $best 1]]} {
+        set best [list $from_name $path]
+      }
+    }
+  }
+  lappend links [lindex $best 0] $to_name [lindex $best 1]
+}
+
+# A relay in a column channel stands against the channel's west edge, so
+# that the clock runs up the middle keep their room. Elsewhere it keeps
+# clear of the trunk's channel. Each hop adds the relays' offsets from the
+# path to its length along it.
+set pair_width [expr {[[$db findMaster [lindex $spare_hop_mix 0]] getWidth] \
+  + [[$db findMaster $spare_tie] getWidth] + 2 * round($site_width * $dbu)}]
+set limit [expr {round($spare_hop_reach / $spare_hop_detour * $dbu)}]
+set hops {}
+set relay 0
+foreach {from to path} $links {
+  set length [path_length $path]
+  set count [expr {int(ceil(double($length) / $limit)) - 1}]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set stations [list [list $from [lrange $path 0 1] 0 0 rows]]
+    for {set i 1} {$i <= $count} {incr i} {
+      set along [expr {$length * $i / ($count + 1)}]
+      lassign [path_point $path $along] x y
+      set place rows
+      set at_x $x
+      foreach box $column_channels {
+        if {[in_box $x $y $box]} {
+          set place channel
+          set at_x [expr {[lindex $box 0] + $halo + $pair_width / 2}]
+        }
+      }
+      if {$place eq "rows"} {
+        if {abs($x - $trunk_x) < $clearance} {
+          set at_x [expr {$x < $trunk_x ? $trunk_x - $clearance : $trunk_x + $clearance}]
+        }
+        if {[in_keepout $at_x $y $keepouts]} {
+          fail "relay $i between $from and $to falls in a keep-out"
+        }
+      }
+      lappend stations [list {} [list $at_x $y] $along [expr {abs($at_x - $x)}] $place]
+    }
+    lappend stations [list $to [lrange $path end-1 end] $length 0 rows]
+    set longest 0
+    foreach near [lrange $stations 0 end-1] far [lrange $stations 1 end] {
+      set hop [expr {[lindex $far 2] - [lindex $near 2] + [lindex $near 3] + [lindex $far 3]}]
+      set longest [expr {max($longest, $hop)}]
+    }
+    if {$longest <= $limit} {
+      break
+    }
+    incr count
+  }
+  if {$longest > $limit} {
+    fail "no relays keep the hops between $from and $to within [expr {$limit / $dbu}] um"
+  }
+
+  for {set i 1} {$i <= $count} {incr i} {
+    set station [lindex $stations $i]
+    lset stations $i 0 relay$relay
+    lappend clusters relay$relay [lindex $station 1] $spare_hop_mix [lindex $station 4]
+    incr relay
+  }
+  foreach near [lrange $stations 0 end-1] far [lrange $stations 1 end] {
+    lappend hops [lindex $near 0] [lindex $far 0] \
+      [expr {[lindex $far 2] - [lindex $near 2] + [lindex $near 3] + [lindex $far 3]}]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -136,10 +295,45 @@ set site       [expr {round($site_width * $dbu)}]
 set row_step   [expr {round($row_height * $dbu)}]
 set row_span   [expr {round($spare_row_width * $dbu)}]
 
+# Fixed cells in the column channels, the taps among them
+set channel_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach channel $column_channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 - $halo && [$box yMin] < $y1 + $halo} {
+        lappend channel_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# The origin of a flipped cell is not its lower left corner.
+proc place_in_row {inst orient} {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  $inst setOrient $orient
+  set box [$inst getBBox]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setLocation [expr {$origin_x + $x - [$box xMin]}] [expr {$origin_y + $y - [$box yMin]}]
+}
+
+proc span_free {x0 x1 y0 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set report [open $stage_dir/spare_clusters.rpt w]
-puts $report [format "%-10s %9s %9s %6s %9s" cluster x_um y_um cells area_um2]
+puts $report [format "%-10s %9s %9s %6s %9s  %s" cluster x_um y_um cells area_um2 place]
 set spares {}
-foreach {cluster centre mix} $clusters {
+foreach {cluster centre mix place} $clusters {
   set cells {}
   foreach {master_name count} $mix {
     set master [$db findMaster $master_name]
@@ -147,37 +341,84 @@ foreach {cluster centre mix} $clusters {
       fail "spare master $master_name not found"
     }
     regsub {^sky130_fd_sc_hd__} $master_name {} kind
-    regsub {_[0-9]+$} $kind {} kind
+    regexp {^(.*)_([0-9]+)$} $kind all kind drive
+    if {$kind eq "buf"} {
+      append kind $drive
+    }
     for {set i 0} {$i < $count} {incr i} {
       lappend cells $master ${spare_prefix}${cluster}_${kind}_$i
     }
   }
+  lassign $centre centre_x centre_y
 
   # Gate and tie pairs go in rows of about the given width around the
-  # centre, with a site free on each side of the tie for its padding.
-  set pair_widths {}
-  set rows 1
-  set row_used 0
-  foreach {master name} $cells {
-    set width [expr {[$master getWidth] + [$tie_master getWidth] + 2 * $site}]
-    if {$row_used > 0 && $row_used + $width > $row_span} {
-      incr rows
-      set row_used 0
+  # centre, with a site free on each side of the tie for its padding. In a
+  # column channel, where the legalizer may not go, each pair takes the
+  # westmost free sites of a row of its own and is fixed at once.
+  set slots {}
+  if {$place eq "channel"} {
+    foreach channel $column_channels {
+      if {[in_box $centre_x $centre_y $channel]} {
+        lassign $channel x0 y0 x1 y1
+      }
     }
-    incr row_used $width
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 - $halo && [$box yMax] <= $y1 + $halo} {
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set nearest 0
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      if {abs([lindex $rows $index 0] - $centre_y) < abs([lindex $rows $nearest 0] - $centre_y)} {
+        set nearest $index
+      }
+    }
+    set pairs [expr {[llength $cells] / 2}]
+    set index [expr {max(0, min($nearest - $pairs / 2, [llength $rows] - $pairs))}]
+    foreach {master name} $cells {
+      lassign [lindex $rows $index] y row_x0 row_x1 orient
+      set width [expr {[$master getWidth] + [$tie_master getWidth] + 2 * $site}]
+      set x $row_x0
+      while {![span_free $x [expr {$x + $width}] $y [expr {$y + $row_step}] $channel_cells]} {
+        incr x $site
+        if {$x + $width > ($row_x0 + $row_x1) / 2} {
+          fail "no free sites for $name in the west half of the column channel"
+        }
+      }
+      lappend slots $x $y $orient
+      incr index
+    }
+  } else {
+    set rows 1
+    set row_used 0
+    foreach {master name} $cells {
+      set width [expr {[$master getWidth] + [$tie_master getWidth] + 2 * $site}]
+      if {$row_used > 0 && $row_used + $width > $row_span} {
+        incr rows
+        set row_used 0
+      }
+      incr row_used $width
+    }
+    set left [expr {$centre_x - $row_span / 2}]
+    set x $left
+    set y [expr {$centre_y - $rows * $row_step / 2}]
+    foreach {master name} $cells {
+      set width [expr {[$master getWidth] + [$tie_master getWidth] + 2 * $site}]
+      if {$x > $left && $x + $width > $left + $row_span} {
+        set x $left
+        incr y $row_step
+      }
+      lappend slots $x $y {}
+      incr x $width
+    }
   }
-  lassign $centre centre_x centre_y
-  set left [expr {$centre_x - $row_span / 2}]
-  set x $left
-  set y [expr {$centre_y - $rows * $row_step / 2}]
+
   set area 0.0
   set count 0
-  foreach {master name} $cells {
-    set width [expr {[$master getWidth] + [$tie_master getWidth] + 2 * $site}]
-    if {$x > $left && $x + $width > $left + $row_span} {
-      set x $left
-      incr y $row_step
-    }
+  foreach {master name} $cells {x y orient} $slots {
     set gate [odb::dbInst_create $block $master $name]
     set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
     set low  [odb::dbNet_create $block ${name}_low]
@@ -190,7 +431,14 @@ foreach {cluster centre mix} $clusters {
     $gate setLocation $x $y
     $tie setLocation [expr {$x + [$master getWidth] + $site}] $y
     foreach inst [list $gate $tie] {
-      $inst setPlacementStatus PLACED
+      if {$orient ne {}} {
+        place_in_row $inst $orient
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        lappend channel_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        $inst setPlacementStatus PLACED
+      }
       lappend spares $inst
       set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
       incr count
@@ -203,11 +451,17 @@ foreach {cluster centre mix} $clusters {
     if {[$master findMTerm SCD] eq "NULL"} {
       $gate setDoNotTouch 1
     }
-    incr x $width
   }
-  puts $report [format "%-10s %9.1f %9.1f %6d %9.1f" $cluster [expr {$centre_x / double($dbu)}] \
-    [expr {$centre_y / double($dbu)}] $count $area]
+  puts $report [format "%-10s %9.1f %9.1f %6d %9.1f  %s" $cluster [expr {$centre_x / double($dbu)}] \
+    [expr {$centre_y / double($dbu)}] $count $area $place]
+}
+
+puts $report ""
+puts $report [format "%-10s %-10s %9s %9s" from to hop_um limit_um]
+foreach {near far length} $hops {
+  puts $report [format "%-10s %-10s %9.1f %9.1f" $near $far [expr {$length / double($dbu)}] [expr {$limit / double($dbu)}]]
 }
 close $report
 global_connect
-puts "spares: [llength $spares] cells in [expr {[llength $clusters] / 3}] clusters"
+puts "spares: [llength $spares] cells in [expr {[llength $clusters] / 4}] clusters and relays,\
+  [expr {[llength $hops] / 3}] hops within [format %.0f [expr {$limit / double($dbu)}]] um"

@@ -90,7 +90,12 @@ def check_keepouts(design, outline, settings, sizes, lef_pins, report):
 
     # A soft blockage keeps only the placer out. The ECO puts buffers for
     # the SRAM pins into the channels, and fill and the router's diodes go
-    # there as well, so only other cells count in one.
+    # there as well, so only other cells count in one. Spare buffers relay
+    # across the bank rows in the channels, each beside its own tie cell.
+    def spare_relay_tie(name):
+        gate = design['components'].get(name[:-len('_tie')]) if name.endswith('_tie') else None
+        return name.startswith(SPARE_PREFIX) and gate is not None and REPEATERS.search(gate['master']) is not None
+
     faults = []
     for name, component in design['components'].items():
         cell_class = sizes[component['master']][2]
@@ -101,7 +106,7 @@ def check_keepouts(design, outline, settings, sizes, lef_pins, report):
             if 'blockage' in label and cell_class == 'WELLTAP':
                 continue
             if label == 'soft blockage' and (is_filler(component['master'], cell_class) or cell_class == 'ANTENNACELL'
-                                             or REPEATERS.search(component['master'])):
+                                             or REPEATERS.search(component['master']) or spare_relay_tie(name)):
                 continue
             if overlaps(box, area):
                 faults.append(f'{name} in {label}')
@@ -397,6 +402,8 @@ def main():
                         help='turn one macro before the checks, to see them fail')
     parser.add_argument('--disconnect', nargs=2, metavar=('INSTANCE', 'PIN'),
                         help='take one pin off its net before the checks, to see them fail')
+    parser.add_argument('--move', nargs=3, metavar=('INSTANCE', 'X', 'Y'),
+                        help='move one cell to a point in um before the checks, to see them fail')
     parser.add_argument('--off-chain', nargs='*', default=[], metavar='INSTANCE',
                         help='flip-flops that a later change added without scan')
     args = parser.parse_args()
@@ -413,6 +420,11 @@ def main():
         bank, orient = args.turn_macro
         macro = next(n for n in design['components'] if n.startswith(bank + '.') and sizes[design['components'][n]['master']][2] == 'BLOCK')
         design['components'][macro]['orient'] = {'R90': 'W', 'R180': 'S', 'R270': 'E', 'MY': 'FN'}.get(orient, orient)
+    if args.move:
+        name, x, y = args.move
+        if name not in design['components']:
+            sys.exit(f'check_floorplan: no cell {name} to move')
+        design['components'][name].update(x=float(x), y=float(y))
     if args.disconnect:
         member = tuple(args.disconnect)
         if member not in design['connections']:

@@ -23,11 +23,25 @@ set spare_tie             sky130_fd_sc_hd__conb_1
 set spare_row_width       24.0
 set spare_cluster_spacing 150.0
 
-# A cell belongs to the unit of the longest prefix that its name starts with.
+# A cell belongs to the unit of the longest prefix that its name starts
+# with. The last word names the unit's mix below.
 set spare_units {
-  registers u_registers.
-  status    u_registers.queue.
-  parser    u_parser.
+  registers u_registers.       register
+  status    u_registers.queue. unit
+  parser    u_parser.          unit
+}
+
+# The registers cluster carries a change of the size of release 1.2's
+# DROP_FLAGS, 25 gates and two flops, on spares alone.
+set spare_register_mix {
+  sky130_fd_sc_hd__sdfxtp_1 3
+  sky130_fd_sc_hd__mux2_1   7
+  sky130_fd_sc_hd__nand2_1  6
+  sky130_fd_sc_hd__nor2_1   8
+  sky130_fd_sc_hd__xor2_1   1
+  sky130_fd_sc_hd__inv_2    4
+  sky130_fd_sc_hd__buf_2    2
+  sky130_fd_sc_hd__buf_8    2
 }
 
 set spare_unit_mix {
@@ -38,6 +52,7 @@ set spare_unit_mix {
   sky130_fd_sc_hd__xor2_1   1
   sky130_fd_sc_hd__inv_2    2
   sky130_fd_sc_hd__buf_2    1
+  sky130_fd_sc_hd__buf_8    2
 }
 
 # One smaller cluster stands in the read channel at each bank column.
@@ -49,4 +64,22 @@ set spare_channel_mix {
   sky130_fd_sc_hd__xor2_1   1
   sky130_fd_sc_hd__inv_2    1
   sky130_fd_sc_hd__buf_2    1
+  sky130_fd_sc_hd__buf_8    2
 }
+
+# ----------------------------------------------------------------------------
+# Relays between spare clusters
+# ----------------------------------------------------------------------------
+
+# At ss a buf_8 with 0.42 ns at its input drives 665 um of met3 and met4
+# wire (0.24 fF and 0.29 ohm per um) into the next buf_8 within 0.42 ns.
+# Hops are planned on their Manhattan length times 1.2 for the router's
+# detours, which leaves 554 um between relays.
+set spare_hop_mix         {sky130_fd_sc_hd__buf_8 2}
+set spare_hop_reach       665.0
+set spare_hop_detour      1.2
+
+# Relays keep this far from the channel of the core clock trunk, whose hub
+# and branch drivers stand in the read channel at its foot.
+set spare_trunk_port      core_clk
+set spare_trunk_clearance 60.0
