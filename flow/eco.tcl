@@ -53,11 +53,51 @@ proc misses {scenes constants setup_margin} {
   if {$limits > 0} {
     lappend found "$limits slew or load"
   }
+  set leaves [dict size [slow_clock_leaves]]
+  if {$leaves > 0} {
+    lappend found "$leaves slow clock leaves"
+  }
   set antennas [check_antennas]
   if {$antennas > 0} {
     lappend found "$antennas antennas"
   }
   return $found
+}
+
+# Leaf nets of a buffer whose slowest clock pin lies over the leaf limit at
+# ss. Sign-off holds clock pins to 150 ps at tt, which a leaf of 25 flops
+# broke at 0.231 ns at ss, far under the clock path limit.
+proc slow_clock_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_instance $net]
+    if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] findITerm X] ne "NULL"} {
+        set leaf 0
+        break
+      }
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$leaf && $worst > $::eco_leaf_slew} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return $leaves
 }
 
 # Clock nets whose driver breaks the slew limit get a second driver of the
@@ -75,6 +115,7 @@ proc split_slow_clock_nets {} {
       dict set nets [[$iterm getNet] getName] [$iterm getNet]
     }
   }
+  set nets [dict merge $nets [slow_clock_leaves]]
   set count 0
   dict for {name net} $nets {
     set driver [driver_instance $net]

@@ -58,11 +58,14 @@ set filler_cells        {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_
 # 0.56 ns). A clock gate cannot be split, so the leaf buffers behind one
 # whose net is too slow are swapped for the cell given, whose input loads
 # the gate less. A buf_16 becomes a clkbuf_16 of the same drive, since as a
-# buf_8 it left 14 flops 3.5 ps over the typical clock slew limit. The
+# buf_8 it left 14 flops 3.5 ps over the typical clock slew limit. A leaf
+# net over 0.22 ns at ss is split as well, since one of 25 flops read
+# 150.3 ps at tt, over sign-off's 150 ps, at 0.231 ns at ss. The
 # setup margin covers the 36 ps by which sign-off read the worst routed path
 # slower than the flow.
 set eco_max_slew        0.42
 set eco_clock_slew      0.45
+set eco_leaf_slew       0.22
 set gate_leaf_sizes     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set eco_setup_margin    0.06
 set eco_hold_margin     0.05
