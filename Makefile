@@ -186,11 +186,14 @@ check: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(FLOORPLAN_CHECK) --def $<
 
 # The same check on the placed design with one bank turned by 90 degrees,
-# which it must refuse.
+# and with a spare gate moved into a column channel, where only spare
+# buffers and their ties may stand. It must refuse each.
 check-bad: $(PLACE_DIR)/$(DESIGN_TOP).def
 	mkdir -p $(CHECKS_DIR)/floorplan
 	$(FLOORPLAN_CHECK) --def $< --turn-macro u_bank3 R90 > $(CHECKS_DIR)/floorplan/turned.log; \
 	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/turned.log,macros)
+	$(FLOORPLAN_CHECK) --def $< --move spare_registers_nand2_0 1170 900 > $(CHECKS_DIR)/floorplan/spare_moved.log; \
+	$(call expect_check_failure,$(CHECKS_DIR)/floorplan/spare_moved.log,keep-outs)
 
 # The final layout is given by name, as for the restart run.
 check-final:

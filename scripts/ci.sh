@@ -40,6 +40,7 @@ mkdir -p build/ci
 
 # Function
 step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
+step drop-flags-bad make bench-drop-flags-bad
 
 # Flow through placement and its checks
 step place make place
