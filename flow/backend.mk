@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl
 
 export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
-.PHONY: cts route eco spares-bad gds final quick image
+.PHONY: cts route eco pins spares-bad gds final quick image
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -78,6 +78,37 @@ $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TO
 	cat $(ECO_DIR)/slack.rpt $(ECO_DIR)/clocks.rpt
 	tail -1 $(ECO_DIR)/window.rpt
 
+# ----------------------------------------------------------------------------
+# Pins refused by sign-off's antenna check
+# ----------------------------------------------------------------------------
+
+# Sign-off checks antennas with OpenROAD's own checker, which refused a net
+# into an SRAM pin that the router's check had passed. The ECO's layout is
+# checked that way, each refused pin gets a buffer beside it, and the
+# result must pass the same check.
+PIN_DIR := $(BUILD)/pins
+
+pins: $(PIN_DIR)/$(DESIGN_TOP).def
+
+INPUTS.pins := $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb flow/antenna_check.tcl flow/macro_pin_buffers.tcl \
+  $(ROUTE_INPUTS)
+
+# $(call antenna_check,def,report)
+define antenna_check
+	LAYOUT=$(1) REPORT=$(2) $(OPENROAD) -no_splash -exit flow/antenna_check.tcl > $(basename $(2)).log 2>&1 \
+	  || (tail -20 $(basename $(2)).log; false)
+	grep -E 'ANT-0002\] Found [0-9]+ net violations' $(basename $(2)).log
+	test -f $(2) || touch $(2)
+endef
+
+$(PIN_DIR)/$(DESIGN_TOP).def $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TOP).v &: $(call stamp,pins)
+	rm -rf $(PIN_DIR) && mkdir -p $(PIN_DIR)
+	$(call antenna_check,$(ECO_DIR)/$(DESIGN_TOP).def,$(PIN_DIR)/refused.rpt)
+	STAGE_DIR=$(PIN_DIR) INPUT_DB=$(ECO_DIR)/$(DESIGN_TOP).odb ANTENNA_REPORT=$(PIN_DIR)/refused.rpt \
+	  $(call layout,flow/macro_pin_buffers.tcl,$(PIN_DIR))
+	$(call antenna_check,$(PIN_DIR)/$(DESIGN_TOP).def,$(PIN_DIR)/final.rpt)
+	grep -q 'ANT-0002\] Found 0 net violations' $(PIN_DIR)/final.log || (cat $(PIN_DIR)/final.rpt; false)
+
 # The ECO checks the spares against the placement's record. A copy of the
 # final layout with one spare moved and one resized must fail that check,
 # after the unchanged layout has passed it.
@@ -99,12 +130,12 @@ spares-bad: $(FINAL_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/spares.txt tests/cases/s
 
 gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
-INPUTS.final := $(ECO_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v
+INPUTS.final := $(PIN_DIR)/$(DESIGN_TOP).def $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TOP).v
 
 $(FINAL_DIR)/$(DESIGN_TOP).def: $(call stamp,final)
 	mkdir -p $(FINAL_DIR)
-	cp $(ECO_DIR)/$(DESIGN_TOP).odb $(ECO_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
-	cp $(ECO_DIR)/$(DESIGN_TOP).def $@
+	cp $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
+	cp $(PIN_DIR)/$(DESIGN_TOP).def $@
 
 INPUTS.gds := $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
 
