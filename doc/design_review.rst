@@ -257,10 +257,12 @@ are recorded in runs/r11_release_review.rst.
 5. ECO review
 =============
 
-Release 1.2 adds DROP_FLAGS as an ECO on the release 1.1 layout. The cases
+Release 1.2 added DROP_FLAGS as an ECO on the release 1.1 layout. The cases
 below were worked through the change before its layout, and each names the
 test or run that covers it. The runs are recorded in
-runs/d01_drop_flags_eco.rst.
+runs/d01_drop_flags_eco.rst. The ECO targets named below belong to release
+1.2 and left make with it, except the bench check, which runs on the RTL
+from release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +278,8 @@ runs/d01_drop_flags_eco.rst.
        clear that wins would hide the drop.
      - serious
      - The step wins, so the flag stays set.
-     - patched bench, drop_flags run; `eco-bench-bad` (same-cycle clear)
+     - drop_flags run of the bench; `bench-drop-flags-bad` (same-cycle
+       clear)
    * - 24
      - The flag flip-flops have no reset pin, so an asynchronous clear is
        not available, and a reset shorter than one core_clk edge would
@@ -325,3 +328,89 @@ runs/d01_drop_flags_eco.rst.
      - minor
      - New nets take the prefix eco_net_.
      - sign-off frozen and structure on the ECO layout
+
+6. Release 1.3 review
+=====================
+
+Release 1.3 is built anew from the tree, with DROP_FLAGS in the RTL and
+scan_en timed in shift mode. The plan for it was reviewed before the
+layout, and the cases below were worked through it. Cases 30 to 34 are
+findings 15 to 19 of the Design Review of the Architecture (review of the
+release 1.3 plan). The last case was found in a placement of this
+release. Each names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The plan gave the scan_en tree about 3 ns to the falling-edge
+       capture flip-flops. In test mode these capture at the falling edge
+       and are clocked early, and the uncertainty, the setup of their scan
+       enable and the derates take more of the half period than the plan
+       allowed. By the review's estimate about 1.2 ns remained for some
+       1,300 um of wire. The timer later gave about 2.2 ns, because the
+       flops are clocked 0.9 ns before the mean rather than 1.5 ns.
+     - serious
+     - Each class of sink is budgeted against its own clock arrival in test
+       mode, and a run of buf_16 goes from the pin straight to the
+       falling-edge flip-flops. Should the run miss, their scan enable takes
+       test_mode (specification, section 7.3).
+     - setup slack in shift mode at ss, on a placed trial (+1.09 ns) and in
+       sign-off of the release run
+   * - 31
+     - The hold rule for the lane registers left out the derates. A lane
+       FIFO row clocked at 3.6 ns against a reference of 3.3 ns needs
+       scan_en about 0.65 ns late with late clocks and early data, plus its
+       hold time and 50 ps, where the plan allowed 0.3 ns.
+     - serious
+     - A delay branch per lane, sized from the timer over the shift scenes
+       at ss and ff with late clocks, early data and the derates, to at
+       least 0.15 ns of hold slack.
+     - sign-off hold slack in shift mode at ss and ff of the release run
+   * - 32
+     - The plan accepted the new spare cells by mapping release 1.2's change
+       onto them in a check-only run. The mapper's slew estimate is low
+       (0.32 ns where sign-off read 0.52 ns), a tap on an existing net gets
+       no slew at all, and with DROP_FLAGS in the RTL its queries find the
+       change already built. Such a mapping cannot show that the spares
+       carry the change.
+     - serious
+     - The spares are sized by cluster capacity and by each cell's reach at
+       0.42 ns of slew, worked out by arithmetic.
+     - spare table and reach arithmetic in the specification, section 6.5;
+       spare rules of the floorplan check
+   * - 33
+     - The registers and parser clusters lie on either side of the north
+       bank row, about 437 um apart with no spare site between them, while
+       a spare buf_2 reaches about 280 um at 0.42 ns.
+     - serious
+     - Spare buffers stand in the column channels where these cross the
+       bank rows, and the floorplan check admits them there.
+     - floorplan check on the final layout and `check-final-bad`
+   * - 34
+     - The plan quoted the scan_en misses of run r10's layout, whose chains
+       began on falling-edge flip-flops, so the figures no longer described
+       the block.
+     - minor
+     - The plan cites the integration notes, section 10, for the figures.
+     - none needed: release 1.3 is rebuilt, and sign-off in shift mode gives
+       its figures
+   * - 35
+     - Every wire between the east half and the north arm passes the strip
+       between the upper bank row and the notch at the inside corner, and
+       logic placed there takes their room. A placement with 25% more nets
+       across the corner (169 against 136) overflowed 455 edges in global
+       routing.
+     - serious
+     - A soft placement blockage keeps the strip free from 100 um west of
+       the corner to the east side of the channel beyond it (x 1,701.36 to
+       1,981.68 um, y 1,153.1 to 1,202.24 um). The same placement then left
+       one overflowed edge.
+     - global routing of the release run; keep-outs of the floorplan check
+       on the final layout

@@ -58,8 +58,8 @@ rx_clk1    west, met3   y 1,282.14, among lane 1     20.0 ns    45 to 55%
 =========  ===========  ===========================  =========  ==========
 
 The lane clocks are forwarded with their data and stop between bursts. In
-shift mode (test_mode and scan_en high) every flip-flop runs on core_clk at
-40 ns, and the lane clock pins are not used.
+shift mode (test_mode high) every flip-flop runs on core_clk at 40 ns, and
+the lane clock pins are not used.
 
 The insertion delays that the top level balances against are carried by the
 timing models as clock tree paths. The clock report of trial f23 (commit
@@ -263,8 +263,9 @@ of scan_en raised by 50 ps.
 10. Scan shift
 ==============
 
-In shift mode test_mode and scan_en are high, and core_clk runs at 40 ns
-(25 MHz). The top level then times the block with the shift models
+In shift mode test_mode is high and core_clk runs at 40 ns (25 MHz).
+scan_en is high in shift cycles and low in capture cycles. The top level
+times the block in this mode with the shift models
 ``csi_aggregator_shift_ss_100C_1v60.lib`` and
 ``csi_aggregator_shift_ff_n40C_1v95.lib`` in place of the functional ones.
 Their cell is ``csi_aggregator`` with the same pins, so either can be
@@ -272,26 +273,40 @@ swapped in. Each is written in a session of its own from the shift
 constraints without the driving cell, on the SPEF of its corner, which the
 functional model of that corner also uses.
 
-The models hold test_mode at 1 by case analysis, as sign-off does. It
-selects core_clk at every clock mux, makes core_rst_n the direct clear of
-every register and turns the lane delay stages away from their pins. The
-test_mode pin therefore carries only its capacitance, and it must stay at 1
-throughout shift. Without the case analysis the timer would take test_mode
-for a data input, with setup and hold against core_clk and an arc to
-scan_out through the gates at the scan_out pins. scan_en is left free,
-unlike in sign-off, so that the models carry the setup and hold of the
-switch between shift and capture. It reaches only scan and test enables, so
-its case analysis changes no other arc.
+Sign-off's shift mode holds test_mode at 1 by case analysis and leaves
+scan_en free, as an ordinary input within the shift budgets below. It
+therefore times the shift cycles, the capture cycles and the switch between
+them, all at 40 ns. The checks include the scan enable pins of the scan
+flip-flops, the test enables of the clock gates and the clock gates'
+functional enables. The shift models are written from the same constraints,
+so they carry scan_en's setup and hold against both edges of core_clk as
+sign-off times them.
 
-On run r10's layout, from which the figures below come, the eight chains
-started at the falling-edge lane capture flip-flops, so scan_in was checked
-against the falling edge of core_clk, half a period after it is launched.
-From commit 165de3a each chain starts on a rising-edge flip-flop, and
-scan_in has the whole period (sign-off setup slack +14.11 ns at ss on trial
-f23). scan_out is launched on the rising edge. The shift
-budgets are 16.0 ns of input and output delay outside the block (40% of the
-period) and -min 0.0 ns, counted from the mean arrival of core_clk at the
-registers, with 0.4 ns of setup and 0.05 ns of hold uncertainty.
+test_mode selects core_clk at every clock mux, makes core_rst_n the direct
+clear of every register and turns the lane delay stages away from their
+pins. The test_mode pin therefore carries only its capacitance, and it must
+stay at 1 throughout shift and capture. Without the case analysis the timer
+would take test_mode for a data input, with setup and hold against core_clk
+and an arc to scan_out through the gates at the scan_out pins.
+
+The shift budgets are 16.0 ns of input and output delay outside the block
+(40% of the period) and -min 0.0 ns for every port but core_clk, counted
+from the mean arrival of core_clk at the registers, with 0.4 ns of setup
+and 0.05 ns of hold uncertainty. Each chain starts on a rising-edge
+flip-flop, so scan_in has the whole period, and scan_out is launched on the
+rising edge. scan_en reaches the falling-edge lane capture flip-flops, which
+capture half a period after it is launched, through a buffer run of its
+own, and the late-clocked lane registers through delay cells sized for hold
+(specification, section 7.3).
+
+Sign-off times scan_in, scan_out and scan_en in shift mode at every
+corner, and all three meet their budgets. The top level need not stop
+core_clk to change scan_en. It must deliver scan_en within the budget, like
+any other input of the shift mode. Release 1.2's layout, timed with the
+same constraints, read -2.374 ns of setup slack at ss_100C_1v60 at the
+falling-edge capture flip-flops. On release 1.3 sign-off reads +0.390 ns
+there, the worst setup slack of the shift mode, and the enable pins pass
+hold with +1.207 ns at ss_100C_1v60 and +0.433 ns at ff_n40C_1v95.
 
 The input checks that the models carry are given below, as the largest
 over the bits and both data transitions. The figures count from the
@@ -303,12 +318,12 @@ shift budgets above and the same transitions.
 Check          Edge       Figure at     Figure at     Slack at      Slack at
                           ss_100C_1v60  ff_n40C_1v95  ss_100C_1v60  ff_n40C_1v95
 =============  =========  ============  ============  ============  ============
-scan_in setup  falling    -0.397 ns     -0.173 ns     0.985 ns      2.569 ns
-scan_in hold   falling    1.381 ns      0.517 ns      21.293 ns     20.521 ns
-scan_en setup  rising     5.581 ns      1.901 ns      15.008 ns     20.496 ns
-scan_en setup  falling    1.879 ns      0.638 ns      -1.291 ns     1.758 ns
-scan_en hold   rising     3.191 ns      1.175 ns      -0.516 ns     -0.137 ns
-scan_en hold   falling    -0.253 ns     -0.092 ns     22.926 ns     21.130 ns
+scan_in setup  rising     0.043 ns      not run       20.362 ns     not run
+scan_in hold   rising     1.077 ns      not run       1.764 ns      not run
+scan_en setup  rising     3.524 ns      not run       16.881 ns     not run
+scan_en setup  falling    -0.295 ns     not run       0.700 ns      not run
+scan_en hold   rising     1.851 ns      not run       0.990 ns      not run
+scan_en hold   falling    0.813 ns      not run       22.028 ns     not run
 =============  =========  ============  ============  ============  ============
 
 The clock figures and the clock-to-output of scan_out are given below,
@@ -318,95 +333,82 @@ derate applied (section 9).
 ===================================  ============  ============
 Figure                               ss_100C_1v60  ff_n40C_1v95
 ===================================  ============  ============
-scan_out clock-to-output, late       8.014 ns      2.781 ns
-scan_out clock-to-output, early      5.517 ns      1.970 ns
-Slack to the 16.0 ns output delay    18.600 ns     22.022 ns
-Slack to the 0.0 ns -min delay       2.743 ns      0.833 ns
+scan_out clock-to-output, late       6.415 ns      not run
+scan_out clock-to-output, early      4.671 ns      not run
+Slack to the 16.0 ns output delay    20.380 ns     not run
+Slack to the 0.0 ns -min delay       1.730 ns      not run
 core_clk minimum period              40.0 ns       40.0 ns
-core_clk minimum pulse, high         1.424 ns      1.097 ns
-core_clk minimum pulse, low          1.275 ns      1.115 ns
+core_clk minimum pulse, high         1.565 ns      1.135 ns
+core_clk minimum pulse, low          1.385 ns      1.086 ns
 ===================================  ============  ============
 
-The minimum period is the shift period, where the timer found 12.986 ns at
-ss_100C_1v60 and 4.388 ns at ff_n40C_1v95. The reset pins, me_req_*, tu_*
-and me_out_* carry their checks and arcs at 40 ns as the shift constraints
-time them. The lane pins carry none, and rx_clk0 and rx_clk1 are not clocks
-in this mode.
-
-scan_in and scan_out meet their budgets at both corners. scan_en does not,
-and sign-off does not see it, because it holds scan_en constant in both
-modes. With 0.1 ns transitions at the pins, the falling-edge capture
-flip-flops need scan_en 1.29 ns before its budget at ss_100C_1v60, so it
-must reach the pin within 14.7 ns of the mean arrival. The FIFO rows of lane
-1, which are clocked last, need it held 0.52 ns after the mean arrival at
-ss_100C_1v60 and 0.14 ns at ff_n40C_1v95. A top level that switches scan_en
-on a running shift clock must time it with these models. One that changes
-scan_en only while core_clk is stopped needs neither check.
+The ff_n40C_1v95 columns of the shift-port session are empty, because in
+run r16 that session's first path search, from scan_in[7] with a rise
+transition, did not end within 35 minutes and was stopped, while the same
+session at ss_100C_1v60 ended in seconds. The view check therefore did not
+run on release 1.3, and the shift models' port arcs at ff_n40C_1v95 are
+unchecked against a timing run. The minimum period is the shift period,
+where the timer found 13.676 ns at ss_100C_1v60 and 5.345 ns at
+ff_n40C_1v95. The reset pins, me_req_*, tu_* and me_out_* carry their
+checks and arcs at 40 ns as the shift constraints time them. The lane pins
+carry none, and rx_clk0 and rx_clk1 are not clocks in this mode.
 
 The shift models leave out the timing of test_mode, which is static, the
 lane pins, and the derate of their delays, which the top level applies.
-They do not cover capture cycles, in which scan_en is low and test_mode
-high, because sign-off times no such mode. Like every model they rest on
+Capture cycles are timed at the shift period. Like every model they rest on
 the SRAM's typical-only view.
 
 11. Sign-off
 ============
 
-Run r10, a ``make signoff`` from a clean checkout of commit b0bac47, gave
-SIGNOFF PASS for release 1.0, and the project's own checks and the view
-check passed on the same layout. Run r12, a ``make signoff`` from a clean
-checkout of commit 8742a13, gave SIGNOFF PASS for release 1.1 and built
-and checked the views of this document on the same layout, the shift
-models included (15 of 15). Run r14, a ``make signoff`` from a clean checkout of
-commit d346b1b, gave SIGNOFF PASS for release 1.1 and for the release 1.2
-ECO, and built and checked the views of both layouts (15 of 15 each). The figures of sections 3 and 5 come from
-trial f23, whose DEF equals r12's. Section 10's figures are from r10's
-layout. The following is left outside the verdict:
+Run r16, a ``make signoff`` from a clean checkout of commit e2f790c, gave
+SIGNOFF PASS for release 1.3 (30 checks passed, the record check among
+them). It built the views of this document, but their check did not run,
+because the shift-port session at ff_n40C_1v95 was stopped (section 10).
+Section 10's figures come from that run. The figures of sections 3 and 5
+come from trial f23 of release 1.1, whose DEF equals r12's, and have not
+been redrawn for release 1.3; its clock report and capture-margin table
+are in the README and in the capture margin document. The earlier releases were signed off by run r10 (release 1.0, commit
+b0bac47), run r12 (release 1.1, commit 8742a13) and run r14 (release 1.2,
+the ECO on release 1.1, commit d346b1b). The following is left outside the
+verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.
 - The DRC deck did not check density, and the SRAMs were checked as black
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
-  338 of its 28,634 compare points in release 1.1 and 337 of 28,640 in
-  release 1.2, in the rotator.
-- The timing of scan_en in shift mode, which sign-off holds constant. The
-  shift models carry it, and it misses the shift budget (section 10).
+  334                         of its 28,640                       compare
+  points, in the rotator.
 
-12. Release 1.2
+12. Release 1.3
 ===============
 
-Release 1.2 adds the DROP_FLAGS register and IDENT revision 2 (interface
-notes, section 4.1) as an ECO on the release 1.1 layout. The ECO places 16
-cells on fill sites beside the register logic and reroutes the nets that
-they join (specification, section 6.6). Its views are built with ``make
-eco-handoff`` into ``build/drop_flags/handoff`` and checked as in section 9
-(15 of 15 on layout d01). Compared with the views of release 1.1, the top
-level sees the changes below.
+Release 1.3 is a new base, built from the tree with the DROP_FLAGS register
+and IDENT revision 2 (interface notes, section 4.1) in the RTL. Release 1.2
+had added them as an ECO of 16 cells on fill sites on the release 1.1
+layout (specification, section 6.6). The ECO's configuration, make rules and
+views are gone, and ``make handoff`` builds the one set of views of section
+9. Compared with release 1.2, the top level sees the changes below.
 
 ==============================  ===============================================
-View                            Change from release 1.1
+View or item                    Change from release 1.2
 ==============================  ===============================================
-LEF                             none: outline, pins and obstructions equal,
-                                only the header names the ECO's DEF
-Pins                            none (section 2 holds)
-Interface constraints           none
-Netlists                        16 more cells, two of them flip-flops on the
-                                core_clk tree, no change of ports
-Functional Liberty models       cell area 3,114,557 um2 (171 um2 more), arcs
-                                within 0.6 ps at ss_100C_1v60, 0.8 ps at
-                                ff_n40C_1v95 and 1.3 ps at tt_025C_1v80
-Shift Liberty models            core_rst_n gains setup and hold of its falling
-                                edge against core_clk, since in shift mode it
-                                reaches the flags' synchronous clear (at
-                                ss_100C_1v60 setup 2.99 to 3.38 ns, hold -2.33
-                                to -1.94 ns); its other arcs move by less than
-                                1 ps
-GDS and SPEF                    the new cells and the rerouted nets
+Register map                    none; the flags now clear asynchronously on
+                                the core reset, with the other registers
+Outline and pins                none
+Scan shift                      scan_en may change on a running core_clk within
+                                its 16.0 ns budget (section 10), where release
+                                1.2 asked for core_clk to be stopped or for
+                                scan_en to be timed with the shift models
+Scan chains                     the two flags are scan flip-flops on the
+                                chains, which release 1.2's were not
+Interface constraints           the shift constraints leave scan_en free
+                                instead of holding it at 1
+Shift Liberty models            scan_en's setup and hold as sign-off times
+                                them; core_rst_n reaches the flags only through
+                                their asynchronous clear, so the setup and hold
+                                against core_clk that the ECO's synchronous
+                                clear gave it no longer arise
+Netlists, models, GDS, SPEF     rebuilt from synthesis on
 ==============================  ===============================================
-
-The two flag flip-flops have no scan pins and are on no chain, so the
-chains and their lengths are as in release 1.1. On the ECO layout the
-project's clock report reads core_clk insertion 3.315 ns and skew 0.398 ns
-at ss_100C_1v60, 2 ps more than in section 3, with the two flags at 3.291
-and 3.295 ns. The lane clocks are unchanged.

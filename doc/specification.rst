@@ -75,9 +75,12 @@ rx_clk1    20.0 ns    45 to 55%   forwarded clock of lane 1, stops in bursts
 =========  =========  ==========  ============================================
 
 Two modes are timed. In ``func``, test_mode and scan_en are 0. In ``shift``,
-both are 1, core_clk runs at 40 ns, and the clock mux at each lane clock pin
-selects core_clk, so that every flip-flop shifts on core_clk. The SRAM chip
-selects are held inactive in test mode.
+test_mode is 1, core_clk runs at 40 ns, and the clock mux at each lane clock
+pin selects core_clk, so that every flip-flop is clocked by core_clk. scan_en
+is free in ``shift``. It is an input like the others, within the shift port
+budget of section 9, so the mode times the shift cycles, the capture cycles
+and the switch between them. The SRAM chip selects are held inactive in test
+mode.
 
 2.2 Resets
 ----------
@@ -107,15 +110,12 @@ core_clk cycles is sampled low by the two-stage synchronizer at least twice,
 which holds the lane clear for at least two cycles. The lane clock need not
 run during a lane reset.
 
-The two DROP_FLAGS flip-flops of revision 2 are added by the ECO as plain
-flip-flops without a reset pin (section 6.5), so they have no asynchronous
-clear. They clear synchronously, at
-every rising core_clk edge that samples the synchronized core reset low, and a
-lane reset leaves them unchanged. The synchronized reset falls with core_rst_n
-and rises on the second rising edge after the pin rises, so for a pulse of the
-minimum four cycles it stays low for more than five cycles, over at least five
-rising edges. The first of them clears the flags, well before the core leaves
-reset.
+The two DROP_FLAGS flip-flops of revision 2 belong to the register block from
+release 1.3 on. They clear asynchronously on the synchronized core reset,
+together with the other registers, and a lane reset leaves them unchanged. Like
+every other core flip-flop they are replaced by scan flip-flops and stitched
+into the scan chains (section 7.2). In release 1.2 the ECO built them from
+flip-flops without a reset pin, which cleared synchronously instead.
 
 =========== =================================================  ===============
 Reset       Clears                                             Minimum length
@@ -475,8 +475,8 @@ within 3% of 1.8 V on each rail, with 6 mW in each macro.
 6.5 Spare cells
 ---------------
 
-Spare gates and flip-flops let a small change to the register map, the
-frame parser or the status queue be made in the metal layers alone. They
+Spare gates, flip-flops and buffers let a small change to the register map,
+the frame parser or the status queue be made in the metal layers alone. They
 are added in the placement stage after the scan chains are stitched, so no
 spare is on a chain, and every spare and its tie cell is named with the
 prefix ``spare_``. Each spare has a ``sky130_fd_sc_hd__conb_1`` of its own
@@ -487,51 +487,116 @@ but the flip-flops are not, because a dont_touch flip-flop stops the tree
 builder. A spare flip-flop is therefore on no clock tree, and its tied clock
 pin is the only unclocked register pin that the flow accepts.
 
-The cells of a unit cluster and of a channel cluster, and the totals over
-the three unit and four channel clusters, are given below.
+The spares stand in clusters of four kinds. The registers cluster carries
+a change the size of release 1.2's (section 6.6), which needed 8 NOR2, 6
+NAND2, 7 MUX2 and 4 inverter gates and two flip-flops, and has one XOR2 and
+one flip-flop more. The status and parser clusters carry a smaller mix, a
+channel cluster stands in the read channel at each bank column, and relay
+stations hold buffers alone. The cells of each kind of cluster are given
+below.
 
-==============================  =======  =======  =====  ==========
-Cell                            Unit     Channel  Total  Area (um2)
-==============================  =======  =======  =====  ==========
-sky130_fd_sc_hd__sdfxtp_1       3        1        13     341.6
-sky130_fd_sc_hd__mux2_1         2        1        10     112.6
-sky130_fd_sc_hd__nand2_1        2        2        14     52.6
-sky130_fd_sc_hd__nor2_1         2        1        10     37.5
-sky130_fd_sc_hd__xor2_1         1        1        7      61.3
-sky130_fd_sc_hd__inv_2          2        1        10     37.5
-sky130_fd_sc_hd__buf_2          1        1        7      35.0
-sky130_fd_sc_hd__conb_1 (ties)  13       8        71     266.5
-All                             26       16       142    944.6
-==============================  =======  =======  =====  ==========
+==============================  =========  ==============  =======  =====
+Cell                            Registers  Status, parser  Channel  Relay
+==============================  =========  ==============  =======  =====
+sky130_fd_sc_hd__sdfxtp_1       3          3               1        0
+sky130_fd_sc_hd__mux2_1         7          2               1        0
+sky130_fd_sc_hd__nand2_1        6          2               2        0
+sky130_fd_sc_hd__nor2_1         8          2               1        0
+sky130_fd_sc_hd__xor2_1         1          1               1        0
+sky130_fd_sc_hd__inv_2          4          2               1        0
+sky130_fd_sc_hd__buf_2          2          1               1        0
+sky130_fd_sc_hd__buf_8          2          2               2        2
+sky130_fd_sc_hd__conb_1 (ties)  33         15              10       2
+All                             66         30              20       4
+Area (um2)                      397.9      224.0           133.9    37.5
+==============================  =========  ==============  =======  =====
 
-The 142 cells take 945 um2, 0.015% of the L core, and are left out of
-the utilization of section 6.1. A unit's cluster stands at the unit's cell
-nearest to the centroid of the unit's cells, among the cells clear of the
-macro halos and the blockages and at least 150 um from an earlier cluster.
-The channel clusters stand in the middle of the read channel at each bank
-column, where the bank controller and the assembler drive the banks. The
-clusters of the placed layout are listed below.
+A unit's cluster stands at the unit's cell nearest to the centroid of the
+unit's cells, among the cells clear of the macro halos and the blockages
+and at least 150 um from an earlier cluster. The channel clusters stand in
+the middle of the read channel at each bank column, where the bank
+controller and the assembler drive the banks.
+
+A signal travels between clusters from buffer to buffer. Every hop is
+planned for a slew of 0.42 ns at ss (100 C, 1.60 V) at its far end, with
+0.42 ns at the driving buffer's input, over routed met3 and met4 wire of
+0.24 fF and 0.29 ohm per um (section 7.1). The reach of a buffer is the wire
+that its output can drive, beside the input of the next buffer of its kind,
+before its rise transition in the Liberty reaches 0.42 ns. The resistance
+of the wire changes these figures by less than 1%. A hop is planned on its
+Manhattan length times 1.2 for the router's detours. The reaches are given
+below.
+
+========  ===============  ==========  ======  ===========
+Buffer    Load at 0.42 ns  Next input  Reach   Planned hop
+========  ===============  ==========  ======  ===========
+buf_2     53.6 fF          1.7 fF      216 um  180 um
+buf_8     166.6 fF         6.9 fF      665 um  554 um
+========  ===============  ==========  ======  ===========
+
+The buf_2 cells therefore serve within a cluster and for taps near it, and
+the buf_8 cells carry the hops between clusters. Sites cross a bank row
+only in the column channels. With its halos the north row leaves 437.9 um
+without a site beside the channels (y from 726.24 to 1,164.16 um), which a
+buf_8 spans in one hop and a buf_2 only with two relays inside a channel.
+
+The clusters in the read channel are linked from west to east, and a
+cluster outside it is linked to a read channel cluster by the shortest path
+through a column channel or round an end of the strip. The channel of the
+core clock trunk, between the second and third columns, is never used.
+Where a link is longer than one planned hop, relay stations of two buf_8
+cells stand at equal distances along it. A station in a column channel
+stands against the channel's west edge, which leaves the middle to the clock
+runs (section 7.1), and is fixed at once, because the legalizer keeps out of
+the channels. A station elsewhere keeps 60 um from the trunk's channel. The
+placement stage stops when a hop exceeds 554 um, and its report lists every
+hop. The floorplan check admits spare buffers and their ties under soft
+blockages, and no other spare cell.
+
+The clusters of the placed layout are listed below. All of them lie in the
+read channel, so no hop crosses a bank row and no relay stands in a column
+channel. With the two relay stations the layout has 214 spare cells of
+1,456 um2, 0.023% of the L core, which are left out of the utilization of
+section 6.1.
 
 ==========  ==================  =====  ===========================================
 Cluster     Centre (um)         Cells  Place
 ==========  ==================  =====  ===========================================
-registers   1,005.9, 702.3      26     read channel below bank 1, beside the
-                                       counters
-status      1,989.8, 632.0      26     read channel at column 2, among the status
+registers   1,593.3, 717.1      66     read channel below bank 3, beside the
+                                       register logic
+status      2,002.0, 655.5      30     read channel at column 2, among the status
                                        queue's entries
-parser      847.4, 1,171.3      26     arm, above bank 1 beside the parser's word
-                                       register, as the parser's centroid falls on
-                                       bank 1
-channel0    797.0, 599.8        16     read channel, column 0
-channel1    1,560.1, 599.8      16     read channel, column 1
-channel2    2,323.2, 599.8      16     read channel, column 2
-channel3    3,086.4, 599.8      16     read channel, column 3
+parser      980.6, 720.0        30     read channel below bank 1
+channel0    797.0, 599.8        20     read channel, column 0
+channel1    1,560.1, 599.8      20     read channel, column 1
+channel2    2,323.2, 599.8      20     read channel, column 2
+channel3    3,086.4, 599.8      20     read channel, column 3
+relay0      1,330.4, 720.0      4      read channel, between parser and channel1
+relay1      2,704.8, 599.8      4      read channel, between channel2 and channel3
 ==========  ==================  =====  ===========================================
+
+The hops of the placed layout are listed below.
+
+==========  ==========  ========
+From        To          Hop (um)
+==========  ==========  ========
+channel0    parser      303.8
+parser      relay0      349.9
+relay0      channel1    349.9
+channel1    registers   150.5
+registers   status      470.4
+status      channel2    376.9
+channel2    relay1      381.6
+relay1      channel3    381.6
+==========  ==========  ========
 
 A metal-only change can use the flip-flops for a new configuration or
 status bit, with a mux to hold or load it, the NAND, NOR and XOR gates for
 a changed decode of a header field or a register address, and the
-inverters and buffers for a changed polarity or a longer wire. To use a
+inverters and buffers for a changed polarity or a longer wire. A signal for
+another cluster leaves through a buf_8 of its own cluster and passes the
+relay stations of the link and the buf_8 cells of the clusters on the way.
+To use a
 spare, its tie net is cut and its inputs are joined to the new signals. A
 flip-flop's clock must then be joined to a leaf of the core_clk tree near
 it, and its scan pins stay tied, so a flip-flop taken into use is on no
@@ -539,40 +604,28 @@ chain. The ECO stage compares the master, origin, orientation, placement
 status and pin nets of every spare with the record of the placement stage,
 at its start and at its end, and stops on any difference.
 
+No change has yet been mapped onto these spares. The capacity and reach
+above are the plan, and no metal-only change on them has been routed or
+signed off.
+
 6.6 Release 1.2 change
 ----------------------
 
-Release 1.2 adds DROP_FLAGS and IDENT revision 2 as an ECO on the release
-1.1 database, which make rebuilds from the unchanged tree. The change needs
-25 spare gates and two spare flip-flops when it is built from the spares'
-cell types. The registers cluster holds 10 gates, and the nearest other
-cluster (channel0) holds 7 more at 335 um, while a spare buf_2 drives about
+Release 1.2 added DROP_FLAGS and IDENT revision 2 as an ECO on the release
+1.1 database. Built from the spares' cell types, the change needed 25 gates
+and two flip-flops. The registers cluster held 10 gates, and the nearest
+other cluster (channel0) 7 more at 335 um, while a spare buf_2 drives about
 340 um of wire within the 0.5 ns slew limit at ss and a nor2_1 about 70 um.
-Taps on the read data of bits 0 and 1 lie 130 to 210 um from the registers
-cluster. The best assignment found on the spares left 13 nets over the slew
-limit, so the change is built from 16 new cells placed on fill sites beside
-the register logic, each in place of the fill cells that the change file
-lists. No other cell moves, and every spare stays as placed for a later
-change. The new cells are listed below.
+The best assignment found on the spares left 13 nets over the slew limit,
+so the change was built from 16 new cells on fill sites beside the
+register logic, with no spare used. Its two flag flip-flops had neither
+scan nor reset pins, so they were on no chain and cleared synchronously.
 
-==========================  =============================  ====================================
-Cell                        Type                           Function
-==========================  =============================  ====================================
-eco_drop_select             sky130_fd_sc_hd__and3b_4       read of 0x0B, no bank read pending
-eco_drop_write              sky130_fd_sc_hd__and3_1        write to 0x0B
-eco_drop_step0, 1           sky130_fd_sc_hd__or4_2         any drop counter of the lane steps
-eco_drop_keep0, 1           sky130_fd_sc_hd__nand2_1       no clearing write to the bit
-eco_drop_hold0, 1           sky130_fd_sc_hd__a21o_1        step, or flag kept
-eco_drop_next0, 1           sky130_fd_sc_hd__and2_1        synchronous clear on the core reset
-eco_drop_flag0, 1           sky130_fd_sc_hd__dfxtp_2       the flags, on an ungated core_clk leaf
-eco_read_mask0, 1           nor2b_2, nand2_1               IDENT bit 0 cleared, bit 1 set
-eco_read_mux0, 1            sky130_fd_sc_hd__mux2i_4       flag onto the read data of the bit
-==========================  =============================  ====================================
-
-The flag flip-flops have no scan pins and stay off the chains, so scan
-covers two flip-flops less than the register count. The read data of bits 0
-and 1 reach the status queue inverted, so the new read muxes are inverting
-muxes placed ahead of the existing repeaters of each bit.
+From release 1.3 the function is in the RTL of the register block, and the
+block is built anew from the tree. The flags are scan flip-flops on the
+chains and clear with the other registers (section 2.2). No change has
+been mapped onto the spares, and section 6.5 sizes them for a change of
+this size.
 
 7. Clock trees and scan
 =======================
@@ -665,14 +718,88 @@ because scan_in would then have only half a period after its 16 ns budget
 (0.065 ns of setup slack at ss in release 1.0). No chain ends on the first
 stage of a synchronizer. Each
 scan_out passes an AND gate with test_mode at its pin, so it is 0 in
-functional mode. scan_en has its own buffer tree. Clock gates are
-``sky130_fd_sc_hd__sdlclkp_4`` cells with scan_en on their test enable.
+functional mode. scan_en reaches its pins through a network of its own
+(section 7.3). Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells with
+scan_en on their test enable.
 
 In functional mode the chains link flip-flops of all three clocks, and the
 Liberty checks the scan data pin whatever the scan enable. Every path into a
 scan data pin is therefore bounded by one core_clk period in functional mode,
 with its hold check removed. These paths exist only in shift mode, where all
 flip-flops run on core_clk and the chains are timed at 40 ns.
+
+7.3 Scan enable
+---------------
+
+scan_en enters at its south pin and drives the scan enable of every scan
+flip-flop and the test enable of every clock gate. In shift mode it is an
+ordinary input, with 16.0 ns of input delay (40% of the period) and -min
+0.0 ns, counted from the mean arrival of core_clk at the registers, which
+the flow estimates at 3.05 ns at ss. The tree stage builds its network after
+the clock trees. It finds every enable pin behind the port, through the
+buffers and inverter pairs that placement added, removes those cells, and
+builds the following:
+
+1. a run of ``buf_16`` from the pin straight to the 18 falling-edge lane
+   capture flip-flops (those clocked through an inverter), in stages of at
+   most 650 um, driven by the port directly and held dont_touch,
+2. a ``buf_16`` root at the pin for every other enable pin,
+3. for each lane, a delay cell at the root of the branch to the lane's
+   registers other than its capture flip-flops,
+4. repair buffers below the root and the delay cells, for slew.
+
+In test mode the sinks are clocked at different times, so each class has a
+branch and a budget of its own. The budgets at ss are given below, from the
+timer on the flow's parasitics.
+
+==========================  ====================  ===============  ====================================
+Sinks                       Clocked in test mode  Setup from pin   Hold, delay the branch must add
+==========================  ====================  ===============  ====================================
+Falling-edge capture        falling edge, 2.15    about 2.2 ns     none, half a period of margin
+flip-flops (18)             ns, 0.9 ns before
+                            the mean
+Lane registers clocked      rising edge, up to    about 23 ns      the clock's lateness with the
+late                        about 0.7 ns after                     derates, plus hold and 0.05 ns of
+                            the mean                               uncertainty
+Rising-edge flip-flops      rising edge, near or  about 23 ns      the clock's lateness, at most the
+and clock gates             before the mean                        core skew
+==========================  ====================  ===============  ====================================
+
+The falling-edge capture flip-flops set the setup budget. In test mode they
+capture at the falling edge, 20 ns after the rising edge that launches
+scan_en, and their clock arrives at 2.15 ns, 0.9 ns before the mean.
+scan_en may arrive at 3.05 + 16.0 = 19.05 ns, which leaves 22.15 - 19.05 =
+3.1 ns. Less 0.4 ns of setup uncertainty and about 0.4 to 0.5 ns of setup at
+the scan enable pin, about 2.2 ns remain for the branch, whose flip-flops
+lie about 1,270 um from the pin. The run's cells and nets are held, so
+that repair adds no load to it. On a trial on release 1.1's placement, with
+the flow's parasitics, three ``buf_16`` gave +1.09 ns of setup slack at ss
+at these pins, and five in stages of 400 um gave +0.66 ns, because at this
+length a ``buf_16``'s own delay outweighs that of the wire it saves. The
+network that placement's repair had built on the same placement gave
+-2.47 ns.
+
+The falling-edge flip-flops keep scan_en. Their scan enable could take
+test_mode instead, which meets any budget, but they would then shift in
+capture cycles as well, and their data inputs would never be captured in
+a test. The run meets the budget with about 1 ns to spare, so test_mode
+stays a fallback for a layout on which the run cannot meet it.
+
+The lane registers behind the FIFO row gates are clocked up to about 0.7 ns
+after the mean arrival at ss, while scan_en may change right at the mean.
+Each lane's delay cell is therefore sized from the timer after repair. The
+flow steps it through ``dlygate4sd1_1``, ``dlygate4sd2_1`` and
+``dlygate4sd3_1``, and chains up to four cells, until the worst hold slack
+of the lane's enable pins over the shift scenes at ss and ff, with late
+clocks, early data and 5% derates, is at least 0.15 ns. On the trial, one
+``dlygate4sd1_1`` per lane gave +0.65 ns on lane 0 and +0.30 ns on lane 1.
+The rising-edge capture flip-flops are clocked early by the one-level
+capture branch of their lane, so they hang from the root without a delay.
+
+Release 1.2's layout, timed in shift mode with scan_en free, read -2.374 ns
+of setup slack at ss from scan_en to ``u_lane1.capture.fall_capture[5]/SCE``,
+with 18 of 28,750 endpoints failing, and +0.1005 ns of hold overall. The figures of
+release 1.3 are given in the integration notes, section 10.
 
 8. Size
 =======
@@ -700,6 +827,15 @@ synthesized count, because the eight banks span 2,700 um and the logic
 that serves all of them sits in the read channel. The locked cell ceiling
 of 72,000 stays.
 
+Release 1.3 places 41,600 cells and ends with 44,580 after the trees,
+routing, the ECO and the pins stage, with 214 spare cells besides, against
+the corrected 39,000 and release 1.1's 39,499 placed. Its synthesized netlist is 128
+cells smaller than release 1.1's, and its placed cell area is 0.2% smaller
+(509,231 against 510,119 um2). The extra 2,101 cells are smaller buffers
+from placement repair, which found 32 failing endpoints on the new netlist
+where release 1.1's had 5. The planned size stays at 39,000, and nothing
+was added or removed to approach it.
+
 9. Timing budgets
 =================
 
@@ -718,6 +854,9 @@ lane pin to capture flip-flop        data minus clock within plus or minus 1.0 n
 falling-edge capture to first stage  9.0 ns
 crossings and synchronizer inputs    one core_clk period, no hold check
 shift                                40 ns
+scan_en outside the block (shift)    16.0 ns, -min 0.0 ns (section 7.3)
+scan_en pin to falling-edge capture  about 2.2 ns (section 7.3)
+scan_en to lane registers, hold      at least 0.15 ns of slack at ss and ff
 ===================================  ===========================================
 
 10. RTL freeze
@@ -739,3 +878,11 @@ Core area of the L             6.431 mm2
 
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and the README names it.
+
+For release 1.3 the freeze was opened for DROP_FLAGS and IDENT revision 2
+alone (commit 78ac370). Two findings gave the reason. Sign-off held scan_en
+constant, so its timing in shift mode was never checked, and the fix needs
+a new layout from the clock tree stage on. The spares could not carry a
+register change of this size (section 6.6), so the change was not carried
+onto the new layout as an ECO. With the change in the RTL, coverage stands
+at 99.38% of lines and 99.43% of branches.

@@ -138,3 +138,18 @@ Hold, every mode and corner          +0.101 ns               +0.107 ns
 The worst setup of the block is now the falling-edge run, at ss in shift
 mode. The flow read +0.603 ns on the same path after its ECO, against
 sign-off's +0.390 ns.
+
+7. Release run
+--------------
+
+Run r16, a ``make signoff`` of commit e2f790c from a clean checkout at 8
+layout threads and 8 sign-off jobs, built a DEF equal to l04's and gave
+SIGNOFF PASS with 30 checks passed, its record check comparing with r15's
+figures (19 of 19). Every project check passed except two. The
+capture-margin table differed from the committed one, which was release
+1.1's, and passed once regenerated from r16's build. The view check did not
+run: in the shift-port session at ff_n40C_1v95 the first path search with a
+given transition from a scan input did not end within 35 minutes and was
+stopped, while the session at ss ended in seconds and a search without a
+transition ended in 3 s on a trial. The verdict lines are in
+``runs/r16_signoff_summary.txt``.

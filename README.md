@@ -11,53 +11,42 @@ off at 75 MHz at ss_100C_1v60.
 
 <img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the final layout of release 1.2 (ECO layout d01, the
-same as run r14's of commit d346b1b): the eight vector banks in two rows
-around the read channel, the tracker bank in the west arm, the logic
-(blue) and flip-flops (orange), the core clock trunk and branch runs
-(magenta) and the met4 and met5 supply stripes as outlines. The notch is
-left to the epoch timing unit. The 16 cells of the ECO sit beside the
-register block, below bank 1, and are too small to see at this scale.
+The picture shows the final layout of release 1.3 (run r16 of commit
+e2f790c): the eight vector banks in two rows around the read channel, the
+tracker bank in the west arm, the logic (blue) and flip-flops (orange), the
+core clock trunk and branch runs (magenta) and the met4 and met5 supply
+stripes as outlines. The notch is left to the epoch timing unit.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 of `csi_aggregator` is commit d346b1b. It adds the DROP_FLAGS
-register (0x0B, write one to clear) and IDENT revision 2 (0x43534902) as an
-ECO on release 1.1, which is its base and which make still builds from the
-unchanged `rtl/`, `flow/` and main configuration. The RTL and bench change
-is the patch `eco/drop_flags.patch`, which make applies to a copy in
-`build/drop_flags/source`. The ECO stage `eco/drop_flags.tcl` applies the
-change file `eco/drop_flags.change` to the release 1.1 final database, and
-`signoff/csi_aggregator_eco.toml` signs it off with the same locked limits,
-a frozen table against the rebuilt release 1.1 layout and goals on its
-figures.
+Release 1.3 of `csi_aggregator` is commit e2f790c, a new base built from
+the tree. It has the DROP_FLAGS register (0x0B, write one to clear) and
+IDENT revision 2 (0x43534902) in the RTL, with the same behaviour at the
+ports and registers as release 1.2. The two flags are ordinary registers of
+the register block and are on the scan chains. The shift mode keeps its
+name and its 40 ns core_clk, holds test_mode at 1 and leaves scan_en free
+at the shift budget (16.0 ns of input delay, minimum 0), so sign-off times
+the shift cycles, the capture cycles and the switch between them. The tree
+stage builds the scan_en network from the timer (`flow/scan_enable.tcl`,
+specification, section 7.3), and the spare cells are resized for a change
+of 25 gates and two flip-flops beside the register logic (specification,
+section 6.5). No change has yet been mapped onto the new spares.
 
-No spare cell is used, and all 142 are left for a later change. On the
-spares the change needed 25 gates, and the best assignment left 13 nets
-over the 0.5 ns slew limit, so it takes 16 new cells on fill sites beside
-the register logic in place of 39 fill cells, with no other cell moved or
-resized (specification, section 6.6; `runs/d01_drop_flags_eco.rst`).
+Run r16, a `make signoff` of commit e2f790c from a clean checkout (8 layout threads, sign-off at 8 jobs, 105 minutes), built the layout and the views and gave
+SIGNOFF PASS for `csi_aggregator` with 30 checks passed, the record check among them (19 of 19 figures). Its record check compared the run's figures with
+`runs/signoff.csv`, which run r15 recorded on layout l03. l03 differs from
+the release layout only by the buffer that the pins stage put beside one
+SRAM pin (`runs/r15_scan_enable.rst`, section 5). Of the project checks that the target then runs, scan shift (8 of 8 chains) and the reset check (3 of 3) of the placed and final netlists, the floorplan check (7 of 7), the clock report, the restart runs (100 and 100 restarts, 14,640 bytes, on the RTL and the final netlist) and the tracker proof passed. Two did not: the capture-margin table differed from the committed one, which was release 1.1's, and was then regenerated from r16's build (`make capture-margin` on that build then passed), and the view check did not run, because the shift-port session at ff did not end within 35 minutes and was stopped. The target therefore ended with an error. The verdict
+lines are in `runs/r16_signoff_summary.txt`, and the before-and-after
+tables in `runs/r15_scan_enable.rst`. Later commits change only documents
+and records.
 
-Run r14, a `make signoff` of commit d346b1b from a clean checkout (8
-layout threads, 78 minutes), built both layouts and gave SIGNOFF PASS for
-both configurations: `csi_aggregator` with 30 checks passed and
-`csi_aggregator_eco` with 31, the frozen check among them (16 cells added,
-none removed, moved or resized), and both record checks comparing with
-`runs/signoff.csv` (19 of 19 figures each). Every project check passed on
-both final layouts: scan shift and reset check (8 of 8 chains, 3 of 3
-runs, the two flags allowed off the chains), floorplan check (7 of 7),
-clock report, capture-margin table equal to the committed one, restart
-runs (100 and 100 restarts, 14,640 bytes), the drop_flags run on the ECO
-netlist, tracker proof and view check (15 of 15 for each layout). r14
-built the same DEFs as the release 1.1 run r12 and as ECO trial d01. The
-ECO figures in `runs/signoff.csv` come from run r13, a whole `signoff run
---record` of the ECO configuration on d01. Later commits change only
-documents and records. The verdict lines are in
-`runs/r14_signoff_summary.txt`.
-
-Release 1.1 is commit 8742a13 (run r12, `runs/r12_signoff_summary.txt`,
-`runs/r11_release_review.rst`). Its RTL, scripts and layout are unchanged
-in release 1.2.
+scan_en now meets its budget in sign-off. On release 1.2's layout, timed
+with the new shift constraints, the falling-edge lane capture flops missed
+setup by 2.374 ns at ss. On release 1.3 they pass with +0.390 ns, and
+the enable pins pass hold with +1.207 ns at ss and +0.433 ns at ff.
+The tester may change scan_en on a running core_clk (integration notes,
+section 10).
 
 ## Building releases 1.1 and 1.2
 
@@ -81,73 +70,72 @@ build from a clean checkout.
 ## Results
 
 The table gives each target of the specification against the measured
-result on release 1.2, from run r14 of commit d346b1b unless the row says
+result on release 1.3, from run r16 of commit e2f790c unless the row says
 otherwise. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r14 bench (ECO) |
-| Request latency | at most 12 cycles | 12 | r14 bench (ECO) |
-| Core cycles per vector | 16 with one rotator | 16 | r14 bench (ECO) |
-| Coverage, lines / branches | 90% | 99.38% / 99.43% | r14 sign-off coverage (ECO) |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r14 sign-off mutants (ECO) |
-| Setup / hold slack, every mode and corner | not negative | +0.374 / +0.101 ns | r14 sign-off slack (ECO) |
-| Worst shift setup slack, ss / shift hold, ff | at least 1.0 ns / not negative | +14.11 ns / +0.102 ns | r14 sign-off slack (ECO) |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r14 sign-off electrical (ECO) |
-| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r14 sign-off clocks (ECO) |
-| Core clock insertion, ss | at most 3.5 ns | 3.315 ns (margin 0.185 ns) | r14 clock report (ECO) |
-| Core clock skew, ss | at most 0.6 ns | 0.398 ns (margin 0.202 ns) | r14 clock report (ECO) |
-| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.879 to 2.730 ns, rx_clk1 0.880 to 2.759 ns | r14 clock report (ECO) |
-| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 0.321 to 0.989 ns, rx_clk1 0.322 to 1.012 ns | r14 clock report (ECO) |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.153 / 1.033 ns | r14 clock report (ECO) |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.216 to 0.236 ns, ff -0.063 to 0.048 ns | r14 capture margin (ECO), equal to release 1.1 |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r14 sign-off ir (ECO) |
-| Router violations | none | 0 | d01 ECO stage |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r14 sign-off drc, lvs, antenna (ECO) |
-| Equivalence and RTL proof of the final netlist | proved | pass against the patched RTL (337 of 28,640 points by random cycles) | r14 sign-off equiv, rtl (ECO) |
-| Gate-level runs of the final netlist | pass | 7 runs, drop_flags among them, synthesized and final | r14 sign-off gatesim (ECO) |
-| Power, sign-off workload | - | 131.1 mW (estimate) | r14 sign-off power (ECO) |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r14 sign-off goals (ECO) |
-| Standard cells, placed / final | about 39,000 | 39,499 / 42,759, and 142 spare cells, none used | r14 flow (ECO) |
-| Scan shift of the final netlist | every flop in place | 8 of 8 chains, 2 flags off them | r14 `eco-scan-sim-final` |
-| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r14 `eco-reset-check-final` |
-| ECO frozen against release 1.1 | base layers, pins, pin order, outline, met5 | pass: 16 cells added on fill, 0 moved, 0 resized | r14 sign-off frozen, goals |
-| Worst new path, setup at ss / hold at ff | not negative | +2.555 / +0.381 ns | `eco-new-paths` on r13 parasitics |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r16 sign-off bench |
+| Request latency | at most 12 cycles | 12 | r16 sign-off bench |
+| Core cycles per vector | 16 with one rotator | 16 | r16 sign-off bench |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r16 sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r16 sign-off mutants |
+| Setup / hold slack, every mode and corner | not negative | +0.390 / +0.107 ns | r16 sign-off slack |
+| scan_en in shift mode: setup at the falling-edge capture flops, ss / hold at the enable pins, ss and ff | not negative | +0.390 ns / +1.207 ns and +0.433 ns | r16 sign-off slack |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r16 sign-off electrical |
+| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r16 sign-off clocks |
+| Core clock insertion, ss | at most 3.5 ns | 3.375 ns (margin 0.125 ns) | r16 clock report |
+| Core clock skew, ss | at most 0.6 ns | 0.441 ns (margin 0.159 ns) | r16 clock report |
+| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.877 to 2.614 ns, rx_clk1 0.878 to 2.795 ns | r16 clock report |
+| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 up to 0.958 ns, rx_clk1 up to 1.035 ns | r16 clock report |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.159 / 1.036 ns | r16 clock report |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.219 to 0.235 ns, ff -0.064 to 0.048 ns | r16 capture margin |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r16 sign-off ir |
+| Router violations | none | 0 | r16 flow (ECO and pins stages) |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r16 sign-off drc, lvs, antenna |
+| Equivalence and RTL proof of the final netlist | proved | pass (334 of 28,640 points by random cycles) | r16 sign-off equiv, rtl |
+| Gate-level runs of the synthesized and final netlists | pass | 7 runs, drop_flags among them, from four start states each | r16 sign-off gatesim |
+| Power, sign-off workload | - | 130.4 mW (estimate) | r16 sign-off power |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r16 sign-off goals |
+| Standard cells, placed / final | about 39,000 | 41,600 / 44,580, and 214 spare cells | r16 flow |
+| Restart, 100 per lane at random phase, RTL / final netlist | every byte accounted for | 100 and 100 restarts, 14,640 bytes, on both | r16 `restart`, `restart-gate` |
+| Scan shift of the final netlist | every flop in place | 8 of 8 chains, the two flags on them | r16 `scan-sim-final` |
+| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r16 `reset-check-final` |
+| Hand-off views | view check | not run: the shift-port session at ff was stopped | r16 `handoff` |
 
 ## Signed off and open
 
-Release 1.2 and its base, release 1.1, are signed off. These limits of
-what was checked are open:
+Release 1.3 is signed off by sign-off (SIGNOFF PASS in run r16). These items are open:
 
-- scan_en misses the 40% shift budget at the falling-edge capture flops
-  (setup) and the latest lane flops (hold), figures in the integration
-  notes, section 10, from r10's layout (the shift models of r12 carry the
-  new figures). Sign-off holds scan_en constant in
-  both modes, so it does not see this. A tester must change scan_en while
-  core_clk is stopped, or the top level must time it with the shift models.
+- The view check did not run on release 1.3. In the shift-port timing session at ff_n40C_1v95 the first path search from a scan input with a given transition (`find_timing_paths -rise_from`) did not end, while a search without a transition ended in seconds and the ss session took seconds. The views were built, but the shift models' port arcs at ff are not checked against a timing run, and the integration notes, section 10, give ss figures only.
+- Every project check of `make signoff` except the view check passed on r16's layout, the capture-margin comparison only after the table was regenerated from that layout, so no single `make signoff` run has passed end to end.
+
 - Power, IR drop and every path through an SRAM rest on the SRAM's
   typical-only view and are estimates. The DRC deck did not check density.
 - The proof of the final netlist against the RTL rests on 20,000 random
-  cycles for 338 of its 28,634 compare points in release 1.1 and 337 of
-  28,640 in release 1.2, in the rotator.
-- The ECO is not metal-only: the spares could not carry the change within
-  the slew limit, so it takes 16 new cells in place of fill. The spare
-  assignment that showed this is the best one found by a local search,
-  with the cluster capacities and wire reach as the argument.
-- The two DROP_FLAGS flip-flops are not scan flops, so scan covers two
-  flip-flops less in release 1.2. Their random start is exercised in the
-  four-state and gate-level runs, not in a two-state random start of the
-  RTL. The patched bench checks DROP_FLAGS against the range of steps that
-  its timing windows allow, like the counters, and its counter check
-  allows a drop behind a read on the same lane to be counted before the
-  read (`tb/README.rst` of the patched copy).
+  cycles for 334 of its 28,640 compare points, in the rotator.
+- The spares are sized by capacity and reach arithmetic alone. No change
+  has been mapped onto them, and on this placement every cluster lies in
+  the read channel, so no hop crosses a bank row and no spare buffer
+  stands in a column channel. The rule that puts relay buffers in a
+  channel was seen to work only on a trial placement of release 1.2's
+  netlist (specification, section 6.5).
+- The falling-edge scan_en run is the block's worst setup path, +0.390 ns
+  at ss in sign-off, while the flow's own extraction read +0.603 ns on it.
+- The router's antenna check passed one SRAM pin that sign-off's check
+  refused. The pins stage runs OpenROAD's check, as sign-off does, and puts
+  a buffer beside each refused pin.
+- The bench allows a drop behind a read on the same lane to be counted
+  before the read, since no port shows when the parser executes the read
+  (`tb/README.rst`, section 5).
 - Two mutants of the sign-off draw survive. The tracker one is proved
   equivalent (`make tracker-proof`), and the FIFO row 58 one has a written
   argument in `tb/README.rst`.
-- The flow's own setup slack after the ECO is +0.068 ns at ss, while
-  sign-off reads +0.374 ns, because the ECO holds slews to 0.42 ns, which
-  sign-off's extraction read up to 30% slower on some nets.
+- The figures in `runs/signoff.csv` were recorded by run r15 on layout l03,
+  whose mutants check stopped on a script that was still open for writing
+  and passed when run again alone. l03 lacks the one pin buffer of the
+  release layout.
 
 ## Building and testing
 
