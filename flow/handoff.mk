@@ -32,8 +32,10 @@ UNTIMED_INPUTS := core_rst_n rx_rst?_n scan_in*
 # resets.
 SHIFT_MODEL_EDITS := -e '/^ *set_driving_cell /d'
 
-# Input transition of every port in the shift port sessions, in ns
-SHIFT_PORT_SLEW := 0.1
+# Input transition of every port in the shift port sessions, in ns, and
+# the inputs whose paths they time
+SHIFT_PORT_SLEW   := 0.1
+SHIFT_PORT_INPUTS := scan_in* scan_en
 
 .PHONY: handoff handoff-bad pin-table
 
@@ -97,6 +99,7 @@ define timing_view
 endef
 
 SHIFT_PORTS_ENV = SDC_FILES=$(HANDOFF_WORK)/shift_model.sdc PORT_SLEW=$(SHIFT_PORT_SLEW)
+SHIFT_PORTS_ENV += SHIFT_PORT_INPUTS="$(SHIFT_PORT_INPUTS)"
 
 # Shift model of a corner on the parasitics of its functional model, and
 # the timing of the scan ports on the same parasitics for the view check
@@ -132,7 +135,9 @@ endef
 # pin's direction flipped, and in which one shift view has lost the
 # clock-to-output arcs of a scan_out bit, has scan_in[0] flipped to an
 # output, or has the setup tables of scan_en raised by 50 ps. The check
-# must refuse each.
+# must refuse each. The shift port session must also stop on an input
+# whose paths pass through logic, which its search from the endpoints
+# cannot pair by transition: tu_epoch at ss.
 LEF_CASES         := moved flipped
 SHIFT_CASES       := arc pin setup
 BROKEN_SHIFT_VIEW := $(DESIGN_TOP)_shift_ff_n40C_1v95.lib
@@ -147,7 +152,12 @@ handoff-bad: $(HANDOFF_DIR)/check_views.txt tests/cases/broken_lef.py tests/case
 	grep -q '^FAIL liberty shift ff_n40C_1v95' $(HANDOFF_DIR)_bad/shift_arc.txt
 	grep -q '^FAIL directions' $(HANDOFF_DIR)_bad/shift_pin.txt
 	grep -q '^FAIL shift ports' $(HANDOFF_DIR)_bad/shift_setup.txt
-	@echo "handoff-bad: the moved and flipped LEF pins and the broken shift views failed the view check as expected"
+	rm -rf $(HANDOFF_DIR)_bad/shift_cone && mkdir -p $(HANDOFF_DIR)_bad/shift_cone
+	if $(call timing_session,scripts/shift_ports.tcl,$(FINAL_DEF),ss_100C_1v60,$(HANDOFF_DIR)/$(DESIGN_TOP)_ss_100C_1v60.spef,$(HANDOFF_DIR)_bad/shift_cone,$(SHIFT_PORTS_ENV) SHIFT_PORT_INPUTS=tu_epoch); then \
+	  echo "handoff-bad: the shift port session timed tu_epoch"; exit 1; \
+	fi
+	grep 'shift_ports: tu_epoch reaches' $(HANDOFF_DIR)_bad/shift_cone/shift_ports_ss_100C_1v60.log
+	@echo "handoff-bad: the moved and flipped LEF pins and the broken shift views failed the view check, and the shift port session stopped on tu_epoch, as expected"
 
 # A copy of the views with one file replaced by the output of a case script
 # $(call bad_case,case,replaced_file,case_script_and_options)
