@@ -336,8 +336,8 @@ Release 1.3 is built anew from the tree, with DROP_FLAGS in the RTL and
 scan_en timed in shift mode. The plan for it was reviewed before the
 layout, and the cases below were worked through it. Cases 30 to 34 are
 findings 15 to 19 of the Design Review of the Architecture (review of the
-release 1.3 plan). The last case was found in a placement of this
-release. Each names the run or check that covers it.
+release 1.3 plan). Case 35 was found in a placement of this release, and
+case 36 in its first release run. Each names the run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +414,17 @@ release. Each names the run or check that covers it.
        one overflowed edge.
      - global routing of the release run; keep-outs of the floorplan check
        on the final layout
+   * - 36
+     - The view check did not run on the first release run (r16): the
+       shift-port session at ff_n40C_1v95 searched from scan_in[7] with a
+       rise transition and had not ended after 35 minutes, while the same
+       search at ss_100C_1v60 took seconds. The shift models' port arcs at
+       ff were left unchecked.
+     - serious
+     - The session finds each scan input's paths from its endpoints, the
+       worst path to each for each transition there, and stops if a path
+       from the port passes anything but buffers and inverters, or if
+       another start is worse at one of its endpoints. Its ss table equals
+       r16's.
+     - view check of run r18 at ss and ff; `make handoff-bad`, in which the
+       session stops on tu_epoch

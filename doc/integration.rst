@@ -62,23 +62,23 @@ shift mode (test_mode high) every flip-flop runs on core_clk at 40 ns, and
 the lane clock pins are not used.
 
 The insertion delays that the top level balances against are carried by the
-timing models as clock tree paths. The clock report of trial f23 (commit
-8742a13) gives them over every sink, in ns, with the kit's extraction and
-the late derate, as follows. Its DEF equals run r12's.
+timing models as clock tree paths. The clock report of run r18 (commit
+f145f1d, release 1.3) gives them over every sink, in ns, with the kit's
+extraction and the late derate, as follows.
 
 ==================================  ===============  ===============
 Sinks                               ss_100C_1v60     ff_n40C_1v95
 ==================================  ===============  ===============
-core_clk, registers and SRAMs       2.917 to 3.313   1.068 to 1.233
-rx_clk0, capture flip-flops         0.879 to 1.032   0.321 to 0.339
-rx_clk0, every sink                 0.879 to 2.730   0.321 to 0.989
-rx_clk1, capture flip-flops         0.880 to 1.033   0.322 to 0.339
-rx_clk1, every sink                 0.880 to 2.759   0.322 to 1.012
+core_clk, registers and SRAMs       2.934 to 3.375   1.094 to 1.261
+rx_clk0, capture flip-flops         0.877 to 1.036   0.321 to 0.341
+rx_clk0, every sink                 0.877 to 2.614   0.321 to 0.958
+rx_clk1, capture flip-flops         0.878 to 1.033   0.321 to 0.340
+rx_clk1, every sink                 0.878 to 2.795   0.321 to 1.035
 ==================================  ===============  ===============
 
 The specification's targets are met at ss_100C_1v60: core insertion within
-3.5 ns with 0.187 ns to spare, core skew within 0.6 ns with 0.204 ns, and
-lane insertion over every sink within 3.0 ns with 0.241 ns. The 13 spare
+3.5 ns with 0.125 ns to spare, core skew within 0.6 ns with 0.159 ns, and
+lane insertion over every sink within 3.0 ns with 0.205 ns. The 13 spare
 flip-flops have tied clocks and are on no tree.
 
 4. Resets
@@ -117,24 +117,25 @@ edge. Inside the block each bit passes a 2-input mux like the clock mux and
 a delay cell with equal rise and fall, so that both data edges straddle the
 clock edge at the 18 flip-flops of a lane that capture on the two edges.
 
-The capture-margin table of trial f23 gives data minus clock over every
+The capture-margin table of run r18 gives data minus clock over every
 bit, both edges and both data transitions, on the kit's extraction.
 
 =============================  ============  ============
 Figure                         ss_100C_1v60  ff_n40C_1v95
 =============================  ============  ============
-Data minus clock               -0.216 to     -0.063 to
-                               0.236 ns      0.048 ns
-Margin to the 1.0 ns window    0.764 ns      0.937 ns
+Data minus clock               -0.219 to     -0.064 to
+                               0.235 ns      0.048 ns
+Margin to the 1.0 ns window    0.765 ns      0.936 ns
 Setup slack at the pin         1.833 ns      2.398 ns
-Hold slack at the pin          2.824 ns      2.901 ns
+Hold slack at the pin          2.819 ns      2.900 ns
 =============================  ============  ============
 
 The timing models carry these windows as setup and hold checks of each
 rx_data and rx_frame pin against both edges of its lane clock, and the view
-check holds them to the capture-margin table. The table of the final layout,
-bit by bit, is in the lane capture margin document. The view check of run
-r12 held the models' lane windows to it within 0.0056 ns.
+check holds them to a capture-margin table made on the views' own
+parasitics. The table of the final layout, bit by bit, is in the lane
+capture margin document. The view check of run r18 held the models' lane
+windows to it within 0.0057 ns.
 
 6. Matrix engine and timing unit
 ================================
@@ -258,7 +259,8 @@ also within 10 ps. It fails on a missing or unread view. ``make
 handoff-bad`` shows it failing on a LEF with one pin moved, on one with a
 direction flipped, and on a shift model that has lost the clock-to-output
 arcs of scan_out[2], has scan_in[0] turned into an output, or has the setup
-of scan_en raised by 50 ps.
+of scan_en raised by 50 ps, and the shift-port session stopping on tu_epoch,
+an input whose paths pass through logic. Run r18's build passed both.
 
 10. Scan shift
 ==============
@@ -318,12 +320,12 @@ shift budgets above and the same transitions.
 Check          Edge       Figure at     Figure at     Slack at      Slack at
                           ss_100C_1v60  ff_n40C_1v95  ss_100C_1v60  ff_n40C_1v95
 =============  =========  ============  ============  ============  ============
-scan_in setup  rising     0.043 ns      not run       20.362 ns     not run
-scan_in hold   rising     1.077 ns      not run       1.764 ns      not run
-scan_en setup  rising     3.524 ns      not run       16.881 ns     not run
-scan_en setup  falling    -0.295 ns     not run       0.700 ns      not run
-scan_en hold   rising     1.851 ns      not run       0.990 ns      not run
-scan_en hold   falling    0.813 ns      not run       22.028 ns     not run
+scan_in setup  rising     0.043 ns      -0.049 ns     20.362 ns     22.371 ns
+scan_in hold   rising     1.077 ns      0.433 ns      1.764 ns      0.672 ns
+scan_en setup  rising     3.524 ns      1.263 ns      16.881 ns     21.059 ns
+scan_en setup  falling    -0.295 ns     -0.146 ns     0.700 ns      2.468 ns
+scan_en hold   rising     1.851 ns      0.679 ns      0.990 ns      0.427 ns
+scan_en hold   falling    0.813 ns      0.337 ns      22.028 ns     20.768 ns
 =============  =========  ============  ============  ============  ============
 
 The clock figures and the clock-to-output of scan_out are given below,
@@ -333,21 +335,26 @@ derate applied (section 9).
 ===================================  ============  ============
 Figure                               ss_100C_1v60  ff_n40C_1v95
 ===================================  ============  ============
-scan_out clock-to-output, late       6.415 ns      not run
-scan_out clock-to-output, early      4.671 ns      not run
-Slack to the 16.0 ns output delay    20.380 ns     not run
-Slack to the 0.0 ns -min delay       1.730 ns      not run
+scan_out clock-to-output, late       6.415 ns      2.279 ns
+scan_out clock-to-output, early      4.671 ns      1.663 ns
+Slack to the 16.0 ns output delay    20.380 ns     22.598 ns
+Slack to the 0.0 ns -min delay       1.730 ns      0.457 ns
 core_clk minimum period              40.0 ns       40.0 ns
 core_clk minimum pulse, high         1.565 ns      1.135 ns
 core_clk minimum pulse, low          1.385 ns      1.086 ns
 ===================================  ============  ============
 
-The ff_n40C_1v95 columns of the shift-port session are empty, because in
-run r16 that session's first path search, from scan_in[7] with a rise
-transition, did not end within 35 minutes and was stopped, while the same
-session at ss_100C_1v60 ended in seconds. The view check therefore did not
-run on release 1.3, and the shift models' port arcs at ff_n40C_1v95 are
-unchecked against a timing run. The minimum period is the shift period,
+The figures come from run r18. Its view check held the shift models' 144
+scan port values at both corners to this timing run within 0.0056 ns. The
+session finds each input's paths from its endpoints, the worst path to each
+for each transition there, and stops if a path from the port passes
+anything but buffers and inverters or if another start reaches one of
+those endpoints with less slack. A search from the port itself with a
+given transition did not end at ff_n40C_1v95 in run r16, so that release
+1.3 run carried ss figures only. The slacks here are those of the block
+alone with a 0.1 ns transition at the pins and no driving cell, so the
+scan_en hold slack at ff_n40C_1v95 (+0.427 ns) differs slightly from
+sign-off's +0.433 ns. The minimum period is the shift period,
 where the timer found 13.676 ns at ss_100C_1v60 and 5.345 ns at
 ff_n40C_1v95. The reset pins, me_req_*, tu_* and me_out_* carry their
 checks and arcs at 40 ns as the shift constraints time them. The lane pins
@@ -361,17 +368,16 @@ the SRAM's typical-only view.
 11. Sign-off
 ============
 
-Run r16, a ``make signoff`` from a clean checkout of commit e2f790c, gave
+Run r18, a ``make signoff`` from a clean checkout of commit f145f1d, gave
 SIGNOFF PASS for release 1.3 (30 checks passed, the record check among
-them). It built the views of this document, but their check did not run,
-because the shift-port session at ff_n40C_1v95 was stopped (section 10).
-Section 10's figures come from that run. The figures of sections 3 and 5
-come from trial f23 of release 1.1, whose DEF equals r12's, and have not
-been redrawn for release 1.3; its clock report and capture-margin table
-are in the README and in the capture margin document. The earlier releases were signed off by run r10 (release 1.0, commit
-b0bac47), run r12 (release 1.1, commit 8742a13) and run r14 (release 1.2,
-the ECO on release 1.1, commit d346b1b). The following is left outside the
-verdict:
+them), built the views of this document, and passed their check and every
+other project check of the target. Its final DEF equals that of run r16
+(commit e2f790c). The commits between them change documents, the sign-off
+record and the shift-port session only.
+The figures of sections 3, 5, 9 and 10 come from r18. The earlier releases
+were signed off by run r10 (release 1.0, commit b0bac47), run r12 (release
+1.1, commit 8742a13) and run r14 (release 1.2, the ECO on release 1.1,
+commit d346b1b). The following is left outside the verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.

@@ -153,3 +153,23 @@ given transition from a scan input did not end within 35 minutes and was
 stopped, while the session at ss ended in seconds and a search without a
 transition ended in 3 s on a trial. The verdict lines are in
 ``runs/r16_signoff_summary.txt``.
+
+8. Second release run
+---------------------
+
+The shift-port session was changed to find each scan input's paths from
+its endpoints, for each transition there, without a search from the port
+(integration notes, section 10). On l04's build its ss table equals r16's
+value for value, and its ff session ended in seconds. Run r17, a whole
+sign-off with ``--record`` on l04, gave SIGNOFF PASS (29 passed, the record
+check not applicable) and wrote ``runs/signoff.csv`` from l04
+(``runs/r17_signoff_record.txt``).
+
+Run r18, a ``make signoff`` of commit f145f1d from a clean checkout at 8
+layout threads and 8 sign-off jobs, built a DEF and a final netlist equal to
+r16's and gave SIGNOFF PASS with 30 checks passed, its record check
+comparing with r17's figures (19 of 19). Every project check of the target
+passed, the capture-margin comparison and the view check (15 of 15) among
+them, and the target ended with exit status 0 after 4,291 s. ``make
+handoff-bad`` then passed on its build. The verdict lines and the check
+summaries are in ``runs/r18_signoff_summary.txt``.

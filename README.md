@@ -11,15 +11,15 @@ off at 75 MHz at ss_100C_1v60.
 
 <img src="doc/layout.png" alt="Final layout" width="600">
 
-The picture shows the final layout of release 1.3 (run r16 of commit
-e2f790c): the eight vector banks in two rows around the read channel, the
+The picture shows the final layout of release 1.3 (run r18 of commit
+f145f1d, whose final DEF equals run r16's of commit e2f790c): the eight vector banks in two rows around the read channel, the
 tracker bank in the west arm, the logic (blue) and flip-flops (orange), the
 core clock trunk and branch runs (magenta) and the met4 and met5 supply
 stripes as outlines. The notch is left to the epoch timing unit.
 
 ## Release 1.3
 
-Release 1.3 of `csi_aggregator` is commit e2f790c, a new base built from
+Release 1.3 of `csi_aggregator` is commit f145f1d, a new base built from
 the tree. It has the DROP_FLAGS register (0x0B, write one to clear) and
 IDENT revision 2 (0x43534902) in the RTL, with the same behaviour at the
 ports and registers as release 1.2. The two flags are ordinary registers of
@@ -32,14 +32,22 @@ specification, section 7.3), and the spare cells are resized for a change
 of 25 gates and two flip-flops beside the register logic (specification,
 section 6.5). No change has yet been mapped onto the new spares.
 
-Run r16, a `make signoff` of commit e2f790c from a clean checkout (8 layout threads, sign-off at 8 jobs, 105 minutes), built the layout and the views and gave
-SIGNOFF PASS for `csi_aggregator` with 30 checks passed, the record check among them (19 of 19 figures). Its record check compared the run's figures with
-`runs/signoff.csv`, which run r15 recorded on layout l03. l03 differs from
-the release layout only by the buffer that the pins stage put beside one
-SRAM pin (`runs/r15_scan_enable.rst`, section 5). Of the project checks that the target then runs, scan shift (8 of 8 chains) and the reset check (3 of 3) of the placed and final netlists, the floorplan check (7 of 7), the clock report, the restart runs (100 and 100 restarts, 14,640 bytes, on the RTL and the final netlist) and the tracker proof passed. Two did not: the capture-margin table differed from the committed one, which was release 1.1's, and was then regenerated from r16's build (`make capture-margin` on that build then passed), and the view check did not run, because the shift-port session at ff did not end within 35 minutes and was stopped. The target therefore ended with an error. The verdict
-lines are in `runs/r16_signoff_summary.txt`, and the before-and-after
-tables in `runs/r15_scan_enable.rst`. Later commits change only documents
-and records.
+Run r18, a `make signoff THREADS=8 SIGNOFF_JOBS=8` of commit f145f1d from
+a clean checkout (72 minutes), built the layout and the views, gave SIGNOFF
+PASS for `csi_aggregator` with 30 checks passed, the record check among
+them (19 of 19 figures against `runs/signoff.csv`), and passed every project
+check that the target then runs, so it ended without error. Those checks
+are scan shift (8 of 8 chains) and the reset check (3 of 3) of the placed
+and final netlists, the floorplan check (7 of 7), the clock report, the
+capture-margin table (equal to `doc/capture_margin.rst`), the restart runs
+(100 and 100 restarts, 14,640 bytes, on the RTL and the final netlist), the
+tracker proof and the view check (15 of 15). `runs/signoff.csv` was
+recorded by run r17, a whole sign-off with `--record` on the same layout.
+r18's final DEF and netlist equal those of run r16 (commit e2f790c), whose
+view check had not run. The verdict lines are in
+`runs/r18_signoff_summary.txt`, and the before-and-after tables of the
+scan_en network in `runs/r15_scan_enable.rst`. Later commits change only
+documents.
 
 scan_en now meets its budget in sign-off. On release 1.2's layout, timed
 with the new shift constraints, the falling-edge lane capture flops missed
@@ -70,46 +78,52 @@ build from a clean checkout.
 ## Results
 
 The table gives each target of the specification against the measured
-result on release 1.3, from run r16 of commit e2f790c unless the row says
+result on release 1.3, from run r18 of commit f145f1d unless the row says
 otherwise. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r16 sign-off bench |
-| Request latency | at most 12 cycles | 12 | r16 sign-off bench |
-| Core cycles per vector | 16 with one rotator | 16 | r16 sign-off bench |
-| Coverage, lines / branches | 90% | 99.38% / 99.43% | r16 sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r16 sign-off mutants |
-| Setup / hold slack, every mode and corner | not negative | +0.390 / +0.107 ns | r16 sign-off slack |
-| scan_en in shift mode: setup at the falling-edge capture flops, ss / hold at the enable pins, ss and ff | not negative | +0.390 ns / +1.207 ns and +0.433 ns | r16 sign-off slack |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r16 sign-off electrical |
-| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r16 sign-off clocks |
-| Core clock insertion, ss | at most 3.5 ns | 3.375 ns (margin 0.125 ns) | r16 clock report |
-| Core clock skew, ss | at most 0.6 ns | 0.441 ns (margin 0.159 ns) | r16 clock report |
-| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.877 to 2.614 ns, rx_clk1 0.878 to 2.795 ns | r16 clock report |
-| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 up to 0.958 ns, rx_clk1 up to 1.035 ns | r16 clock report |
-| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.159 / 1.036 ns | r16 clock report |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.219 to 0.235 ns, ff -0.064 to 0.048 ns | r16 capture margin |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r16 sign-off ir |
-| Router violations | none | 0 | r16 flow (ECO and pins stages) |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r16 sign-off drc, lvs, antenna |
-| Equivalence and RTL proof of the final netlist | proved | pass (334 of 28,640 points by random cycles) | r16 sign-off equiv, rtl |
-| Gate-level runs of the synthesized and final netlists | pass | 7 runs, drop_flags among them, from four start states each | r16 sign-off gatesim |
-| Power, sign-off workload | - | 130.4 mW (estimate) | r16 sign-off power |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r16 sign-off goals |
-| Standard cells, placed / final | about 39,000 | 41,600 / 44,580, and 214 spare cells | r16 flow |
-| Restart, 100 per lane at random phase, RTL / final netlist | every byte accounted for | 100 and 100 restarts, 14,640 bytes, on both | r16 `restart`, `restart-gate` |
-| Scan shift of the final netlist | every flop in place | 8 of 8 chains, the two flags on them | r16 `scan-sim-final` |
-| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r16 `reset-check-final` |
-| Hand-off views | view check | not run: the shift-port session at ff was stopped | r16 `handoff` |
+| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r18 sign-off bench |
+| Request latency | at most 12 cycles | 12 | r18 sign-off bench |
+| Core cycles per vector | 16 with one rotator | 16 | r18 sign-off bench |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r18 sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r18 sign-off mutants |
+| Setup / hold slack, every mode and corner | not negative | +0.390 / +0.107 ns | r18 sign-off slack |
+| scan_en in shift mode: setup at the falling-edge capture flops, ss / hold at the enable pins, ss and ff | not negative | +0.390 ns / +1.207 ns and +0.433 ns | r18 sign-off slack |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r18 sign-off electrical |
+| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass | r18 sign-off clocks |
+| Core clock insertion, ss | at most 3.5 ns | 3.375 ns (margin 0.125 ns) | r18 clock report |
+| Core clock skew, ss | at most 0.6 ns | 0.441 ns (margin 0.159 ns) | r18 clock report |
+| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 0.877 to 2.614 ns, rx_clk1 0.878 to 2.795 ns | r18 clock report |
+| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 up to 0.958 ns, rx_clk1 up to 1.035 ns | r18 clock report |
+| Capture skew / insertion, ss | 0.5 / 3.0 ns | 0.159 / 1.036 ns | r18 clock report |
+| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.219 to 0.235 ns, ff -0.064 to 0.048 ns | r18 capture margin |
+| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r18 sign-off ir |
+| Router violations | none | 0 | r18 flow (ECO and pins stages) |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r18 sign-off drc, lvs, antenna |
+| Equivalence and RTL proof of the final netlist | proved | pass (334 of 28,640 points by random cycles) | r18 sign-off equiv, rtl |
+| Gate-level runs of the synthesized and final netlists | pass | 7 runs, drop_flags among them, from four start states each | r18 sign-off gatesim |
+| Power, sign-off workload | - | 130.4 mW (estimate) | r18 sign-off power |
+| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r18 sign-off goals |
+| Standard cells, placed / final | about 39,000 | 41,600 / 44,580, and 214 spare cells | r18 flow |
+| Restart, 100 per lane at random phase, RTL / final netlist | every byte accounted for | 100 and 100 restarts, 14,640 bytes, on both | r18 `restart`, `restart-gate` |
+| Scan shift of the final netlist | every flop in place | 8 of 8 chains, the two flags on them | r18 `scan-sim-final` |
+| Four-state reset check of the final netlist | no unknown control output | 3 of 3 | r18 `reset-check-final` |
+| Hand-off views | view check | 15 of 15, shift ports at ss and ff within 0.0056 ns | r18 `handoff` |
 
 ## Signed off and open
 
-Release 1.3 is signed off by sign-off (SIGNOFF PASS in run r16). These items are open:
+Release 1.3 is signed off by sign-off (SIGNOFF PASS in run r18), and run
+r18's `make signoff` passed every project check on the same layout. These
+items are open:
 
-- The view check did not run on release 1.3. In the shift-port timing session at ff_n40C_1v95 the first path search from a scan input with a given transition (`find_timing_paths -rise_from`) did not end, while a search without a transition ended in seconds and the ss session took seconds. The views were built, but the shift models' port arcs at ff are not checked against a timing run, and the integration notes, section 10, give ss figures only.
-- Every project check of `make signoff` except the view check passed on r16's layout, the capture-margin comparison only after the table was regenerated from that layout, so no single `make signoff` run has passed end to end.
+- The shift-port session finds an input's paths from its endpoints, since
+  a search from the port with a transition did not end at ff_n40C_1v95 in
+  run r16. The session stops, rather than writing a table, where a path
+  from the port passes anything but buffers and inverters or another start
+  is worse at one of those endpoints (`make handoff-bad` shows the first).
+  Why the search from the port did not end was not found.
 
 - Power, IR drop and every path through an SRAM rest on the SRAM's
   typical-only view and are estimates. The DRC deck did not check density.
@@ -132,10 +146,9 @@ Release 1.3 is signed off by sign-off (SIGNOFF PASS in run r16). These items are
 - Two mutants of the sign-off draw survive. The tracker one is proved
   equivalent (`make tracker-proof`), and the FIFO row 58 one has a written
   argument in `tb/README.rst`.
-- The figures in `runs/signoff.csv` were recorded by run r15 on layout l03,
-  whose mutants check stopped on a script that was still open for writing
-  and passed when run again alone. l03 lacks the one pin buffer of the
-  release layout.
+- `runs/signoff.csv` still holds rows of the release 1.2 configuration
+  `csi_aggregator_eco`, which the record of r17 left in place. No current
+  configuration reads them.
 
 ## Building and testing
 
