@@ -418,8 +418,9 @@ case 36 in its first release run. Each names the run or check that covers it.
      - The view check did not run on the first release run (r16): the
        shift-port session at ff_n40C_1v95 searched from scan_in[7] with a
        rise transition and had not ended after 35 minutes, while the same
-       search at ss_100C_1v60 took seconds. The shift models' port arcs at
-       ff were left unchecked.
+       search at ss_100C_1v60 took seconds. A trial search from the port
+       without a transition did not end in 28 minutes either. The shift
+       models' port arcs at ff were left unchecked.
      - serious
      - The session finds each scan input's paths from its endpoints, the
        worst path to each for each transition there, and stops if a path

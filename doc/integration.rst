@@ -349,10 +349,13 @@ scan port values at both corners to this timing run within 0.0056 ns. The
 session finds each input's paths from its endpoints, the worst path to each
 for each transition there, and stops if a path from the port passes
 anything but buffers and inverters or if another start reaches one of
-those endpoints with less slack. A search from the port itself with a
-given transition did not end at ff_n40C_1v95 in run r16, so that release
-1.3 run carried ss figures only. The slacks here are those of the block
-alone with a 0.1 ns transition at the pins and no driving cell, so the
+those endpoints with less slack. A search from the port itself did not
+end at ff_n40C_1v95: with a rise transition it was stopped after 35 minutes
+in run r16, so that run carried ss figures only, and on a later trial on the
+same layout it ran 28 minutes without a transition and as a search through
+the port 10 minutes, and was stopped each time. The slacks here are those
+of the block alone with a 0.1 ns transition at the pins and no driving
+cell, so the
 scan_en hold slack at ff_n40C_1v95 (+0.427 ns) differs slightly from
 sign-off's +0.433 ns. The minimum period is the shift period,
 where the timer found 13.676 ns at ss_100C_1v60 and 5.345 ns at

@@ -150,8 +150,8 @@ capture-margin table differed from the committed one, which was release
 1.1's, and passed once regenerated from r16's build. The view check did not
 run: in the shift-port session at ff_n40C_1v95 the first path search with a
 given transition from a scan input did not end within 35 minutes and was
-stopped, while the session at ss ended in seconds and a search without a
-transition ended in 3 s on a trial. The verdict lines are in
+stopped, while the session at ss ended in seconds and a search to the
+port's endpoints, with no start given, ended in 3 s on a trial. The verdict lines are in
 ``runs/r16_signoff_summary.txt``.
 
 8. Second release run
@@ -159,7 +159,10 @@ transition ended in 3 s on a trial. The verdict lines are in
 
 The shift-port session was changed to find each scan input's paths from
 its endpoints, for each transition there, without a search from the port
-(integration notes, section 10). On l04's build its ss table equals r16's
+(integration notes, section 10). On trials at ff_n40C_1v95, a search from
+scan_in[7] without a transition was stopped after 28 minutes and one
+through it after 10, so the transition was not the cause; the cause was not
+found. On l04's build its ss table equals r16's
 value for value, and its ff session ended in seconds. Run r17, a whole
 sign-off with ``--record`` on l04, gave SIGNOFF PASS (29 passed, the record
 check not applicable) and wrote ``runs/signoff.csv`` from l04

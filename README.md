@@ -119,12 +119,13 @@ r18's `make signoff` passed every project check on the same layout. These
 items are open:
 
 - The shift-port session finds an input's paths from its endpoints, since
-  a search from the port with a transition did not end at ff_n40C_1v95 in
-  run r16. The session stops, rather than writing a table, where a path
-  from the port passes anything but buffers and inverters or another start
-  is worse at one of those endpoints (`make handoff-bad` shows the first).
-  Why the search from the port did not end was not found.
-
+  a search from the port, or through it, with or without a transition, did
+  not end at ff_n40C_1v95 (stopped after 35 minutes in run r16, and after
+  28 and 10 minutes on trials). The session stops, rather than writing a
+  table, where a path from the port passes anything but buffers and
+  inverters or another start is worse at one of those endpoints (`make
+  handoff-bad` shows the first). Why the search from the port did not end
+  was not found.
 - Power, IR drop and every path through an SRAM rest on the SRAM's
   typical-only view and are estimates. The DRC deck did not check density.
 - The proof of the final netlist against the RTL rests on 20,000 random
