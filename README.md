@@ -47,7 +47,7 @@ r18's final DEF and netlist equal those of run r16 (commit e2f790c), whose
 view check had not run. The verdict lines are in
 `runs/r18_signoff_summary.txt`, and the before-and-after tables of the
 scan_en network in `runs/r15_scan_enable.rst`. Later commits change only
-documents.
+documents and run records.
 
 scan_en now meets its budget in sign-off. On release 1.2's layout, timed
 with the new shift constraints, the falling-edge lane capture flops missed
