@@ -238,6 +238,8 @@ include scripts/checks.mk
 include scripts/timing_checks.mk
 include model/model.mk
 
+# eco.mk reads the patched file list of source.mk as it is parsed.
+include eco/source.mk
 include flow/backend.mk
 include flow/handoff.mk
 
