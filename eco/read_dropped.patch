@@ -320,7 +320,31 @@
  tracker-proof         equivalence of the tracker with PREDICT decoded as code
                        13 in the logic of its commit busy flag
  tracker-proof-bad     the same with UPDATE decoded as COMMIT there, which must
-@@ -330,6 +367,10 @@
+@@ -283,6 +320,23 @@
+ drop_flags runs about 1.1 s each and the others under 1 s. Each run also
+ passes in the four-state simulator.
+ 
++The same groups on the patched copy of release 1.4, with the read_dropped run
++as the eighth, give the figures below. The sign-off proved the tracker mutant
++equivalent itself there, so the lane FIFO mutant is the only survivor.
++
++=====================  ==============  =========================================
++Figure                 Value           Meaning
++=====================  ==============  =========================================
++lines_percent          99.38           RTL lines reached by the eight runs,
++                                       1445 of 1454
++branches_percent       99.43           branch arms reached, 878 of 883
++mutants                29 of 30        mutants of the draw over all modules
++                                       that a run catches (bar 26)
++control mutants        20 of 20        mutants in control logic (bar 14)
++rtl_simulation_s       10.4            seconds of simulation for the eight
++                                       runs, 0.9 s of them for read_dropped
++=====================  ==============  =========================================
++
+ The restart run (``+test=restart +seed=1``) gives the figures below. The
+ netlists are the final netlists of run r10 (release 1.0) and run r18
+ (release 1.3), simulated by ``make restart-gate`` in the four-state
+@@ -330,6 +384,10 @@
    restart run's frame accounting shows a lost write, not a repeated one.
  - The restart run on the netlist in the two-state simulator, which only the
    sign-off's gate-level check runs.
