@@ -242,6 +242,7 @@ include model/model.mk
 include eco/source.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # The final rule copies the database and netlist beside the DEF it names.
 $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).def ;
