@@ -243,6 +243,7 @@ include eco/source.mk
 include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # The final rule copies the database and netlist beside the DEF it names.
 $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).def ;
@@ -259,25 +260,39 @@ ci:
 # Sign-off of the level, from the checkout to GDS
 # ----------------------------------------------------------------------------
 
-# The project's own checks run whatever the sign-off verdict, and the target
-# fails when the verdict is FAIL or any check fails. The record check
-# compares the run's figures with runs/signoff.csv, so a layout that moves
-# them is recorded first with signoff-record, and the file committed.
-SIGNOFF_JOBS   ?= 14
-SIGNOFF_DIR    := $(BUILD)/signoff
-SIGNOFF_CHECKS := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
-  restart restart-gate tracker-proof handoff
-SIGNOFF_INPUTS := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
+# Sign-off runs on the release 1.3 layout and on the ECO layout, side by
+# side on half the cores each, and each writes its own folder, with its log
+# beside it. The project's own checks run on both layouts whatever the
+# verdicts, and the target fails when a verdict is FAIL or any check fails.
+# The record check compares each run's figures with runs/signoff.csv, so a
+# layout that moves them is recorded first with signoff-record, and the file
+# committed.
+SIGNOFF_JOBS    ?= 14
+SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )))
+SIGNOFF_DIR     := $(BUILD)/signoff
+SIGNOFF_CONFIGS := $(DESIGN_TOP) $(DESIGN_TOP)_eco
+SIGNOFF_CHECKS  := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
+  restart restart-gate tracker-proof handoff eco-checks
+SIGNOFF_INPUTS  := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds \
+  $(ECO_FINAL_DIR)/layout.png $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 
 .PHONY: signoff signoff-record
-# The run stays off the line that calls make, which make -n would execute.
+# The runs stay off the line that calls make, which make -n would execute.
 signoff: $(SIGNOFF_INPUTS)
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed.txt
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) || echo $(DESIGN_TOP) > $(SIGNOFF_DIR)/failed.txt
+	for config in $(SIGNOFF_CONFIGS); do \
+	  (signoff run signoff/$$config.toml -j $(SIGNOFF_SHARE) > $(SIGNOFF_DIR)/$$config.log 2>&1 \
+	    || echo $$config >> $(SIGNOFF_DIR)/failed.txt) & \
+	done; \
+	wait
+	for config in $(SIGNOFF_CONFIGS); do echo "=== signoff/$$config.toml"; cat $(SIGNOFF_DIR)/$$config.log || true; done
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	if test -f $(SIGNOFF_DIR)/failed.txt; then echo "signoff: failed: $$(cat $(SIGNOFF_DIR)/failed.txt)"; status=1; fi; \
 	exit $$status
 
+# Both runs write runs/signoff.csv, so they go one after the other.
 signoff-record: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS)
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) || status=1; done; \
+	exit $$status

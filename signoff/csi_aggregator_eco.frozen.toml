@@ -7,8 +7,8 @@
 start  = "build/final/csi_aggregator.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met5"]
-except = ["spare_registers_sdfxtp_0"]
-reason = "The change uses a spare flop of the registers cluster, whose clock pin joins an ungated leaf of the core clock tree."
+except = ["spare_registers_sdfxtp_2"]
+reason = "The change takes the spare flop spare_registers_sdfxtp_2 of the registers cluster, whose clock pin leaves its tie for the nearest ungated leaf of the core clock tree (clknet_leaf_28, 24 sinks before). It is the one new sink of the tree, and no clock cell is added, moved or resized."
 
 [[goal]]
 figure = "cells_added"
