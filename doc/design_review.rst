@@ -429,3 +429,52 @@ case 36 in its first release run. Each names the run or check that covers it.
        r16's.
      - view check of run r18 at ss and ff; `make handoff-bad`, in which the
        session stops on tu_epoch
+
+7. Release 1.4 review
+=====================
+
+Release 1.4 adds bit 2 of DROP_FLAGS (READ_DROPPED) and IDENT revision 3 as
+an ECO on the release 1.3 database, on the spare cells. Cases 37 and 38 are
+findings 20 and 21 of the Design Review of the Architecture (review of the
+release 1.4 plan), worked through the plan before the change was mapped.
+Each names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The plan called every tap local to the registers cluster and
+       budgeted only hops driven by spares. The request-dropped event is
+       driven by an sdfrtp_1 in the assembler at about (1,762, 680) um,
+       151 um from the nearest spare (181 um routed). A tap adds about
+       45 fF, so its slew reads about 0.80 ns at ss against 0.5 ns. The
+       read-dropped event's nor2_2 reads about 1.22 ns the same way, and
+       its D net is a cycle early, which breaks the collision rules.
+     - serious
+     - The request-dropped flag leaves the change, and the spare plan
+       records the rule for the next base (specification, section 6.5).
+       The change is mapped on the release 1.3 netlist and DEF first, with
+       each tap's added load counted on its existing driver. Weak taps are
+       taken from stronger copies: the read strobe's inv_6, the queue-full
+       inv_4 copy with a buf_8 hop from the status cluster, and the write
+       strobe through relay0's buf_8 (specification, section 6.7).
+     - mapping record of the release 1.4 change, and sign-off electrical
+       and slack of the ECO configuration
+   * - 38
+     - The plan put the new flop on a chain next to the DROP_FLAGS flops,
+       which finding 13 of that review had ruled out. Those flops stand
+       285 to 323 um from the spare flops, so a link needs a buf_8. The
+       successor is clocked from a gated leaf while the spares sit on
+       ungated column leaves, so shift hold on the link is unbudgeted.
+     - serious
+     - The flop stays off the chains with its scan pins tied low, and is
+       listed as the one flop outside scan (integration notes, section 10).
+     - `scan-sim-final` and `check-final` on the ECO layout
+       (`eco-scan-sim-final`, `eco-check-final`) against the chain order
+       of the base's scan stage, and their bad cases

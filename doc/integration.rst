@@ -28,6 +28,12 @@ Supply pins                  VPWR and VGND, straps on met5
 
 The origin is the lower left corner of the bounding box.
 
+Release 1.4 is a metal-only change on the release 1.3 layout. It adds bit 2
+of DROP_FLAGS (READ_DROPPED) and reads IDENT 0x43534903, revision 3
+(interface notes, section 4.1). The outline, the pins and every other
+register are as in release 1.3. The new bit is a spare flip-flop that
+clears synchronously (section 4) and stands outside scan (section 10).
+
 2. Pins
 =======
 
@@ -107,6 +113,13 @@ core_clk cycles after its reset ends, and its clock may restart with that
 frame's first byte. Once after power-up each lane clock must run with the
 frame bit low for at least four cycles before the first frame. In test mode
 every synchronized reset is replaced by core_rst_n.
+
+Bit 2 of DROP_FLAGS has no reset pin and clears at a rising core_clk edge
+while the core is held in reset, not at once. A core reset of the minimum
+length with core_clk running clears it. With core_clk stopped it keeps its
+value, and it clears at the first edge once core_clk runs, before the core
+leaves reset. In test mode it clears only at a core_clk edge while
+core_rst_n is low. A lane reset leaves it.
 
 5. Lane window
 ==============
@@ -201,8 +214,9 @@ round, so that the top level can reach it from the notch.
 ========
 
 The views are built from the final layout with ``make handoff`` into
-``build/handoff``, and are not kept in the repository. They are the
-following.
+``build/handoff``, and are not kept in the repository. The views of release
+1.4 are built in the same way from the changed layout with ``make
+eco-handoff`` into ``build/read_dropped/handoff``. They are the following.
 
 =================================  =================================================
 File                               Contents
@@ -285,9 +299,10 @@ so they carry scan_en's setup and hold against both edges of core_clk as
 sign-off times them.
 
 test_mode selects core_clk at every clock mux, makes core_rst_n the direct
-clear of every register and turns the lane delay stages away from their
-pins. The test_mode pin therefore carries only its capacitance, and it must
-stay at 1 throughout shift and capture. Without the case analysis the timer
+clear of every register (the synchronous clear of DROP_FLAGS bit 2, section
+4) and turns the lane delay stages away from their pins. The test_mode pin
+therefore carries only its capacitance, and it must stay at 1 throughout
+shift and capture. Without the case analysis the timer
 would take test_mode for a data input, with setup and hold against core_clk
 and an arc to scan_out through the gates at the scan_out pins.
 
@@ -362,6 +377,13 @@ where the timer found 13.676 ns at ss_100C_1v60 and 5.345 ns at
 ff_n40C_1v95. The reset pins, me_req_*, tu_* and me_out_* carry their
 checks and arcs at 40 ns as the shift constraints time them. The lane pins
 carry none, and rx_clk0 and rx_clk1 are not clocks in this mode.
+
+The chains are those of release 1.3, in the same order and of the same
+lengths. Release 1.4 has one flip-flop outside scan, bit 2 of DROP_FLAGS
+(``spare_registers_sdfxtp_2``), whose scan data and scan enable pins are
+tied low. Scan neither loads nor observes it, so pattern generation must
+treat it as uncontrolled and unobserved. Its value reaches the outputs only
+through register reads.
 
 The shift models leave out the timing of test_mode, which is static, the
 lane pins, and the derate of their delays, which the top level applies.

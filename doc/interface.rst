@@ -144,7 +144,7 @@ return 0. The register map is given below.
 =======  ====================  ======  ==========  ===============================
 Address  Name                  Access  Reset       Contents
 =======  ====================  ======  ==========  ===============================
-0x00     IDENT                 RO      0x43534902  [31:8] block identifier
+0x00     IDENT                 RO      0x43534903  [31:8] block identifier
                                                    0x435349, [7:0] revision
 0x04     K_PHASE               RW      0x00004000  [15:0] phase gain, unsigned,
                                                    value / 65536
@@ -161,7 +161,9 @@ Address  Name                  Access  Reset       Contents
 0x0A     NOW                   RO      0x00000000  [15:0] current superframe
                                                    count
 0x0B     DROP_FLAGS            W1C     0x00000000  [0] lane 0 dropped a frame,
-                                                   [1] lane 1 dropped a frame
+                                                   [1] lane 1 dropped a frame,
+                                                   [2] READ_DROPPED, a register
+                                                   read was dropped
 0x10     REPORTS_COMMITTED     RO      0           reports written to the banks
 0x11     REPORTS_STALE         RO      0           age above AGE_LIMIT
 0x12     REPORTS_FUTURE        RO      0           timestamp ahead of NOW
@@ -187,29 +189,50 @@ Address  Name                  Access  Reset       Contents
 Counters are 16 bits wide, wrap, read zero-extended, and are cleared only by
 core_rst_n. The sum of AGE_LIMIT and ROUND_TRIP must stay below 32768.
 
-The low byte of IDENT is the revision of the block, 1 for release 1.1 and 2
-for releases 1.2 and 1.3. DROP_FLAGS exists from revision 2. On revision 1 its
-address is unused and reads 0. A flag is set in every cycle in which one of
-the four drop counters of its lane (CRC errors, length errors, type errors,
-overflows) steps. FRAMES_ABANDONED does not set a flag. Writing 1 to a bit
-clears that flag, and writing 0 leaves it unchanged. The outcomes where a drop
-and an access meet are listed below.
+The low byte of IDENT is the revision of the block, 1 for release 1.1, 2
+for releases 1.2 and 1.3, and 3 for release 1.4. DROP_FLAGS exists from
+revision 2, and its bit 2 from revision 3. On revision 1 the address is
+unused and reads 0, and on revision 2 bit 2 reads 0. Bits 31:3 read 0.
+
+Bits 0 and 1 are set in every cycle in which one of the four drop counters
+of their lane (CRC errors, length errors, type errors, overflows) steps. Bit
+2 (READ_DROPPED) is set in every cycle in which READS_DROPPED steps, that is
+when a register read finds the status queue full. FRAMES_ABANDONED and
+REQUESTS_DROPPED set no flag. Writing 1 to a bit clears that flag, and
+writing 0 leaves it unchanged. The outcomes where a step and an access meet
+are listed below.
 
 ===============================  ==============================================
 Case                             Outcome
 ===============================  ==============================================
 Step and clearing write in the   the flag stays set, so that no drop goes
 same cycle                       unnoticed
+Step of bit 2 and clearing       cannot occur, because the parser takes one
+write in the same cycle          frame at a time and raises a read or a write
+                                 only with the last word of a frame, so a
+                                 dropped read and a write never share a cycle
 Read in the cycle of a step      the value before the step, as for the counters
-Clearing write while the read's  the status word keeps the value of the cycle
-status word waits in the queue   in which the parser executed the read
+Step of any bit or clearing      the status word keeps the value of the cycle
+write while the read's status    in which the parser executed the read
+word waits in the queue
+Read of DROP_FLAGS that finds    no status word, READS_DROPPED steps and bit 2
+the status queue full            is set
 ===============================  ==============================================
 
 A read of DROP_FLAGS produces its status word in the status queue like every
 other register read, in the order in which the parser took the reads. The
-flags are cleared asynchronously by core_rst_n, together with the other
-registers, and by nothing else, so a lane reset leaves them as they are. Like
-the other registers they are on the scan chains.
+only read in the cycle of a step of bit 2 is the dropped read itself, which
+gives no status word.
+
+Bits 0 and 1 are cleared asynchronously by core_rst_n, together with the
+other registers. Bit 2 is cleared synchronously, at a rising edge of core_clk
+while the core is held in reset. A core reset of the minimum length with
+core_clk running clears it. When core_clk is stopped during a core reset,
+bit 2 keeps its value until core_clk runs, and it is cleared at the first
+edge, before the core leaves reset. In test mode core_rst_n clears it only
+at a core_clk edge while core_rst_n is low. A lane reset leaves all three
+bits as they are. Bits 0 and 1 are on the scan chains like the other
+registers. Bit 2 is on no chain, so scan neither loads nor observes it.
 
 4.2 Status words
 ----------------
@@ -228,8 +251,8 @@ me_out_data[63:0]  {24'h000000, address[7:0], data[31:0]}
 
 Status words wait in a four-entry queue in the order in which the parser took
 the reads, and leave only in cycles without a beat. A register read that finds
-the queue full is dropped and counted in READS_DROPPED, so that a lane is never
-held for the output bus.
+the queue full is dropped, so that a lane is never held for the output bus.
+It is counted in READS_DROPPED and sets bit 2 of DROP_FLAGS.
 
 5. Superframe count
 ===================
@@ -384,8 +407,9 @@ rx_rst1_n     lane 1 and its FIFO, both sides                 4 core_clk
 ============  ==============================================  ==============
 
 A lane reset takes effect through the core clock, so the lane clock need not
-run. Requests sampled during core reset are ignored, and frames that start
-during a lane's reset are ignored. A request sampled at the third core_clk
-edge after core_rst_n rises is served. A lane receives a frame that starts
+run. Bit 2 of DROP_FLAGS clears at a core_clk edge during core reset rather
+than at once (section 4.1). Requests sampled during core reset are ignored,
+and frames that start during a lane's reset are ignored. A request sampled
+at the third core_clk edge after core_rst_n rises is served. A lane receives a frame that starts
 eight core_clk cycles after its reset ends, and its clock may restart with
 that frame's first byte. The outputs are 0 during core reset.

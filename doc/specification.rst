@@ -110,12 +110,29 @@ core_clk cycles is sampled low by the two-stage synchronizer at least twice,
 which holds the lane clear for at least two cycles. The lane clock need not
 run during a lane reset.
 
-The two DROP_FLAGS flip-flops of revision 2 belong to the register block from
-release 1.3 on. They clear asynchronously on the synchronized core reset,
-together with the other registers, and a lane reset leaves them unchanged. Like
-every other core flip-flop they are replaced by scan flip-flops and stitched
-into the scan chains (section 7.2). In release 1.2 the ECO built them from
-flip-flops without a reset pin, which cleared synchronously instead.
+The two DROP_FLAGS flip-flops of revision 2 (bits 0 and 1) belong to the
+register block from release 1.3 on. They clear asynchronously on the
+synchronized core reset, together with the other registers, and a lane reset
+leaves them unchanged. Like every other core flip-flop they are replaced by
+scan flip-flops and stitched into the scan chains (section 7.2). In release
+1.2 the ECO built them from flip-flops without a reset pin, which cleared
+synchronously instead.
+
+Bit 2 of DROP_FLAGS (READ_DROPPED) is added by the release 1.4 change on a
+spare flip-flop without a reset pin (section 6.7). It clears synchronously,
+at every rising core_clk edge that samples the register block's synchronized
+core reset low, and a lane reset leaves it unchanged. The synchronized reset
+falls with core_rst_n and rises on the second rising edge after the pin
+rises. For a pulse of the minimum four core_clk cycles with core_clk running
+it therefore stays low over at least five rising edges, and the first of them
+clears bit 2. While core_clk is stopped the bit keeps its value. The
+synchronized reset is still low at the first edge after core_clk restarts,
+even when the pin has risen in the meantime, so the bit is cleared before the
+core leaves reset. In test mode the register block's reset is core_rst_n
+itself, as for every other flip-flop, and bit 2 clears only at a core_clk
+edge while core_rst_n is low.
+
+The resets and their minimum lengths are listed below.
 
 =========== =================================================  ===============
 Reset       Clears                                             Minimum length
@@ -210,6 +227,13 @@ read is pending. Register writes take effect in the cycle
 after their last word is read. When both lanes have frames after reset, lane 0
 goes first, and a frame that waits for a staging buffer is not overtaken by a
 frame of the other lane.
+
+A register read that finds the status queue full is dropped. It steps
+READS_DROPPED and, from release 1.4, sets bit 2 of DROP_FLAGS at the same
+edge. The parser takes one frame at a time and raises a register read or
+write only with the last word of a frame, so a dropped read and a write that
+clears bit 2 never fall in one cycle. The rule that a step wins over a clear
+is therefore never reached for bit 2.
 
 4.2 Tracker
 -----------
@@ -604,9 +628,22 @@ chain. The ECO stage compares the master, origin, orientation, placement
 status and pin nets of every spare with the record of the placement stage,
 at its start and at its end, and stops on any difference.
 
-No change has yet been mapped onto these spares. The capacity and reach
-above are the plan, and no metal-only change on them has been routed or
-signed off.
+The spares must reach the events as well as the register logic. A tap
+loads the event's existing driver with the wire to the spare and the spare's
+input, and a single-strength driver far from every cluster cannot take it.
+The next base must therefore place its spares so that every event that the
+register map may need has a spare buffer within its driver's reach at the
+planned slew, counting that added load. The request-dropped event of
+release 1.3 is the example. It is driven by a single-strength flip-flop
+(``sdfrtp_1``) in the assembler, at about x 1,762 um, y 680 um. The design
+review (section 7, case 37) gives 151 um from it to the nearest spare
+(181 um routed) and about 0.80 ns of slew at ss with a tap, against the
+limit of 0.5 ns. The mapping record of the release 1.4 change gives 208 um to the
+nearest spare buffer (``spare_registers_buf8_1``) and 0.853 ns with the
+tap, from 0.218 ns without it. A flag for dropped requests was therefore
+left out of release 1.4.
+
+The release 1.4 change is the first mapped onto these spares (section 6.7).
 
 6.6 Release 1.2 change
 ----------------------
@@ -626,6 +663,131 @@ block is built anew from the tree. The flags are scan flip-flops on the
 chains and clear with the other registers (section 2.2). No change has
 been mapped onto the spares, and section 6.5 sizes them for a change of
 this size.
+
+6.7 Release 1.4 change
+----------------------
+
+Release 1.4 adds bit 2 of DROP_FLAGS (READ_DROPPED) and IDENT revision 3 as
+an ECO on the release 1.3 final database, in the metal layers alone. It is
+the first change mapped onto the spares of section 6.5. The function is
+that of the register block's RTL with the release 1.4 patch, and the RTL of
+the tree stays at release 1.3. The mapper reads the release 1.3 final
+netlist and DEF and writes the change file and the mapping record of the
+release 1.4 change. The ECO stage joins 16 spares to their nets as the
+change file gives them, moves the loads named there and routes the changed
+nets again. No cell is added, moved or resized, and no diode is added, so
+antennas are repaired with metal jumpers alone.
+
+The gates of the change and the spares that carry them are listed below. A
+name in the Function column is the output of that gate or, where marked, a
+tap of the table after it. Each mux is ``S ? A1 : A0``, and an input not
+named stays on the spare's tie, which is low.
+
+=============  ==========================================  =========================  =========
+Gate           Function                                    Spare                      Cluster
+=============  ==========================================  =========================  =========
+full           buffer of the full tap                      spare_status_buf8_0        status
+write          buffer of the write tap                     spare_relay0_buf8_0        relay0
+event_n        ~(read tap & full)                          spare_registers_nand2_0    registers
+write_select   drop_address_n tap ? 0 : write              spare_registers_mux2_4     registers
+clear_n        ~(write_select & write_data2 tap)           spare_registers_nand2_1    registers
+keep_n         ~(flag & clear_n)                           spare_registers_nand2_3    registers
+set            ~(event_n & keep_n)                         spare_registers_nand2_5    registers
+next           set ? reset tap : 0                         spare_registers_mux2_5     registers
+flag           next at each rising edge of the clock tap   spare_registers_sdfxtp_2   registers
+read_select    ~(drop_address_n tap | bank_read tap)       spare_registers_nor2_2     registers
+read_flag_n    ~(read_select & flag)                       spare_registers_nand2_2    registers
+read_mask2     read_flag_n ? read_data2_n tap : 0          spare_registers_mux2_6     registers
+read_data2_n   buffer of read_mask2                        spare_registers_buf8_0     registers
+ident_select   ~(ident_address_n tap | bank_read tap)      spare_registers_nor2_0     registers
+read_mask0     ident_select ? 0 : read_data0_n tap         spare_registers_mux2_3     registers
+read_data0_n   buffer of read_mask0                        spare_registers_buf8_1     registers
+=============  ==========================================  =========================  =========
+
+The flag therefore takes ``(read & full | flag & ~clear) & reset`` at each
+edge, where clear is a write of DROP_FLAGS with data bit 2 set. A step wins
+over a clear, and the synchronized core reset, low in reset, clears the flag
+at the clock (section 2.2). The address decodes exclude a bank read under
+way, when the status queue takes BANK_DATA instead. The status queue takes
+read data bits 0 and 2 inverted, from an inverter beside the ``a221o_1``
+that makes each bit. read_mask2 forces the inverted bit 2 to 0 when
+DROP_FLAGS is read with the flag set, and read_mask0 forces the inverted bit
+0 to 0 when IDENT is read, which gives revision 3. The loads that the two
+inverters drove move to read_data0_n (three queue inputs and a repeater)
+and read_data2_n (two queue inputs and a repeater), so the weak gates and
+their inverters do not drive the new wire.
+
+The change taps eleven existing nets, each the copy of its signal nearest
+the gate that it feeds. The taps are listed below, with the slew of each
+driver at ss in ns as the mapping record estimates it before and after the
+change.
+
+=================  ============================================  =======  ======  ======
+Tap                Signal                                        Driver   Before  After
+=================  ============================================  =======  ======  ======
+read               register read strobe, a copy that passes      inv_6    0.231   0.319
+                   the registers cluster
+full               status queue full, a copy near the status     inv_4    0.250   0.309
+                   cluster, 43 um from its buf_8
+write              register write strobe, a copy near relay0,    buf_4    0.186   0.247
+                   38 um from its buf_8
+write_data2        write data bit 2                              buf_6    0.215   0.245
+drop_address_n     register address other than 0x0B              inv_4    0.253   0.409
+ident_address_n    register address other than 0x00              inv_4    0.257   0.340
+bank_read          bank read under way, from its register        buf_4    0.234   0.399
+read_data0_n       read data bit 0, inverted                     inv_6    0.260   0.307
+read_data2_n       read data bit 2, inverted                     inv_4    0.259   0.345
+reset              synchronized core reset at the register       buf_2    0.256   0.278
+                   block's clear pins
+clock              clknet_leaf_28_core_clock_column1_1226879,    buf_16   0.136   0.141
+                   a core_clk leaf with no clock gate above it
+=================  ============================================  =======  ======  ======
+
+The read strobe, queue full and write strobe are tapped on stronger copies
+than their first drivers (design review, section 7, case 37). The queue
+full signal travels about 500 um from the status cluster to the registers
+cluster on spare_status_buf8_0, and the write strobe about 300 um from
+relay0 on spare_relay0_buf8_0. Every new net is planned for 0.42 ns of slew
+at ss, and each tap is counted with the load that it adds to its existing
+driver. The mapping record estimates every new and tapped net at or below
+0.42 ns, the worst being the tapped drop_address_n (0.409 ns) and bank_read
+(0.399 ns) nets. Its estimates take 0.3 ns at each driver's input, 0.175 fF
+per um of wire and a detour of 1.2. That wire figure is below the 0.24 fF
+per um of routed met3 and met4 in section 7.1, so the figures of the routed
+change come from sign-off.
+
+The flag is ``spare_registers_sdfxtp_2``. Only its CLK and D pins leave the
+spare's tie. Its clock pin joins the tap above, which had 24 sinks and has
+25 with the flag. SCD and SCE stay tied low, so the flop is on no scan chain
+and is the one flip-flop outside scan in release 1.4. The chains keep the
+order of the release 1.3 scan stage. A link from the chain flops of
+DROP_FLAGS would span 285 to 323 um and need a buf_8, and would pass from
+the spares' ungated column leaf to a successor clocked from a gated leaf,
+with its shift hold unbudgeted (design review, section 7, case 38). Pattern
+generation must treat the flop as uncontrolled and unobserved. Its value
+reaches the outputs only through register reads. The flop has no reset pin,
+so it clears synchronously through gate next, while bits 0 and 1 keep their
+asynchronous clear.
+
+The spares left after the change are listed below. Ties are not counted.
+
+==============================  =================  =================
+Cell                            Registers cluster  All clusters
+                                before, after      before, after
+==============================  =================  =================
+sky130_fd_sc_hd__sdfxtp_1       3, 2               13, 12
+sky130_fd_sc_hd__mux2_1         7, 3               15, 11
+sky130_fd_sc_hd__nand2_1        6, 1               18, 13
+sky130_fd_sc_hd__nor2_1         8, 6               16, 14
+sky130_fd_sc_hd__xor2_1         1, 1               7, 7
+sky130_fd_sc_hd__inv_2          4, 4               12, 12
+sky130_fd_sc_hd__buf_2          2, 2               8, 8
+sky130_fd_sc_hd__buf_8          2, 0               18, 14
+All                             33, 19             107, 91
+==============================  =================  =================
+
+Of the 16 spares taken, 14 stand in the registers cluster, one in the status
+cluster and one in relay0. The registers cluster has no buf_8 left.
 
 7. Clock trees and scan
 =======================
