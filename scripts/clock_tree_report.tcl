@@ -41,6 +41,9 @@ set macros       [get_cells -filter "ref_name == $::env(SRAM_MASTER)"]
 set macro_clocks [get_pins -of_objects $macros -filter "direction == input && name =~ clk*"]
 set macro_names  [lmap pin $macro_clocks {get_full_name $pin}]
 
+# Flip-flops that an ECO added or took from the spares are named.
+set added_names [expr {[info exists ::env(ADDED_FLOPS)] ? $::env(ADDED_FLOPS) : {}}]
+
 set clocked [dict create core_clk {} rx_clk0 {} rx_clk1 {}]
 # Spare flip-flops have their clock pins tied until a metal change uses
 # them, so they are counted apart and must have no clock.
@@ -51,7 +54,8 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set clocks [get_property $pin clocks]
-  if {[string match spare_* [get_full_name $pin]]} {
+  set instance [regsub {/[^/]+$} [get_full_name $pin] {}]
+  if {[string match spare_* $instance] && $instance ni $added_names} {
     lappend spares $pin
     if {$clocks ne {}} {
       lappend unclocked "[get_full_name $pin] (a spare on a clock)"
@@ -83,10 +87,9 @@ foreach {clock lane} $lanes {
   lappend groups $clock {capture flops} $capture $clock {other registers} $others
 }
 
-# Flip-flops that an ECO added are named, and each must be a functional
-# core_clk sink, so that one hung on the wrong clock or left unclocked is
-# not lost among the core registers.
-set added_names [expr {[info exists ::env(ADDED_FLOPS)] ? $::env(ADDED_FLOPS) : {}}]
+# Each named flip-flop must be a functional core_clk sink, so that one
+# hung on the wrong clock or left unclocked is not lost among the core
+# registers.
 set core_names [lmap pin [dict get $clocked core_clk] {get_full_name $pin}]
 set added {}
 set misplaced {}
