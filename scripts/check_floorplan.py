@@ -348,8 +348,17 @@ def check_chains(design, scan, synchronizers, lef_pins, rule, off_chain, report)
     lengths = [len(c) for c in chains]
     if len(flops - seen) > 0:
         faults.append(f'{len(flops - seen)} scan flops on no chain')
-    for name in sorted(set(off_chain) - plain_flops):
-        faults.append(f'{name}, allowed off the chains, is no flop without scan data')
+    # A spare flop that a change takes is allowed by name, and keeps its
+    # scan pins on its tie. Every other spare keeps its clock there too.
+    taken = set(off_chain) & spares
+    for name in sorted(spares):
+        tie = f'{name}_low'
+        pins = ('SCD', 'SCE') if name in taken else ('CLK', 'SCD', 'SCE')
+        for pin in pins:
+            if connections.get((name, pin)) != tie:
+                faults.append(f'spare {name} has {pin} off its tie')
+    for name in sorted(set(off_chain) - plain_flops - spares):
+        faults.append(f'{name}, allowed off the chains, is neither a flop without scan data nor a spare')
     unlisted = sorted(plain_flops - set(off_chain))
     if unlisted:
         faults.append(f'{len(unlisted)} flops without scan data, first {unlisted[:3]}')
@@ -363,7 +372,7 @@ def check_chains(design, scan, synchronizers, lef_pins, rule, off_chain, report)
     placement = 'all due at the heads' if rule == 'head' else 'each due behind a rising one'
     report.result('scan chains', not faults and len(chains) == scan['chain_count'],
                   f'{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {falls} falling-edge flops, {placement}, '
-                  f'{len(spares)} spare scan flops off the chains'
+                  f'{len(spares)} spare scan flops off the chains ({len(taken)} taken by a change)'
                   + (f', {len(plain_flops)} flops without scan data, {len(off_chain)} allowed' if plain_flops or off_chain else '')
                   + (f', faults {faults[:4]}' if faults else ''))
 
