@@ -1,112 +1,92 @@
 .. ----------------------------------------------------------------------------
 .. README.rst
-.. ECO scripts kept from release 1.2
+.. Release 1.4 ECO on the release 1.3 database
 .. ----------------------------------------------------------------------------
 
 ===========
 ECO scripts
 ===========
 
-Release 1.2 added the DROP_FLAGS register and IDENT revision 2 to the
-release 1.1 database as 16 new cells on fill sites, with no other cell moved
-or resized (design specification, section 6.6). From release 1.3 on,
-DROP_FLAGS is part of the RTL and the block is built as a new base. The
-patch, the change file, the ECO stage, their make rules and the ECO's
-sign-off configuration are therefore no longer in the tree. They remain at
-commit d346b1b, which is release 1.2.
-
-This folder keeps the scripts that a later change can start from. None of
-them runs in make or CI.
+Release 1.4 adds bit 2 of DROP_FLAGS (READ_DROPPED) and IDENT revision 3 to
+the release 1.3 database in the metal layers alone, on the spare cells
+(design specification, section 6.7). The RTL, model, bench, constraints and
+flow of the tree stay at release 1.3, so make builds the release 1.3 final
+database first. The function change is a patch that make applies to a copy
+of the sources, and the layout change is a script on a copy of the release
+1.3 final database.
 
 1. Files
 ========
 
-The kept files are listed below.
+The files of the change are listed below.
 
-==================  ===========================================================
-File                Function
-==================  ===========================================================
-``map_change.py``   Finds the nets that a change taps in a final netlist, tries
-                    the change on the spare cells, places it as new cells on
-                    fill sites, estimates wire, load, slew and delay at ss, and
-                    writes the change file, the mapping report and the frozen
-                    table of the sign-off
-``netlist.py``      Reads Liberty functions and delay tables, a gate-level
-                    Verilog netlist and a DEF placement, and computes truth
-                    tables and random simulations of nets for the mapper
-``new_paths.tcl``   Reports the worst setup or hold paths through the new
-                    cells at one corner
-==================  ===========================================================
+=========================  ====================================================
+File                       Function
+=========================  ====================================================
+``read_dropped.patch``     the change to a copy of rtl/, model/ and tb/: bit 2
+                           of DROP_FLAGS, IDENT revision 3 and the bench run
+                           ``read_dropped``
+``patched_design.py``      design description of the patched copy
+``source.mk``              patched copy, its bench run and its bad cases
+``map_change.py``          finds the taps of the change in the release 1.3
+                           final netlist by query, assigns each gate a spare,
+                           estimates wire, load and slew at ss of every new
+                           net and of every tapped net, and writes the change
+                           file and the mapping record
+``netlist.py``             Liberty functions and delay tables, gate-level
+                           Verilog and DEF placement for the mapper
+``read_dropped.change``    the change file that the mapper wrote (generated,
+                           committed)
+``read_dropped.tcl``       the ECO stage: checks every tap's driver and every
+                           spare, joins the spares to their nets, moves the
+                           read data loads, reports the change's slew and
+                           slack from placement parasitics, and routes the
+                           changed nets again
+``eco.mk``                 mapping, synthesis of the patched RTL, ECO stage,
+                           final layout, GDS and picture
+``checks.mk``              the project's checks on the ECO layout and their
+                           bad inputs
+``new_paths.tcl``          worst setup or hold paths through a set of cells
+                           at one corner
+=========================  ====================================================
 
-2. Generic and specific parts
-=============================
+The mapping record is ``runs/read_dropped_mapping.txt``, and the ECO's
+sign-off configuration ``signoff/csi_aggregator_eco.toml`` with its frozen
+table in ``signoff/csi_aggregator_eco.frozen.toml``.
 
-``netlist.py`` is generic. ``new_paths.tcl`` is generic except that it
-selects the new cells by the prefix ``eco_``, which the change file gave
-every cell it added. In ``map_change.py`` the net queries (copies through
-buffers and inverters, functions by truth table, clock leaves without a
-clock gate), the fill search, the spare assignment by moves and swaps, the
-estimates and the writers of the change file and frozen table are generic.
-The parts in the table below describe the release 1.2 change alone and must
-be written again for a later one.
-
-==============================  ===============================================
-Part of ``map_change.py``       Holds
-==============================  ===============================================
-``ADDRESS``, ``CONTROL``,       the parser, register and lane nets that the
-``EVENTS``, ``WRITE_DATA``      taps of DROP_FLAGS are found from
-``DROP_ADDRESS``                the register address 0x0B
-``find_taps``                   the tap list: address nibbles, write strobe,
-                                IDENT select, drop events, write data bits 0
-                                and 1, read data, clock leaf, reset
-``read_data_head``,             the read data of bits 0 and 1 ahead of the
-``check_read_polarity``         status queue, checked against IDENT 0x43534901
-``GATES``, ``CUTS``             the 16 new cells and the repeater inputs moved
-                                onto the new read data
-``SPARE_GATES``,                the same function built from the spares' cell
-``SPARE_CUTS``                  types
-``main``                        the inverted read data that the gates assume,
-                                the register block as anchor, and the start
-                                layout and reason text of the frozen table
-==============================  ===============================================
-
-3. Running
+2. Running
 ==========
 
-The mapper has no make target. Its tap and gate tables describe DROP_FLAGS,
-which the release 1.3 RTL already contains, so it maps nothing on the new
-base until a later change replaces them.
+The mapper runs by hand on the release 1.3 layout (``make eco-map``), since
+its outputs are committed. Every other step runs in ``make signoff``, and
+each can be made alone, as below.
 
-``new_paths.tcl`` runs in OpenROAD from the top of the checkout with the
-variables of ``scripts/timing_setup.tcl`` and one more, as below. It is run
-once at ss with ``max`` and once at ff with ``min``, on the parasitics of
-the sign-off run of the changed layout.
+=========================  ====================================================
+Target                     Result
+=========================  ====================================================
+``eco-source``             patched copy in build/read_dropped/source
+``eco-bench``              read_dropped run of the patched bench on the RTL
+``eco-bench-bad``          the same on three broken copies, each of which
+                           must fail with its own message
+``eco-synth``              synthesized patched RTL, for sign-off's equivalence
+                           check
+``read-dropped``           ECO stage in build/read_dropped/eco
+``read-dropped-final``     final DEF, database, netlist, GDS and picture in
+                           build/read_dropped/final
+``eco-checks``             scan shift, reset check, floorplan check, clock
+                           report, capture margin, restart on the netlist,
+                           read_dropped run on the netlist and hand-off views
+                           of the ECO layout
+``eco-checks-bad``         each of those checks on a bad input
+=========================  ====================================================
 
-==============  ==============================================================
-Variable        Value
-==============  ==============================================================
-``LAYOUT``      final DEF of the changed layout
-``CORNER``      ``ss_100C_1v60`` or ``ff_n40C_1v95``
-``CELL_LIB``    standard cell Liberty of that corner
-``SDC_FILES``   ``constraints/func.sdc constraints/func_scan.sdc``
-``PARASITICS``  SPEF of that corner from the sign-off run
-``REPORT_DIR``  folder for the report
-``PATH_DELAY``  ``max`` for setup, ``min`` for hold
-==============  ==============================================================
+3. Generic and specific parts
+=============================
 
-The LEF and Liberty views (``TECH_LEF``, ``SC_LEF``, ``SRAM_LEF``,
-``LIB_SRAM``) are the ones that the Makefile exports.
-
-4. Other parts kept for a later change
-======================================
-
-The spare cells and their check stay in the base flow. The placement
-records every spare in ``spares.txt``, and the flow's ECO stage refuses a
-layout in which a spare has moved or changed (``check_spares``), which
-``make spares-bad`` shows on a layout copy. The release checks take the
-files of another layout on the make command line, as the release 1.2 ECO
-used them. Flip-flops added without scan or reset are named in
-``UNCHAINED_FLOPS``, ``RESET_PROBED`` and ``ADDED_FLOPS``, the bench files
-of the gate-level restart run in ``GATE_BENCH``, and the hand-off views of
-another layout get their own ``HANDOFF_DIR`` and ``HANDOFF_STAMP``. Left
-unset, each of them serves the base layout.
+``netlist.py`` and ``new_paths.tcl`` are generic. In ``map_change.py`` the
+net queries (copies through buffers and inverters, functions by truth table,
+ungated clock leaves, the read data head of a queue bit), the spare
+assignment by moves and swaps, the estimates and the reach figures are
+generic. The tap table of ``find_taps``, the gate table ``GATES``, the load
+moves ``CUTS`` and the request-dropped case describe the release 1.4 change
+alone. ``read_dropped.tcl`` reads any change file of the same form.

@@ -85,3 +85,25 @@ read-dropped-final: $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_FINAL_DIR)/layout.p
 # The committed picture is the released layout's.
 read-dropped-image: $(ECO_FINAL_DIR)/layout.png
 	cp $< doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Paths and slews through the spares taken, on sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)_eco/parasitics
+ECO_PATHS_DIR    := $(ECO_BUILD)/paths
+ECO_SPARES       := $(shell awk '$$1 == "use" {print $$3}' $(ECO_CHANGE))
+
+.PHONY: eco-new-paths
+eco-new-paths:
+	test -f $(ECO_SIGNOFF_SPEF)/ss_100C_1v60.spef -a -f $(ECO_SIGNOFF_SPEF)/ff_n40C_1v95.spef
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	for run in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  corner=$${run%%:*}; \
+	  LAYOUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	  SDC_FILES="$(SDC_FILE) $(SCAN_SDC_FILE)" PARASITICS=$(ECO_SIGNOFF_SPEF)/$$corner.spef REPORT_DIR=$(ECO_PATHS_DIR) \
+	  CELLS="$(ECO_SPARES)" PATH_DELAY=$${run##*:} $(OPENROAD) -no_splash -exit eco/new_paths.tcl \
+	    > $(ECO_PATHS_DIR)/$$corner.rpt 2>&1 || { tail -20 $(ECO_PATHS_DIR)/$$corner.rpt; exit 1; }; \
+	  grep -m1 -E 'slack \((MET|VIOLATED)\)' $(ECO_PATHS_DIR)/$$corner.rpt \
+	    || { echo "eco-new-paths: no path through the spares taken at $$corner"; exit 1; }; \
+	done
