@@ -161,7 +161,7 @@ eco-handoff-bad: eco-flops
 # The select of the bit 2 read mask tied high in a copy of the ECO netlist,
 # so that a read of DROP_FLAGS never shows the flag
 ECO_SELECT_CUT     := $(call eco_spare,read_mask2)
-ECO_SELECT_MESSAGE := @SELECT_MESSAGE@
+ECO_SELECT_MESSAGE := ^ERROR .*: after a read dropped on lane 0: register 0x0b reads 0x00000000, expected 0x00000004$$
 
 eco-read-dropped-gate-bad: eco-flops $(ECO_BENCH_FILES) scripts/tie_pin.py
 	test -f $(ECO_GATES)
