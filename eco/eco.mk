@@ -107,3 +107,21 @@ eco-new-paths:
 	  grep -m1 -E 'slack \((MET|VIOLATED)\)' $(ECO_PATHS_DIR)/$$corner.rpt \
 	    || { echo "eco-new-paths: no path through the spares taken at $$corner"; exit 1; }; \
 	done
+
+# The clock leaf that the spare flop joins, before and after the change
+ECO_LEAF        := $(shell awk '$$1 == "tap" && $$2 == "clock" {print $$3}' $(ECO_CHANGE))
+BASE_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+
+.PHONY: eco-clock-leaf
+eco-clock-leaf:
+	mkdir -p $(ECO_PATHS_DIR)
+	for run in $(FINAL_DIR)/$(DESIGN_TOP).def:$(BASE_SIGNOFF_SPEF) $(ECO_FINAL_DIR)/$(DESIGN_TOP).def:$(ECO_SIGNOFF_SPEF); do \
+	  for corner in ss_100C_1v60 tt_025C_1v80; do \
+	    LAYOUT=$${run%%:*} CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    SDC_FILES="$(SDC_FILE) $(SCAN_SDC_FILE)" PARASITICS=$${run##*:}/$$corner.spef REPORT_DIR=$(ECO_PATHS_DIR) \
+	    LEAF=$(ECO_LEAF) \
+	    $(OPENROAD) -no_splash -exit eco/clock_leaf.tcl > $(ECO_PATHS_DIR)/leaf.log 2>&1 \
+	      || { tail -20 $(ECO_PATHS_DIR)/leaf.log; exit 1; }; \
+	    echo "$$(dirname $${run%%:*}): $$(grep '^leaf ' $(ECO_PATHS_DIR)/leaf.log)"; \
+	  done; \
+	done
