@@ -84,8 +84,11 @@ rx_clk1, every sink                 0.878 to 2.795   0.321 to 1.035
 
 The specification's targets are met at ss_100C_1v60: core insertion within
 3.5 ns with 0.125 ns to spare, core skew within 0.6 ns with 0.159 ns, and
-lane insertion over every sink within 3.0 ns with 0.205 ns. The 13 spare
-flip-flops have tied clocks and are on no tree.
+lane insertion over every sink within 3.0 ns with 0.205 ns. In release 1.4
+the spare flip-flop of DROP_FLAGS bit 2 is one more core_clk sink, on leaf
+clknet_leaf_28 (25 sinks, worst sink slew 0.167 ns at ss and 0.111 ns at
+tt), and core insertion and skew read 3.376 ns and 0.442 ns. The other 12
+spare flip-flops have tied clocks and are on no tree.
 
 4. Resets
 =========
@@ -442,4 +445,32 @@ Shift Liberty models            scan_en's setup and hold as sign-off times
                                 against core_clk that the ECO's synchronous
                                 clear gave it no longer arise
 Netlists, models, GDS, SPEF     rebuilt from synthesis on
+==============================  ===============================================
+
+13. Release 1.4
+===============
+
+Release 1.4 is the release 1.3 layout with a change in the metal layers
+alone (section 1). Its views are built from the changed layout (section 9).
+Compared with release 1.3, the top level sees the changes below.
+
+==============================  ===============================================
+View or item                    Change from release 1.3
+==============================  ===============================================
+Register map                    DROP_FLAGS bit 2 (READ_DROPPED), which clears
+                                synchronously on the core reset with core_clk
+                                running, and IDENT revision 3 (interface notes,
+                                section 4.1)
+Outline, pins and LEF           none
+GDS                             wires of the changed nets and their neighbours
+                                on met1 to met4, no cell added, moved or
+                                resized, met5 and the supply grid unchanged
+Netlists                        16 spare cells joined to the logic
+Scan chains                     none; the flag's flip-flop is the one flip-flop
+                                outside scan (section 10)
+Clock tree                      one more sink on a core_clk leaf (section 3)
+Interface constraints           none
+Shift Liberty models            core_rst_n gains falling-edge setup and hold
+                                against core_clk from the flag's synchronous
+                                clear
 ==============================  ===============================================

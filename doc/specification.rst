@@ -660,9 +660,9 @@ scan nor reset pins, so they were on no chain and cleared synchronously.
 
 From release 1.3 the function is in the RTL of the register block, and the
 block is built anew from the tree. The flags are scan flip-flops on the
-chains and clear with the other registers (section 2.2). No change has
-been mapped onto the spares, and section 6.5 sizes them for a change of
-this size.
+chains and clear with the other registers (section 2.2). Section 6.5 sizes
+the release 1.3 spares for a change of this size, and release 1.4 is the
+first change mapped onto them (section 6.7).
 
 6.7 Release 1.4 change
 ----------------------
@@ -869,7 +869,8 @@ tree a further level when they were built together.
 7.2 Scan
 --------
 
-Every flip-flop is replaced by its scan equivalent after the floorplan, and
+Every flip-flop is replaced by its scan equivalent after the floorplan
+(release 1.4 takes one spare flip-flop off the chains, section 6.7), and
 eight chains are stitched by placement after global placement, all on
 core_clk in shift mode. Each chain begins with two or three pairs of lane
 capture flip-flops, the rising-edge flip-flop of a data bit followed by the
@@ -1048,3 +1049,8 @@ a new layout from the clock tree stage on. The spares could not carry a
 register change of this size (section 6.6), so the change was not carried
 onto the new layout as an ECO. With the change in the RTL, coverage stands
 at 99.38% of lines and 99.43% of branches.
+
+Release 1.4 leaves the RTL of the tree at release 1.3. Its change is a
+patch that make applies to a copy, carried onto the release 1.3 layout in
+the metal layers (section 6.7). On the patched copy coverage stands at
+99.38% of lines and 99.43% of branches.
