@@ -396,24 +396,30 @@ the SRAM's typical-only view.
 11. Sign-off
 ============
 
-Run r18, a ``make signoff`` from a clean checkout of commit f145f1d, gave
-SIGNOFF PASS for release 1.3 (30 checks passed, the record check among
-them), built the views of this document, and passed their check and every
-other project check of the target. Its final DEF equals that of run r16
-(commit e2f790c). The commits between them change documents, the sign-off
-record and the shift-port session only.
-The figures of sections 3, 5, 9 and 10 come from r18. The earlier releases
-were signed off by run r10 (release 1.0, commit b0bac47), run r12 (release
-1.1, commit 8742a13) and run r14 (release 1.2, the ECO on release 1.1,
-commit d346b1b). The following is left outside the verdict:
+Run r20, a ``make signoff`` from a clean checkout of commit 12ca58d, built
+release 1.3 and the release 1.4 ECO on it, and gave SIGNOFF PASS for both
+configurations (30 and 31 checks passed, each record check among them, the
+ECO's frozen check with no cell added, removed, resized or moved). It built
+the views of both layouts and passed their checks and every other project
+check of the target. The release 1.4 views of section 9 come from the ECO
+layout. Their lane windows and capture-margin table equal release 1.3's,
+and their shift-port figures lie within 0.006 ns of those of section 10,
+which come from run r18 of release 1.3 (commit f145f1d). Its final DEF equals
+r20's release 1.3 DEF. The figures of sections 3, 5, 9 and 10 come from
+r18 unless a sentence gives release 1.4's. The earlier releases were
+signed off by run r10 (release 1.0, commit b0bac47), run r12 (release 1.1,
+commit 8742a13), run r14 (release 1.2, the ECO on release 1.1, commit
+d346b1b) and run r18 (release 1.3). The following is left outside the verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.
 - The DRC deck did not check density, and the SRAMs were checked as black
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
-  334                         of its 28,640                       compare
-  points, in the rotator.
+  334 of its 28,640 compare points (28,643 in release 1.4), in the rotator.
+- In release 1.4 the flag's flip-flop is outside scan (section 10), and a
+  step of the flag in the same cycle as a clearing write cannot occur, so
+  no test shows which of the two wins.
 
 12. Release 1.3
 ===============

@@ -325,8 +325,8 @@
  passes in the four-state simulator.
  
 +The same groups on the patched copy of release 1.4, with the read_dropped run
-+as the eighth, give the figures below. The sign-off proved the tracker mutant
-+equivalent itself there, so the lane FIFO mutant is the only survivor.
++as the eighth, give the figures below (run r20). The tracker mutant survived
++there, as on release 1.3, where an earlier run of the same groups proved it.
 +
 +=====================  ==============  =========================================
 +Figure                 Value           Meaning
@@ -334,11 +334,11 @@
 +lines_percent          99.38           RTL lines reached by the eight runs,
 +                                       1445 of 1454
 +branches_percent       99.43           branch arms reached, 878 of 883
-+mutants                29 of 30        mutants of the draw over all modules
-+                                       that a run catches (bar 26)
++mutants                28 of 30        mutants of the draw over all modules
++                                       that a run catches (bar 26 and 28)
 +control mutants        20 of 20        mutants in control logic (bar 14)
-+rtl_simulation_s       10.4            seconds of simulation for the eight
-+                                       runs, 0.9 s of them for read_dropped
++rtl_simulation_s       10.0            seconds of simulation for the eight
++                                       runs, about 0.9 s of them read_dropped
 +=====================  ==============  =========================================
 +
  The restart run (``+test=restart +seed=1``) gives the figures below. The

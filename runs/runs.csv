@@ -49,3 +49,5 @@ d00_drop_flags_select,eco,0.07,0.00,0.10,0,0,552763,42759
 d01_drop_flags,eco,0.07,0.00,0.10,0,0,552766,42759
 l04_pin_buffer,eco,0.45,0.00,0.11,0,0,552064,44579
 r18_release,eco,0.45,0.00,0.11,0,0,552064,44579
+d02_read_dropped_t05,eco,0.45,0.00,0.11,0,0,552072,44580
+r20_release,eco,0.45,0.00,0.11,0,0,552072,44580
