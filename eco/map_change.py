@@ -445,6 +445,10 @@ def estimate(design, taps, chosen, cut_loads):
     return rows
 
 
+def count_text(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
 def cluster_count(design, cluster):
     counts = {}
     for name in design.places:
@@ -521,7 +525,7 @@ def main():
                 net, length = tap_choice(design, taps, signal[4:], location[name])
                 resolved[(name, pin)] = net
                 report.append(f"  {signal[4:]:16s} {net:36s} to {name}/{pin}, {length:6.1f} um "
-                              f"({len(taps[signal[4:]][0])} candidates: {taps[signal[4:]][1]})")
+                              f"({count_text(len(taps[signal[4:]][0]), 'candidate')}: {taps[signal[4:]][1]})")
     report.append("")
     report.append("Gates on spare cells, with the spare's centre in um")
     for name, kind, pins in GATES:
