@@ -465,7 +465,8 @@ Each names the run or check that covers it.
        inv_4 copy with a buf_8 hop from the status cluster, and the write
        strobe through relay0's buf_8 (specification, section 6.7).
      - mapping record of the release 1.4 change, and sign-off electrical
-       and slack of the ECO configuration
+       and slack of the ECO configuration in runs r19 and r20 (nets of the
+       change at most 0.416 ns at ss)
    * - 38
      - The plan put the new flop on a chain next to the DROP_FLAGS flops,
        which finding 13 of that review had ruled out. Those flops stand
@@ -477,4 +478,4 @@ Each names the run or check that covers it.
        listed as the one flop outside scan (integration notes, section 10).
      - `scan-sim-final` and `check-final` on the ECO layout
        (`eco-scan-sim-final`, `eco-check-final`) against the chain order
-       of the base's scan stage, and their bad cases
+       of the base's scan stage, and their bad cases, in run r20
