@@ -87,7 +87,8 @@
       "+test=errors",
       "+test=findings",
       "+test=cases",
-      "+test=drop_flags"
+      "+test=drop_flags",
+      "+test=read_dropped"
     ]
   },
   "spec": "doc/specification.rst",

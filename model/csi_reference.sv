@@ -37,7 +37,7 @@ package csi_reference;
   localparam int COUNTER_FRAMES_ABANDONED     = 15;
   localparam int COUNTERS                     = 16;
 
-  localparam bit [31:0] IDENT_VALUE      = 32'h4353_4902;
+  localparam bit [31:0] IDENT_VALUE      = 32'h4353_4903;
   localparam int        RESET_K_PHASE    = 'h4000;
   localparam int        RESET_K_RATE     = 'h0CCD;
   localparam int        RESET_AGE_LIMIT  = 'h0400;
@@ -521,7 +521,7 @@ package csi_reference;
     int          bank_address;
     int          now;
     int          counter[COUNTERS];
-    bit [1:0]    drop_flags;
+    bit [2:0]    drop_flags;
     user_state_t user[USERS];
 
     // Memory words that were written at least once since power-up
@@ -563,11 +563,13 @@ package csi_reference;
         user[u].valid = 0;
     endfunction
 
-    // A lane's four drop counters also set its flag
+    // A lane's four drop counters also set its flag, READS_DROPPED sets bit 2
     function void count(int index);
       counter[index] = (counter[index] + 1) & 'hFFFF;
       if (index >= COUNTER_LANE_CRC && index < COUNTER_LANE_CRC + 8)
         drop_flags[(index - COUNTER_LANE_CRC) / 4] = 1;
+      if (index == COUNTER_READS_DROPPED)
+        drop_flags[2] = 1;
     endfunction
 
     function void commit(int u, input user_state_t next);
@@ -614,7 +616,7 @@ package csi_reference;
         ADDR_ROUND_TRIP:   round_trip = data[15:0];
         ADDR_AGE_LIMIT:    age_limit = data[14:0];
         ADDR_BANK_ADDRESS: bank_address = data[12:0];
-        ADDR_DROP_FLAGS:   drop_flags = drop_flags & ~data[1:0];
+        ADDR_DROP_FLAGS:   drop_flags = drop_flags & ~data[2:0];
         default: ;
       endcase
     endfunction

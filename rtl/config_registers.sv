@@ -62,7 +62,7 @@ module config_registers (
   localparam logic [7:0]  ADDRESS_NOW          = 8'h0A;
   localparam logic [7:0]  ADDRESS_DROP_FLAGS   = 8'h0B;
 
-  localparam logic [31:0] IDENT                = 32'h43534902;
+  localparam logic [31:0] IDENT                = 32'h43534903;
   localparam logic [15:0] K_PHASE_RESET        = 16'h4000;
   localparam logic [15:0] K_RATE_RESET         = 16'h0CCD;
   localparam logic [14:0] AGE_LIMIT_RESET      = 15'h0400;
@@ -138,19 +138,23 @@ module config_registers (
   // Drop flags
   // --------------------------------------------------------------------------
 
-  logic [1:0] drop_set;
-  logic [1:0] drop_clear;
-  logic [1:0] drop_flags;
+  // Bits 0 and 1 follow the four drop counters of their lane, bit 2
+  // (READ_DROPPED) follows READS_DROPPED.
+  logic [2:0] drop_set;
+  logic [2:0] drop_clear;
+  logic [2:0] drop_flags;
 
   assign drop_set[0]   = lane0_crc_error || lane0_length_error || lane0_type_error || lane0_overflow;
   assign drop_set[1]   = lane1_crc_error || lane1_length_error || lane1_type_error || lane1_overflow;
+  assign drop_set[2]   = read_dropped;
   assign drop_clear[0] = register_write && register_address == ADDRESS_DROP_FLAGS && register_write_data[0];
   assign drop_clear[1] = register_write && register_address == ADDRESS_DROP_FLAGS && register_write_data[1];
+  assign drop_clear[2] = register_write && register_address == ADDRESS_DROP_FLAGS && register_write_data[2];
 
   // A step in the same cycle as a clearing write leaves the flag set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_flags <= 2'b00;
+      drop_flags <= 3'b000;
     end else begin
       drop_flags <= drop_set | (drop_flags & ~drop_clear);
     end
@@ -175,7 +179,7 @@ module config_registers (
         ADDRESS_AGE_LIMIT:    read_value = {17'd0, age_limit};
         ADDRESS_BANK_ADDRESS: read_value = {19'd0, bank_address};
         ADDRESS_NOW:          read_value = {16'd0, now};
-        ADDRESS_DROP_FLAGS:   read_value = {30'd0, drop_flags};
+        ADDRESS_DROP_FLAGS:   read_value = {29'd0, drop_flags};
         default:              read_value = 32'd0;
       endcase
     end

@@ -103,7 +103,7 @@ package csi_scoreboard_pkg;
     bit [31:0]     read_value;
     bit [31:0]     observed;
     bit            dropped;
-    frame_record   clears[2][$];
+    frame_record   clears[3][$];
 
     function new(byte_queue_t frame_bytes, string name);
       bytes = frame_bytes;
@@ -172,7 +172,7 @@ package csi_scoreboard_pkg;
     int              floor_index[USERS];
 
     counter_event    events[$];
-    frame_record     drop_clears[2][$];
+    frame_record     drop_clears[3][$];
 
     int              now_edges[$];
     int              now_values[$];
@@ -341,8 +341,8 @@ package csi_scoreboard_pkg;
       foreach (versions[u])
         void'(add_version(u, model.user[u], null, $realtime, 1));
       events.delete();
-      drop_clears[0].delete();
-      drop_clears[1].delete();
+      foreach (drop_clears[flag])
+        drop_clears[flag].delete();
       now_edges.delete();
       now_values.delete();
       now_times.delete();
@@ -471,14 +471,14 @@ package csi_scoreboard_pkg;
           && item.lane == read.lane && item.order > read.order && item.early < read.t_status;
     endfunction
 
-    // A flag reads 1 after a step of its lane's drop counters that falls
-    // before the read and not before the last clearing write that the parser
-    // took ahead of the read. The last write surely applied bounds the flags
-    // that may be set, the last one perhaps applied those that must be.
-    function void drop_flag_bounds(frame_record read, output bit [1:0] must, output bit [1:0] may);
+    // A flag reads 1 after a step of one of its counters that falls before
+    // the read and not before the last clearing write that the parser took
+    // ahead of the read. The last write surely applied bounds the flags that
+    // may be set, the last one perhaps applied those that must be.
+    function void drop_flag_bounds(frame_record read, output bit [2:0] must, output bit [2:0] may);
       must = 0;
       may = 0;
-      for (int flag = 0; flag < 2; flag++) begin
+      for (int flag = 0; flag < 3; flag++) begin
         frame_record surely_cleared;
         frame_record maybe_cleared;
         surely_cleared = null;
@@ -495,8 +495,7 @@ package csi_scoreboard_pkg;
           counter_event item;
           bit           same_lane_before;
           item = events[i];
-          if (item.state == EVENT_NONE || item.counter < COUNTER_LANE_CRC + 4 * flag
-              || item.counter >= COUNTER_LANE_CRC + 4 * flag + 4)
+          if (item.state == EVENT_NONE || !sets_flag(item.counter, flag))
             continue;
           if (item.lane == read.lane && item.order >= read.order) begin
             if (may_overtake(item, read) && step_may_follow(item, surely_cleared))
@@ -511,6 +510,14 @@ package csi_scoreboard_pkg;
             must[flag] = 1;
         end
       end
+    endfunction
+
+    // Bits 0 and 1 follow the four drop counters of their lane, bit 2 the
+    // READS_DROPPED counter
+    function bit sets_flag(int counter, int flag);
+      if (flag == 2)
+        return counter == COUNTER_READS_DROPPED;
+      return counter >= COUNTER_LANE_CRC + 4 * flag && counter < COUNTER_LANE_CRC + 4 * flag + 4;
     endfunction
 
     // A step of an earlier frame of the write's lane comes before the write
@@ -573,13 +580,12 @@ package csi_scoreboard_pkg;
       if (frame.decoded.kind == FRAME_READ) begin
         frame.bank_address = model.bank_address;
         frame.read_value = model.read_register(frame.decoded.address);
-        if (frame.decoded.address == ADDR_DROP_FLAGS) begin
-          frame.clears[0] = drop_clears[0];
-          frame.clears[1] = drop_clears[1];
-        end
+        if (frame.decoded.address == ADDR_DROP_FLAGS)
+          foreach (drop_clears[flag])
+            frame.clears[flag] = drop_clears[flag];
       end
       if (frame.decoded.kind == FRAME_WRITE && frame.decoded.address == ADDR_DROP_FLAGS)
-        for (int bit_index = 0; bit_index < 2; bit_index++)
+        for (int bit_index = 0; bit_index < 3; bit_index++)
           if (frame.decoded.data[bit_index])
             drop_clears[bit_index].push_back(frame);
       counter = model.apply_frame(frame.decoded, frame.lane, next, update);
@@ -877,6 +883,7 @@ package csi_scoreboard_pkg;
         skipped.dropped = 1;
         if (skipped.fate == FATE_APPLIED) begin
           dropped_reads++;
+          model.count(COUNTER_READS_DROPPED);
           check_queue_full(skipped);
           foreach (skipped.events[k])
             if (skipped.events[k].counter == COUNTER_READS_DROPPED)
@@ -971,10 +978,10 @@ package csi_scoreboard_pkg;
 
       // drop flags
       if (address == ADDR_DROP_FLAGS) begin
-        bit [1:0] must;
-        bit [1:0] may;
+        bit [2:0] must;
+        bit [2:0] may;
         drop_flag_bounds(read, must, may);
-        if (value[31:2] != 0 || (value[1:0] & must) != must || (value[1:0] & ~may) != 0)
+        if (value[31:3] != 0 || (value[2:0] & must) != must || (value[2:0] & ~may) != 0)
           error($sformatf("%s: 0x%08x, expected flags 0x%0x set and none outside 0x%0x (model 0x%08x)",
                           text, value, must, may, read.read_value));
         return;

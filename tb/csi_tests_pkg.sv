@@ -67,6 +67,7 @@ package csi_tests_pkg;
         "findings": test_findings();
         "cases":    test_cases();
         "drop_flags": test_drop_flags();
+        "read_dropped": test_read_dropped();
         default: scoreboard.error($sformatf("unknown test %s", test_name));
       endcase
       finish();
@@ -1978,7 +1979,7 @@ package csi_tests_pkg;
     endtask
 
     task clear_flags(int lane);
-      void'(write(lane, ADDR_DROP_FLAGS, 32'h3, "clear DROP_FLAGS"));
+      void'(write(lane, ADDR_DROP_FLAGS, 32'h7, "clear DROP_FLAGS"));
       barrier(lane);
     endtask
 
@@ -2120,7 +2121,7 @@ package csi_tests_pkg;
           scoreboard.error($sformatf("%s: no status word", reads[i].label));
       if (!reads[4].dropped)
         scoreboard.error($sformatf("%s: not dropped", reads[4].label));
-      expect_flags(0, 32'h0, "after a dropped read");
+      expect_flags(0, 32'h4, "after a dropped read");
       if (reads[1].observed != 32'h3 || reads[2].observed != 32'h0)
         scoreboard.error($sformatf("DROP_FLAGS reads around a clear: 0x%08x and 0x%08x, expected 0x3 and 0x0",
                                    reads[1].observed, reads[2].observed));
@@ -2321,7 +2322,7 @@ package csi_tests_pkg;
             void'(report(lane, user, now_unwrapped, fresh_beam(user)));
           end
           2: void'(read(lane, lane == 0 ? ADDR_DROP_FLAGS : ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * $urandom_range(1, 0)));
-          3: void'(write(lane, ADDR_DROP_FLAGS, $urandom_range(3, 0)));
+          3: void'(write(lane, ADDR_DROP_FLAGS, $urandom_range(7, 0)));
           default: void'(read(lane, ADDR_DROP_FLAGS));
         endcase
       end
@@ -2357,6 +2358,7 @@ package csi_tests_pkg;
       set_independent(0);
       settle();
       void'(read(0, ADDR_DROP_FLAGS, "read after traffic"));
+      clear_flags(0);
       set_both_flags();
       clear_flags(0);
       expect_flags(1, 32'h0, "clear after traffic");
@@ -2394,6 +2396,355 @@ package csi_tests_pkg;
       drop_reset_in_traffic(0);
       drop_reset_in_traffic(1);
       drop_reset_in_traffic(2);
+      settle();
+      read_all_counters(0);
+    endtask
+
+    // ========================================================================
+    // Read dropped flag
+    // ========================================================================
+    // Back-to-back requests put a beat on the bus in every cycle, so no
+    // status word leaves. The first four reads fill the status queue and the
+    // fifth finds it full.
+    localparam int QUEUE_DEPTH = 4;
+
+    task drop_read(int lane, int address = ADDR_K_PHASE);
+      frame_record reads[$];
+      engine_users = '{160, 161};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 0);
+        begin
+          cycles(40);
+          for (int i = 0; i < QUEUE_DEPTH; i++)
+            reads.push_back(read(lane, ADDR_K_RATE, $sformatf("read %0d filling the queue on lane %0d", i, lane)));
+          reads.push_back(read(lane, address, $sformatf("read of 0x%02x with the queue full on lane %0d", address, lane)));
+          drain(lane);
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      barrier(lane);
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (!reads[i].emitted)
+          scoreboard.error($sformatf("%s: no status word", reads[i].label));
+      if (!reads[QUEUE_DEPTH].dropped || reads[QUEUE_DEPTH].emitted)
+        scoreboard.error($sformatf("%s: not dropped", reads[QUEUE_DEPTH].label));
+    endtask
+
+    task set_all_flags();
+      void'(send(0, drop_frame(COUNTER_LANE_CRC), "CRC error on lane 0"));
+      void'(send(1, drop_frame(COUNTER_LANE_CRC), "CRC error on lane 1"));
+      drop_read(0);
+      settle();
+      expect_flags(1, 32'h7, "both lanes after a CRC error and a dropped read");
+    endtask
+
+    // The dropped read steps READS_DROPPED once and sets bit 2, seen from
+    // both lanes
+    task read_dropped_set(int lane);
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      clear_flags(lane);
+      read_wait(lane, ADDR_COUNTERS + COUNTER_READS_DROPPED, count_before);
+      drop_read(lane);
+      read_wait(lane, ADDR_COUNTERS + COUNTER_READS_DROPPED, count_after);
+      if (count_after != ((count_before + 1) & 'hFFFF))
+        scoreboard.error($sformatf("READS_DROPPED %0d after one dropped read on lane %0d, expected %0d", count_after, lane, (count_before + 1) & 'hFFFF));
+      expect_flags(lane, 32'h4, $sformatf("after a read dropped on lane %0d", lane));
+      expect_flags(1 - lane, 32'h4, $sformatf("on lane %0d after a read dropped on lane %0d", 1 - lane, lane));
+    endtask
+
+    task read_dropped_clears();
+      drop_read(0);
+      void'(write(0, ADDR_DROP_FLAGS, 32'h0));
+      expect_flags(0, 32'h4, "after writing 0");
+      void'(write(0, ADDR_DROP_FLAGS, 32'h3));
+      expect_flags(0, 32'h4, "after writing 3");
+      void'(write(0, ADDR_DROP_FLAGS, 32'hFFFF_FFFB));
+      expect_flags(0, 32'h4, "after writing 0xFFFFFFFB");
+      void'(write(0, ADDR_DROP_FLAGS, 32'h4));
+      expect_flags(0, 32'h0, "after writing 4");
+      set_all_flags();
+      void'(write(1, ADDR_DROP_FLAGS, 32'h4));
+      expect_flags(1, 32'h3, "after writing 4 on lane 1");
+      void'(write(1, ADDR_DROP_FLAGS, 32'h3));
+      expect_flags(1, 32'h0, "after writing 3 on lane 1");
+      set_all_flags();
+      void'(write(0, ADDR_DROP_FLAGS, 32'h5));
+      expect_flags(0, 32'h2, "after writing 5");
+      void'(write(1, ADDR_DROP_FLAGS, 32'hFFFF_FFFF));
+      expect_flags(1, 32'h0, "after writing 0xFFFFFFFF");
+    endtask
+
+    // Reads held in the status queue by beats keep the flags of their own
+    // cycle: the first sees bit 2 before a clear, the second sees it clear
+    // although a dropped read of DROP_FLAGS sets it again while the word
+    // waits. The dropped read gives no status word.
+    task read_dropped_status_values();
+      frame_record reads[$];
+      frame_record clear;
+      drop_read(0);
+      expect_flags(0, 32'h4, "before the reads behind beats");
+      engine_users = '{160, 161};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 0);
+        begin
+          cycles(40);
+          reads.push_back(read(0, ADDR_DROP_FLAGS, "read of DROP_FLAGS before the clear"));
+          clear = write(0, ADDR_DROP_FLAGS, 32'h4, "clear of bit 2 behind beats");
+          reads.push_back(read(0, ADDR_DROP_FLAGS, "read of DROP_FLAGS after the clear"));
+          reads.push_back(read(0, ADDR_IDENT, "read of IDENT behind beats"));
+          reads.push_back(read(0, ADDR_K_RATE, "read of K_RATE filling the queue"));
+          reads.push_back(read(0, ADDR_DROP_FLAGS, "read of DROP_FLAGS with the queue full"));
+          drain(0);
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      barrier(0);
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (!reads[i].emitted)
+          scoreboard.error($sformatf("%s: no status word", reads[i].label));
+      if (!reads[QUEUE_DEPTH].dropped || reads[QUEUE_DEPTH].emitted)
+        scoreboard.error($sformatf("%s: gave a status word, expected none", reads[QUEUE_DEPTH].label));
+      if (reads[0].observed != 32'h4 || reads[1].observed != 32'h0)
+        scoreboard.error($sformatf("DROP_FLAGS reads around a clear of bit 2: 0x%08x and 0x%08x, expected 0x4 and 0x0",
+                                   reads[0].observed, reads[1].observed));
+      if (reads[0].t_status <= clear.t_done || reads[1].t_status <= reads[QUEUE_DEPTH].t_done)
+        scoreboard.error("bench: a DROP_FLAGS read left the status queue before the access behind it");
+      expect_flags(1, 32'h4, "after a dropped read of DROP_FLAGS");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Dropped read against a clearing write
+    // ------------------------------------------------------------------------
+    // Bit 2 steps on a register read and clears on a register write. The
+    // parser executes one frame at a time and raises a read or a write only
+    // on the last word of its frame, so the two never fall in one cycle, and
+    // the rule that a step wins over a clear in its cycle cannot be reached
+    // for this bit. The sweep below moves a dropped read on one lane against
+    // a clear of bit 2 on the other, both two-word frames ending on the same
+    // lane edge, by whole core cycles. Each delay must show one order or the
+    // other, 0 while the read goes first and 4 from the delay at which the
+    // write does, with exactly one change in between.
+    localparam int RACE_FIRST_DELAY = -3;
+    localparam int RACE_LAST_DELAY  = 3;
+
+    task race_trial(int write_lane, int delay, output bit [31:0] value);
+      int          read_lane;
+      frame_record dropped;
+      read_lane = 1 - write_lane;
+      clear_flags(write_lane);
+      engine_users = '{160, 161};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 0);
+        begin
+          cycles(40);
+          for (int i = 0; i < QUEUE_DEPTH; i++)
+            void'(read(read_lane, ADDR_K_RATE, $sformatf("read %0d filling the queue at delay %0d", i, delay)));
+          fork
+            lanes[0].stop_at_level(4, 0);
+            lanes[1].stop_at_level(4, 0);
+          join
+          void'(write(write_lane, ADDR_DROP_FLAGS, 32'h4, $sformatf("clear of bit 2 at delay %0d", delay)));
+          lanes[read_lane].idle(2);
+          dropped = read(read_lane, ADDR_K_PHASE, $sformatf("dropped read at delay %0d", delay));
+          @(negedge vif.core_clk);
+          fork
+            begin
+              repeat (delay < 0 ? -delay : 0)
+                @(negedge vif.core_clk);
+              start_lane(write_lane, 3.333);
+            end
+            begin
+              repeat (delay > 0 ? delay : 0)
+                @(negedge vif.core_clk);
+              start_lane(read_lane, 3.333);
+            end
+          join
+          drain(0);
+          drain(1);
+          cycles(200);
+          traffic_running = 0;
+        end
+      join
+      settle();
+      if (!dropped.dropped || dropped.emitted)
+        scoreboard.error($sformatf("%s: not dropped", dropped.label));
+      read_wait(write_lane, ADDR_DROP_FLAGS, value);
+    endtask
+
+    task read_dropped_race(int write_lane);
+      bit [31:0] value;
+      int        flip;
+      lanes[0].configure(20.0, 0.5);
+      lanes[1].configure(20.0, 0.5);
+      settle();
+      flip = RACE_LAST_DELAY + 1;
+      for (int delay = RACE_FIRST_DELAY; delay <= RACE_LAST_DELAY; delay++) begin
+        race_trial(write_lane, delay, value);
+        if (value != 32'h0 && value != 32'h4)
+          scoreboard.error($sformatf("DROP_FLAGS 0x%08x after a clear on lane %0d and a dropped read at delay %0d, expected 0x0 or 0x4",
+                                     value, write_lane, delay));
+        else if (value == 32'h4 && flip > RACE_LAST_DELAY)
+          flip = delay;
+        else if (value == 32'h0 && flip <= RACE_LAST_DELAY)
+          scoreboard.error($sformatf("clear on lane %0d: the dropped read went first at delay %0d, after the write did at delay %0d",
+                                     write_lane, delay, flip));
+      end
+      if (flip == RACE_FIRST_DELAY || flip > RACE_LAST_DELAY)
+        scoreboard.error($sformatf("clear on lane %0d: the trials did not bracket the change of order (first 0x4 at delay %0d)", write_lane, flip));
+      else
+        $display("read dropped: the clear on lane %0d goes ahead of the dropped read from delay %0d", write_lane, flip);
+      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    // The pin is low for exactly the minimum length with core_clk running,
+    // from a falling edge or from just behind a rising edge. The flag has no
+    // asynchronous clear, so only these edges clear it. The first accesses
+    // follow at the lanes' ready time.
+    task read_dropped_core_reset(bit behind_rising);
+      frame_record first;
+      frame_record ident;
+      set_all_flags();
+      if (behind_rising) begin
+        @(posedge vif.core_clk);
+        #(0.5);
+      end else begin
+        @(negedge vif.core_clk);
+      end
+      set_core_reset_pin(0);
+      scoreboard.core_reset_assert();
+      repeat (4)
+        if (behind_rising)
+          @(posedge vif.core_clk);
+        else
+          @(negedge vif.core_clk);
+      if (behind_rising)
+        #(0.5);
+      set_core_reset_pin(1);
+      scoreboard.core_reset_release(scoreboard.edge_index);
+      now_unwrapped = 0;
+      fork
+        first_request($urandom_range(255, 0));
+        wait_lane_ready(0);
+        wait_lane_ready(1);
+      join
+      first = read(0, ADDR_DROP_FLAGS, "first read after a core reset of four cycles");
+      ident = read(1, ADDR_IDENT, "first read of IDENT after a core reset of four cycles");
+      wait_answer(first);
+      wait_answer(ident);
+      if (first.observed != 32'h0)
+        scoreboard.error($sformatf("first read after a core reset of four cycles %s: register 0x%02x reads 0x%08x, expected 0x%08x",
+                                   behind_rising ? "behind a rising edge" : "from a falling edge", ADDR_DROP_FLAGS, first.observed, 32'h0));
+      if (ident.observed != IDENT_VALUE)
+        scoreboard.error($sformatf("identifier after a core reset: register 0x%02x reads 0x%08x, expected 0x%08x",
+                                   ADDR_IDENT, ident.observed, IDENT_VALUE));
+      settle();
+      drop_read(1);
+      expect_flags(0, 32'h4, "a dropped read after a core reset");
+    endtask
+
+    // A read is dropped behind beats, then one reset hits while the beats
+    // go on and the other lane sends reports at line rate. The reads may each
+    // wait for a report of the other lane in the parser, hence the long wait
+    // before the reset. The requests pause after the reset until the queued
+    // status words have left, and the first access on the lane of the dropped
+    // read follows. A core reset must have cleared bit 2, a lane reset must
+    // have left it set.
+    task read_dropped_reset_in_traffic(int which, int users_0[$], int users_1[$]);
+      frame_record reads[$];
+      frame_record first;
+      int          lane;
+      bit [31:0]   expected;
+      lane = (which == 2) ? 1 : 0;
+      expected = (which == 0) ? 32'h0 : 32'h4;
+      clear_flags(lane);
+      set_independent(1);
+      engine_users = {users_0, users_1};
+      traffic_running = 1;
+      fork
+        engine_traffic(1000000, 0, 0);
+        lane_reports(1 - lane, 12, 0, lane == 0 ? users_1 : users_0);
+        begin
+          cycles(40);
+          for (int i = 0; i <= QUEUE_DEPTH; i++)
+            reads.push_back(read(lane, ADDR_K_RATE, $sformatf("read %0d before reset %0d", i, which)));
+          drain(lane);
+          cycles(300);
+          foreach (reads[i])
+            scoreboard.require_by(reads[i], $realtime);
+          case (which)
+            0: core_reset_in_traffic(4);
+            1: lane_reset_in_traffic(0);
+            default: lane_reset_in_traffic(1);
+          endcase
+          engine_paused = 1;
+          while (scoreboard.expected.size() != 0)
+            @(negedge vif.core_clk);
+          cycles(6);
+          first = read(lane, ADDR_DROP_FLAGS, $sformatf("first access on lane %0d after reset %0d in traffic", lane, which));
+          wait_answer(first);
+          engine_paused = 0;
+          cycles(100);
+          traffic_running = 0;
+        end
+      join
+      set_independent(0);
+      settle();
+      if (which != 0) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+          if (!reads[i].emitted)
+            scoreboard.error($sformatf("%s: no status word", reads[i].label));
+        if (!reads[QUEUE_DEPTH].dropped || reads[QUEUE_DEPTH].emitted)
+          scoreboard.error($sformatf("%s: not dropped", reads[QUEUE_DEPTH].label));
+      end
+      if (!first.emitted || first.observed != expected)
+        scoreboard.error($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x",
+                                   first.label, ADDR_DROP_FLAGS, first.observed, expected));
+      void'(write(lane, ADDR_DROP_FLAGS, 32'h4, $sformatf("clear on lane %0d after reset %0d", lane, which)));
+      expect_flags(lane, 32'h0, $sformatf("after a clear behind reset %0d", which));
+    endtask
+
+    task test_read_dropped();
+      int users_0[$];
+      int users_1[$];
+      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      power_up(1);
+      $display("read dropped: first reads after the resets from an unknown start state");
+      fork
+        expect_flags(0, 32'h0, "first read after power-up");
+        expect_register(1, ADDR_IDENT, IDENT_VALUE, "identifier");
+      join
+      set_now(600);
+      $display("read dropped: a read that finds the status queue full");
+      read_dropped_set(0);
+      read_dropped_set(1);
+      $display("read dropped: clearing writes");
+      read_dropped_clears();
+      $display("read dropped: status words held behind beats");
+      read_dropped_status_values();
+      $display("read dropped: a dropped read against a clearing write");
+      read_dropped_race(0);
+      read_dropped_race(1);
+      $display("read dropped: core resets of the minimum length");
+      read_dropped_core_reset(0);
+      read_dropped_core_reset(1);
+      $display("read dropped: each reset in traffic");
+      set_now(700);
+      pick_users(users_0, 8, 0, no_users);
+      pick_users(users_1, 8, 1, no_users);
+      read_dropped_reset_in_traffic(0, users_0, users_1);
+      read_dropped_reset_in_traffic(1, users_0, users_1);
+      read_dropped_reset_in_traffic(2, users_0, users_1);
       settle();
       read_all_counters(0);
     endtask
