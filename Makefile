@@ -9,6 +9,11 @@ DESIGN_TOP := csi_aggregator
 BUILD      := build
 
 DESIGN_FILES  ?= $(shell $(PYTHON) flow/design_files.py design.json rtl)
+
+# Core period of the speed grade that the flow closes, in ns. The
+# functional constraints read it as CORE_PERIOD, and each sign-off
+# configuration gives its own.
+CORE_PERIOD   ?= 13.333
 SDC_FILE      ?= constraints/func.sdc
 SCAN_SDC_FILE ?= constraints/func_scan.sdc
 
@@ -36,7 +41,7 @@ CELL_LEF      := $(VIEWS_DIR)/cells.lef
 NETLIST       := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 
-export DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
+export CORE_PERIOD DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF CELL_LEF SRAM_LEF LIB_SLOW LIB_SRAM SDC_FILE SCAN_SDC_FILE NETLIST THREADS
 export FLOW_DIR    := flow
 export OUTLINE_TCL := $(FLOORPLAN_DIR)/outline.tcl
 

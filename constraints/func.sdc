@@ -5,7 +5,15 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 13.333
+# The core period is the speed grade's, the one difference between the
+# grades: 13.333 ns at 75 MHz and 12.0 ns at 83.3 MHz. Each sign-off
+# configuration gives it to the functional mode as CORE_PERIOD, and make
+# exports it to every step that reads this file. Every bound below that
+# follows the period is written in core_period.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+    error "func.sdc: CORE_PERIOD gives no core period in ns"
+}
+set core_period $::env(CORE_PERIOD)
 set lane_period 20.0
 
 # ----------------------------------------------------------------------------

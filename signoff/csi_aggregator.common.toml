@@ -3,17 +3,8 @@
 # Modes, macros, crossings and scan of every configuration
 # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+# The modes are in each configuration, since the functional mode takes the
+# grade's core period.
 
 # ----------------------------------------------------------------------------
 # Macros
