@@ -14,6 +14,10 @@ DESIGN_FILES  ?= $(shell $(PYTHON) flow/design_files.py design.json rtl)
 # functional constraints read it as CORE_PERIOD, and each sign-off
 # configuration gives its own.
 CORE_PERIOD   ?= 13.333
+
+# The faster grade, which reads the same constraints at its own period
+FAST_GRADE_NAME  := 83mhz
+FAST_CORE_PERIOD := 12.0
 SDC_FILE      ?= constraints/func.sdc
 SCAN_SDC_FILE ?= constraints/func_scan.sdc
 
@@ -243,12 +247,8 @@ include scripts/checks.mk
 include scripts/timing_checks.mk
 include model/model.mk
 
-# eco.mk reads the patched file list of source.mk as it is parsed.
-include eco/source.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # The final rule copies the database and netlist beside the DEF it names.
 $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).def ;
@@ -265,39 +265,48 @@ ci:
 # Sign-off of the level, from the checkout to GDS
 # ----------------------------------------------------------------------------
 
-# Sign-off runs on the release 1.3 layout and on the ECO layout, side by
-# side on half the cores each, and each writes its own folder, with its log
-# beside it. The project's own checks run on both layouts whatever the
-# verdicts, and the target fails when a verdict is FAIL or any check fails.
-# The record check compares each run's figures with runs/signoff.csv, so a
-# layout that moves them is recorded first with signoff-record, and the file
-# committed.
-SIGNOFF_JOBS    ?= 14
-SIGNOFF_SHARE    = $(shell echo $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )))
-SIGNOFF_DIR     := $(BUILD)/signoff
-SIGNOFF_CONFIGS := $(DESIGN_TOP) $(DESIGN_TOP)_eco
-SIGNOFF_CHECKS  := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
-  restart restart-gate tracker-proof handoff eco-checks
-SIGNOFF_INPUTS  := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds \
-  $(ECO_FINAL_DIR)/layout.png $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+# The whole sign-off of the 75 MHz grade runs beside the lock, design and
+# bench checks of the 83.3 MHz grade, which reads the same files, and each
+# writes its own folder with its log beside it. The project's own checks
+# run on the layout whatever the verdicts, and the target fails when a
+# verdict is FAIL or any check fails. The record check compares the run's
+# figures with runs/signoff.csv, so a layout that moves them is recorded
+# first with signoff-record, and the file committed.
+SIGNOFF_JOBS     ?= 14
+FAST_GRADE_JOBS  ?= 4
+SIGNOFF_DIR      := $(BUILD)/signoff
+FAST_GRADE       := $(DESIGN_TOP)_$(FAST_GRADE_NAME)
+FAST_GRADE_OUT   := $(SIGNOFF_DIR)/$(FAST_GRADE)_function
+FAST_GRADE_CHECKS = lock,design,bench
+SIGNOFF_CHECKS   := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
+  restart restart-gate tracker-proof handoff
+SIGNOFF_INPUTS   := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 
-.PHONY: signoff signoff-record
+.PHONY: signoff signoff-record signoff-fast-grade
 # The runs stay off the line that calls make, which make -n would execute.
 signoff: $(SIGNOFF_INPUTS)
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed.txt
-	for config in $(SIGNOFF_CONFIGS); do \
-	  (signoff run signoff/$$config.toml -j $(SIGNOFF_SHARE) > $(SIGNOFF_DIR)/$$config.log 2>&1 \
-	    || echo $$config >> $(SIGNOFF_DIR)/failed.txt) & \
-	done; \
+	(signoff run signoff/$(DESIGN_TOP).toml -j $(shell echo $$(( $(SIGNOFF_JOBS) > $(FAST_GRADE_JOBS) + 1 ? $(SIGNOFF_JOBS) - $(FAST_GRADE_JOBS) : 1 ))) \
+	  > $(SIGNOFF_DIR)/$(DESIGN_TOP).log 2>&1 || echo $(DESIGN_TOP) >> $(SIGNOFF_DIR)/failed.txt) & \
+	(signoff run signoff/$(FAST_GRADE).toml --only $(FAST_GRADE_CHECKS) --out $(FAST_GRADE_OUT) -j $(FAST_GRADE_JOBS) \
+	  > $(FAST_GRADE_OUT).log 2>&1 || echo $(FAST_GRADE) >> $(SIGNOFF_DIR)/failed.txt) & \
 	wait
-	for config in $(SIGNOFF_CONFIGS); do echo "=== signoff/$$config.toml"; cat $(SIGNOFF_DIR)/$$config.log || true; done
+	for log in $(SIGNOFF_DIR)/$(DESIGN_TOP).log $(FAST_GRADE_OUT).log; do echo "=== $$log"; cat $$log || true; done
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	if test -f $(SIGNOFF_DIR)/failed.txt; then echo "signoff: failed: $$(cat $(SIGNOFF_DIR)/failed.txt)"; status=1; fi; \
 	exit $$status
 
-# Both runs write runs/signoff.csv, so they go one after the other.
 signoff-record: $(SIGNOFF_INPUTS)
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) || status=1; done; \
-	exit $$status
+	signoff run signoff/$(DESIGN_TOP).toml --record -j $(SIGNOFF_JOBS)
+
+# The timing checks of the 83.3 MHz grade on the 75 MHz layout, for its
+# inventory. The grade is open, so the verdict is reported and not judged.
+FAST_GRADE_TIMING     := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+FAST_GRADE_TIMING_OUT := $(SIGNOFF_DIR)/$(FAST_GRADE)_timing
+
+signoff-fast-grade: $(SIGNOFF_INPUTS)
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(FAST_GRADE).toml --only $(FAST_GRADE_TIMING) --out $(FAST_GRADE_TIMING_OUT) -j $(SIGNOFF_JOBS) \
+	  > $(FAST_GRADE_TIMING_OUT).log 2>&1; status=$$?; cat $(FAST_GRADE_TIMING_OUT).log; \
+	tail -1 $(FAST_GRADE_TIMING_OUT).log | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL) ' || exit 1

@@ -16,20 +16,3 @@ csi_aggregator,setup_slack_ns,0.38972
 csi_aggregator,synth_cells,28184
 csi_aggregator,timed_endpoints,52485
 csi_aggregator,wire_length_um,3.48139e+06
-csi_aggregator_eco,bench_cycles,9597
-csi_aggregator_eco,bench_report_kps,2686
-csi_aggregator_eco,bench_request_latency,12
-csi_aggregator_eco,bench_vector_cycles,16
-csi_aggregator_eco,cell_area_um2,553528
-csi_aggregator_eco,core_area_um2,8.59705e+06
-csi_aggregator_eco,die_area_um2,8.66267e+06
-csi_aggregator_eco,excepted_endpoints,18998
-csi_aggregator_eco,exceptions,19
-csi_aggregator_eco,hold_slack_ns,0.106523
-csi_aggregator_eco,max_delays_ns,13.333
-csi_aggregator_eco,period_ns,13.333
-csi_aggregator_eco,power_mw,130.412
-csi_aggregator_eco,setup_slack_ns,0.38972
-csi_aggregator_eco,synth_cells,28356
-csi_aggregator_eco,timed_endpoints,52487
-csi_aggregator_eco,wire_length_um,3.4834e+06

@@ -40,8 +40,7 @@ mkdir -p build/ci
 
 # Function
 step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
-step eco-source make eco-source
-step eco-function signoff_step csi_aggregator_eco build/ci/eco_function --only lock,design,bench
+step function-83mhz signoff_step csi_aggregator_83mhz build/ci/function_83mhz --only lock,design,bench
 step drop-flags-bad make bench-drop-flags-bad
 
 # Flow through placement and its checks

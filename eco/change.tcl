@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# read_dropped.tcl
-# READ_DROPPED change on the release 1.3 database
+# change.tcl
+# Metal-only change on spare cells from a change file
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
