@@ -32,6 +32,10 @@ UNTIMED_INPUTS := core_rst_n rx_rst?_n scan_in*
 # resets.
 SHIFT_MODEL_EDITS := -e '/^ *set_driving_cell /d'
 
+# Values of the functional constraints that follow the core period: the
+# crossing and reset bounds of one period and the test pins' budget of 40%
+PERIOD_SHARES := 1.0 0.4
+
 # Input transition of every port in the shift port sessions, in ns, and
 # the inputs whose paths they time
 SHIFT_PORT_SLEW   := 0.1
@@ -60,6 +64,8 @@ $(HANDOFF_DIR)/check_views.txt: $(call stamp,$(HANDOFF_STAMP))
 
 	$(PYTHON) flow/interface_sdc.py $(SDC_FILE) $(SCAN_SDC_FILE) --mode func --def $(FINAL_DEF) \
 	  --procedures $(SDC_PROCEDURE_DIR) --out $(HANDOFF_DIR)/$(DESIGN_TOP).sdc
+	CORE_PERIOD=$(FAST_CORE_PERIOD) $(PYTHON) flow/interface_sdc.py $(SDC_FILE) $(SCAN_SDC_FILE) --mode func \
+	  --def $(FINAL_DEF) --procedures $(SDC_PROCEDURE_DIR) --out $(HANDOFF_DIR)/$(DESIGN_TOP)_$(FAST_GRADE_NAME).sdc
 	$(PYTHON) flow/interface_sdc.py $(SHIFT_SDC_FILE) --mode shift --def $(FINAL_DEF) \
 	  --procedures $(SDC_PROCEDURE_DIR) --out $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 
@@ -120,7 +126,8 @@ endef
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --def $(FINAL_DEF) --corners $(VIEW_CORNERS) \
   --margin $(HANDOFF_WORK)/capture_margin.csv --layers met1 met2 met3 met4 --supply-layer met5 \
   --shift-corners $(SHIFT_CORNERS) --shift-ports $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF_WORK)/shift_$(corner)/shift_ports_$(corner).csv) \
-  --shift-constraints $(SHIFT_SDC_FILE)
+  --shift-constraints $(SHIFT_SDC_FILE) --core-period $(CORE_PERIOD) --grade $(FAST_GRADE_NAME) $(FAST_CORE_PERIOD) \
+  --period-shares $(PERIOD_SHARES)
 
 # $(call check_views,views_dir,report)
 define check_views
@@ -132,23 +139,30 @@ endef
 # ----------------------------------------------------------------------------
 
 # Copies of the views in which the LEF has one pin moved by a track or one
-# pin's direction flipped, and in which one shift view has lost the
+# pin's direction flipped, in which one shift view has lost the
 # clock-to-output arcs of a scan_out bit, has scan_in[0] flipped to an
-# output, or has the setup tables of scan_en raised by 50 ps. The check
-# must refuse each. The shift port session must also stop on an input
-# whose paths pass through logic, which its search from the endpoints
-# cannot pair by transition: tu_epoch at ss.
+# output, or has the setup tables of scan_en raised by 50 ps, and in which
+# the faster grade's constraints scale the matrix engine's output budget
+# with the period. The check must refuse each. The shift port session must
+# also stop on an input whose paths pass through logic, which its search
+# from the endpoints cannot pair by transition: tu_epoch at ss.
 LEF_CASES         := moved flipped
 SHIFT_CASES       := arc pin setup
 BROKEN_SHIFT_VIEW := $(DESIGN_TOP)_shift_ff_n40C_1v95.lib
 LEF_CASE           = tests/cases/broken_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef --case
+GRADE_VIEW         := $(DESIGN_TOP)_$(FAST_GRADE_NAME).sdc
+GRADE_CASE          = tests/cases/broken_grade_sdc.py --sdc $(HANDOFF_DIR)/$(GRADE_VIEW) \
+  --scale $(shell $(PYTHON) -c "print($(FAST_CORE_PERIOD) / $(CORE_PERIOD))")
 SHIFT_CASE         = tests/cases/broken_shift_lib.py --top $(DESIGN_TOP) --lib $(HANDOFF_DIR)/$(BROKEN_SHIFT_VIEW) --case
 
-handoff-bad: $(HANDOFF_DIR)/check_views.txt tests/cases/broken_lef.py tests/cases/broken_shift_lib.py
+handoff-bad: $(HANDOFF_DIR)/check_views.txt tests/cases/broken_lef.py tests/cases/broken_shift_lib.py \
+  tests/cases/broken_grade_sdc.py
 	$(foreach case,$(LEF_CASES),$(call bad_case,$(case),$(DESIGN_TOP).lef,$(LEF_CASE) $(case)))
+	$(call bad_case,grade,$(GRADE_VIEW),$(GRADE_CASE))
 	$(foreach case,$(SHIFT_CASES),$(call bad_case,shift_$(case),$(BROKEN_SHIFT_VIEW),$(SHIFT_CASE) $(case)))
 	grep -q '^FAIL lef pin shapes' $(HANDOFF_DIR)_bad/moved.txt
 	grep -q '^FAIL directions' $(HANDOFF_DIR)_bad/flipped.txt
+	grep -q '^FAIL grades' $(HANDOFF_DIR)_bad/grade.txt
 	grep -q '^FAIL liberty shift ff_n40C_1v95' $(HANDOFF_DIR)_bad/shift_arc.txt
 	grep -q '^FAIL directions' $(HANDOFF_DIR)_bad/shift_pin.txt
 	grep -q '^FAIL shift ports' $(HANDOFF_DIR)_bad/shift_setup.txt

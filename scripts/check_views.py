@@ -105,7 +105,7 @@ def gds_has_cell(path, name):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_files(views, top, corners, shift_corners, report):
+def check_files(views, top, corners, shift_corners, grades, report):
     files = {
         'lef': views / f'{top}.lef',
         'gds': views / f'{top}.gds',
@@ -114,6 +114,8 @@ def check_files(views, top, corners, shift_corners, report):
         'sdc': views / f'{top}.sdc',
         'sdc_shift': views / f'{top}_shift.sdc',
     }
+    for grade in grades:
+        files[f'sdc_{grade}'] = views / f'{top}_{grade}.sdc'
     for corner in corners:
         files[f'lib_{corner}'] = views / f'{top}_{corner}.lib'
         files[f'spef_{corner}'] = views / f'{top}_{corner}.spef'
@@ -285,6 +287,46 @@ def check_constraints(files, design, report):
                         for mode, key in (('clocks', 'sdc'), ('shift', 'sdc_shift')))
     report.result('constraints', problems, summary)
     return clocks['sdc'], clocks['sdc_shift']
+
+
+NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:e-?\d+)?')
+
+
+def check_grades(files, clocks, core_period, grades, shares, report):
+    """Each grade's functional constraints equal the base grade's but for the values that are shares of the core
+    period, which must follow it."""
+    problems = []
+    base = sdc_commands(files['sdc'])
+    if clocks.get('core_clk') != core_period:
+        problems.append(f'{files["sdc"].name}: core_clk {clocks.get("core_clk")} ns, not {core_period:g} ns')
+
+    def share_of(value, period):
+        return next((share for share in shares if abs(value - share * period) <= 1e-6 * period), None)
+
+    for grade, period in grades.items():
+        name = files[f'sdc_{grade}'].name
+        other = sdc_commands(files[f'sdc_{grade}'])
+        if len(other) != len(base):
+            problems.append(f'{name}: {len(other)} commands against {len(base)}')
+            continue
+        for line, (first, second) in enumerate(zip(base, other), 1):
+            if NUMBER.split(first) != NUMBER.split(second):
+                problems.append(f'{name}: command {line} differs beyond its values: {second[:80]}')
+                continue
+            for value, scaled in zip(NUMBER.findall(first), NUMBER.findall(second)):
+                share = share_of(float(value), core_period)
+                if share is None and value != scaled:
+                    problems.append(f'{name}: command {line} has {scaled} for {value}, which is no share of the '
+                                    f'period: {second[:80]}')
+                elif share is not None and share_of(float(scaled), period) != share:
+                    problems.append(f'{name}: command {line} has {scaled} for {value}, not {share:g} of '
+                                    f'{period:g} ns: {second[:80]}')
+        found = re.search(r'create_clock\s+-name\s+core_clk\s+-period\s+([\d.]+)', '\n'.join(other))
+        if not found or float(found.group(1)) != period:
+            problems.append(f'{name}: core_clk period {found.group(1) if found else "missing"}, not {period:g} ns')
+    summary = ', '.join([f'core_clk {core_period:g} ns'] + [f'{grade} {period:g} ns' for grade, period in grades.items()])
+    report.result('grades', problems, f'{summary}, {len(base)} commands, only shares of the period '
+                  f'({", ".join(f"{share:g}" for share in shares)}) differ')
 
 
 def arcs(pin):
@@ -539,11 +581,17 @@ def main():
     parser.add_argument('--shift-ports', nargs='+', type=Path, required=True,
                         help='scan port timing of the shift mode on the same parasitics, one table a corner')
     parser.add_argument('--shift-constraints', type=Path, required=True, help='shift constraints with the derates')
+    parser.add_argument('--core-period', type=float, required=True, help='core_clk period of the base grade in ns')
+    parser.add_argument('--period-shares', nargs='+', type=float, required=True,
+                        help='shares of the core period that the constraints give as values')
+    parser.add_argument('--grade', nargs=2, action='append', default=[], metavar=('NAME', 'PERIOD'),
+                        help='another speed grade, whose functional constraints are TOP_NAME.sdc')
     parser.add_argument('--shift-tolerance', type=float, default=0.01, help='shift port rounding in ns, as for the lanes')
     args = parser.parse_args()
 
     report = Report()
-    files, complete = check_files(args.views, args.top, args.corners, args.shift_corners, report)
+    grades = {name: float(period) for name, period in args.grade}
+    files, complete = check_files(args.views, args.top, args.corners, args.shift_corners, grades, report)
     try:
         if not complete:
             raise ViewError('views missing')
@@ -576,6 +624,7 @@ def main():
                       f'{files["gds"].stat().st_size / 1e6:.1f} MB')
 
         clocks, shift_clocks = check_constraints(files, design, report)
+        check_grades(files, clocks, args.core_period, grades, args.period_shares, report)
         for corner, (_, library, cell) in libraries.items():
             check_model(corner, library, cell, clocks, report)
         check_lane_windows(args.margin, libraries, args.tolerance, report)
