@@ -246,6 +246,7 @@ clean:
 include scripts/checks.mk
 include scripts/timing_checks.mk
 include model/model.mk
+include tests/buffer_free/buffer_free.mk
 
 include flow/backend.mk
 include flow/handoff.mk

@@ -219,7 +219,8 @@ word is read, which gives rule 5 of the interface document for reports already
 in the pipeline.
 
 A register read does not wait for the staging buffers. With reports at line
-rate, waiting until both were free held a read for up to 47 cycles, and with
+rate, waiting until both were free held a read for up to 47 cycles in the
+two-rotator build, and with
 reads on one lane the report rate fell to 2,638 k/s. Counters and BANK_DATA
 therefore show the reports committed when the read executes, and up to two
 earlier reports may still be in the pipeline. A frame waits while a BANK_DATA
@@ -229,11 +230,11 @@ goes first, and a frame that waits for a staging buffer is not overtaken by a
 frame of the other lane.
 
 A register read that finds the status queue full is dropped. It steps
-READS_DROPPED and, from release 1.4, sets bit 2 of DROP_FLAGS at the same
-edge. The parser takes one frame at a time and raises a register read or
-write only with the last word of a frame, so a dropped read and a write that
-clears bit 2 never fall in one cycle. The rule that a step wins over a clear
-is therefore never reached for bit 2.
+READS_DROPPED and sets bit 2 of DROP_FLAGS at the same edge. The parser
+takes one frame at a time and raises a register read or write only with the
+last word of a frame, so a dropped read and a write that clears bit 2 never
+fall in one cycle. The rule that a step wins over a clear is therefore never
+reached for bit 2.
 
 4.2 Tracker
 -----------
@@ -267,10 +268,15 @@ coefficients the angle lies within 1.27 LSB of the exact atan2.
 4.3 Throughput
 --------------
 
-Both lanes together deliver one report every 27.7 core cycles at full line
-rate. Two staging buffers sustain that rate if each buffer is free again within
-55 cycles of the start of its fill. The cycles of one report, with the
-serving beam at the end of the report, are given below.
+Each lane carries one 72-byte report and two idle bytes every 740 ns at full
+line rate, so both lanes together deliver one report every 27.75 core cycles.
+Each staging buffer takes every second report, and two buffers sustain that
+rate if each buffer is free again within 55.5 cycles of the start of its fill.
+Cycles are counted from the one in which the parser reads the report's first
+word. A bank write is given in the cycle at whose closing edge the macro
+captures it, so the commit anchor is the edge C of section 4.4. The cycles of
+one report with one rotator, with the serving beam at the end of the report,
+are given below.
 
 ===============================  =========
 Event, from the first word read  Cycle
@@ -281,14 +287,59 @@ state read done                  24
 CORDIC angle, serving beam 15    29
 commit requested                 33
 commit anchor                    34
+last vector write                54
+buffer free again                55
+===============================  =========
+
+The commit runs 20 steps from its anchor. Bank 8 takes word A at the anchor
+and word B one cycle later, and the 16 vector words follow one bank at a time
+from C + 5 to C + 20 (section 4.4). The tracker releases the buffer in the
+cycle of the last vector write, and the buffer is free again in the next. The
+CORDIC of a report whose serving beam arrives early in the fill finishes during
+the fill, and the update then waits only for the state read, so every serving
+beam gives the same cycles.
+
+A buffer is free again 55 cycles after its fill started, against 55.5 at line
+rate. Two buffers therefore sustain one report every 27.5 cycles, or
+2.73 M reports/s at 75 MHz, against the 2.70 M reports/s of the two lanes. The
+margin of half a cycle depends on the CORDIC taking the serving coefficient
+from the fill data in the cycle of its write (section 4.2). Taken from the
+stored word one cycle later, it leaves the buffer free at 56, which gives
+2.68 M reports/s and falls short of the line rate. At a core period of 12.0 ns
+the cycles are the same and the line rate is 61.7 cycles per buffer.
+
+These cycles hold for a report that the parser takes at least 22 cycles after
+the one before, as with the two lanes half a report apart. One commit runs at
+a time (section 4.4). When both lanes finish a frame at about the same time,
+the second report's commit therefore waits for the first, and its buffer is
+free again up to three cycles later. The next report for that buffer then
+waits up to three cycles for it, and each buffer still takes one report every
+55.5 cycles without a report lost.
+
+The buffer-free test (``make buffer-free``) drives reports at full line rate
+on both lanes, half a report apart and with the serving beam in each of the 16
+positions in turn, and measures these cycles on the RTL at core periods of
+13.333 ns and 12.0 ns. It fails unless every report's buffer is free again at
+cycle 55 and every report is committed. At 13.333 ns it printed the line
+below, and at 12.0 ns the same cycles with a line rate of 61.7.
+
+::
+
+   buffer_free: anchor 34, last vector write 54, free at 55, line rate 55.5, 400 reports at 13.333 ns
+
+With two rotators (ROTATORS = 2) the commit writes two banks per step and runs
+12 steps from its anchor. The cycles up to the anchor are unchanged, and the
+later ones of that build are given below.
+
+===============================  =========
+Event, ROTATORS = 2              Cycle
+===============================  =========
+commit anchor                    34
 last vector write                46
 buffer free again                47
 ===============================  =========
 
-The CORDIC of a report whose serving beam arrives early in the fill finishes
-during the fill, and the update then waits only for the state read. A buffer
-is free again 47 cycles after its fill started, against the limit of 55, so
-two buffers sustain one report every 23.5 cycles.
+Two buffers then sustain one report every 23.5 cycles.
 
 4.4 Bank schedule
 -----------------

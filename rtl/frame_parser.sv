@@ -79,8 +79,8 @@ module frame_parser (
   assign head_type  = head_word[31:24];
 
   // A report waits for a free staging buffer. A read never waits for the
-  // staging buffers, because reports at line rate would hold it for up to
-  // 47 cycles and stall its lane. Nothing starts while a bank read runs.
+  // staging buffers, because reports at line rate would hold it for most of
+  // a commit and stall its lane. Nothing starts while a bank read runs.
   assign head_go = (head_type == TYPE_REPORT) ? fill_ready : 1'b1;
 
   assign pop            = !head_abort && ((parse_state == HEAD && head_go && !register_read_busy) || parse_state == BODY);

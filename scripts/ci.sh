@@ -42,6 +42,8 @@ mkdir -p build/ci
 step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
 step function-83mhz signoff_step csi_aggregator_83mhz build/ci/function_83mhz --only lock,design,bench
 step drop-flags-bad make bench-drop-flags-bad
+step buffer-free make buffer-free
+step buffer-free-bad make buffer-free-bad
 
 # Flow through placement and its checks
 step place make place
