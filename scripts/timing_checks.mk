@@ -165,3 +165,103 @@ capture-margin-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/delay_stage_f
 	cat $(TIMING_DIR)/margin_bad/verdict.txt
 	test $$(grep -c 'u_lane0.capture.*_capture.3.*: window' $(TIMING_DIR)/margin_bad/verdict.txt) -ge 2
 	@echo "capture-margin-bad: the distant delay stage failed the lane window as expected"
+
+# ----------------------------------------------------------------------------
+# Timing inventory of the speed grades
+# ----------------------------------------------------------------------------
+
+# Setup endpoints near the 83.3 MHz limit at ss, by family, with sign-off's
+# and the flow's parasitics at each grade's core period, and the hold of
+# the half-cycle paths at both corners. The first period is the reference
+# at which the threshold applies.
+#
+# The flow's parasitics are the ECO stage's, its last extraction. The final
+# layout adds the buffers of the refused SRAM pins to the ECO's, so a driver
+# or two stay partly annotated with them, and parasitics of another layout
+# leave hundreds. Each session report lists the endpoints up to 1 ns above
+# the threshold, so that every endpoint of the inventory has a figure in
+# each session.
+INVENTORY_DIR            = $(CHECKS_DIR)/timing_inventory
+INVENTORY_LAYOUT        ?= $(TIMING_LAYOUT)
+INVENTORY_SIGNOFF       ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+INVENTORY_FLOW          ?= $(BUILD)/eco
+FLOW_PARASITICS.ss_100C_1v60 ?= $(INVENTORY_FLOW)/slow.spef
+FLOW_PARASITICS.ff_n40C_1v95 ?= $(INVENTORY_FLOW)/fast.spef
+INVENTORY_PERIODS       ?= 13.333 12.0
+INVENTORY_SETUP_CORNER   = ss_100C_1v60
+INVENTORY_HOLD_CORNERS   = ff_n40C_1v95 ss_100C_1v60
+INVENTORY_THRESHOLD      = 1.633
+INVENTORY_SLACK_LIMIT    = 2.633
+INVENTORY_PARTIAL_LIMIT  = 5
+
+INVENTORY_SCRIPTS = scripts/timing_setup.tcl scripts/timing_inventory.tcl scripts/timing_inventory.py \
+  $(SDC_FILE) $(SCAN_SDC_FILE)
+
+.PHONY: timing-inventory timing-inventory-bad
+
+# $(call inventory_dir,label,period)
+inventory_dir = $(INVENTORY_DIR)/$(1)_$(2)
+
+# $(call inventory_report,label,corner,period)
+inventory_report = $(call inventory_dir,$(1),$(3))/timing_inventory_$(2).rpt
+
+# $(call inventory_session,label,corner,parasitics,period)
+define inventory_session
+	mkdir -p $(call inventory_dir,$(1),$(4)) && rm -f $(call inventory_report,$(1),$(2),$(4)); \
+	$(call timing_session,scripts/timing_inventory.tcl,$(INVENTORY_LAYOUT),$(2),$(3),$(call inventory_dir,$(1),$(4)),\
+	  CORE_PERIOD=$(4) SLACK_LIMIT=$(INVENTORY_SLACK_LIMIT) INVENTORY_REPORT=$(call inventory_report,$(1),$(2),$(4))) \
+	  || { tail -20 $(call inventory_dir,$(1),$(4))/timing_inventory_$(2).log; status=1; };
+endef
+
+INVENTORY_CORNERS = $(sort $(INVENTORY_SETUP_CORNER) $(INVENTORY_HOLD_CORNERS))
+INVENTORY_REPORTS = $(foreach period,$(INVENTORY_PERIODS),$(foreach corner,$(INVENTORY_CORNERS),\
+  signoff=$(call inventory_report,signoff,$(corner),$(period)) flow=$(call inventory_report,flow,$(corner),$(period))))
+
+# $(call inventory_table,reports,out,options)
+define inventory_table
+	$(PYTHON) scripts/timing_inventory.py $(1) --periods $(INVENTORY_PERIODS) --setup-corner $(INVENTORY_SETUP_CORNER) \
+	  --hold-corners $(INVENTORY_HOLD_CORNERS) --partial-limit $(INVENTORY_PARTIAL_LIMIT) --layout $(INVENTORY_LAYOUT) \
+	  --run "$(RUN)" --commit "$(COMMIT)" --out $(2) $(3)
+endef
+
+timing-inventory: $(INVENTORY_LAYOUT) $(INVENTORY_SCRIPTS)
+	rm -rf $(INVENTORY_DIR) && mkdir -p $(INVENTORY_DIR)
+	status=0; \
+	$(foreach period,$(INVENTORY_PERIODS),$(foreach corner,$(INVENTORY_CORNERS),\
+	  $(call inventory_session,signoff,$(corner),$(INVENTORY_SIGNOFF)/$(corner).spef,$(period)) \
+	  $(call inventory_session,flow,$(corner),$(FLOW_PARASITICS.$(corner)),$(period)))) \
+	$(call inventory_table,$(INVENTORY_REPORTS),$(INVENTORY_DIR)/timing_inventory,--threshold $(INVENTORY_THRESHOLD)) \
+	  || status=1; \
+	exit $$status
+
+# The reports of the last timing-inventory run, each time with one flaw:
+# the sign-off report at ss and the last period cut short, that report
+# missing, a threshold that no endpoint is under, and a family table with
+# one rule that takes endpoints of another family. Each must fail for its
+# own reason.
+INVENTORY_BAD_DIR = $(CHECKS_DIR)/timing_inventory_bad
+INVENTORY_CUT     = $(call inventory_report,signoff,$(INVENTORY_SETUP_CORNER),$(lastword $(INVENTORY_PERIODS)))
+
+# $(call inventory_case,name,reports,options,message,program)
+define inventory_case
+	if $(or $(5),$(PYTHON) scripts/timing_inventory.py) $(2) --periods $(INVENTORY_PERIODS) \
+	  --setup-corner $(INVENTORY_SETUP_CORNER) --hold-corners $(INVENTORY_HOLD_CORNERS) \
+	  --partial-limit $(INVENTORY_PARTIAL_LIMIT) --layout $(INVENTORY_LAYOUT) --out $(INVENTORY_BAD_DIR)/$(1) $(3) \
+	  > $(INVENTORY_BAD_DIR)/$(1).txt; then \
+	  cat $(INVENTORY_BAD_DIR)/$(1).txt; echo "timing-inventory-bad: the $(1) case was not caught"; exit 1; \
+	fi
+	cat $(INVENTORY_BAD_DIR)/$(1).txt
+	grep -q '^FAIL timing inventory: .*$(4)' $(INVENTORY_BAD_DIR)/$(1).txt
+	@echo "timing-inventory-bad: the $(1) case failed as expected"
+endef
+
+timing-inventory-bad: scripts/timing_inventory.py tests/cases/timing_inventory_truncated.rpt tests/cases/timing_inventory_overlap.py
+	test -f $(INVENTORY_CUT)
+	rm -rf $(INVENTORY_BAD_DIR) && mkdir -p $(INVENTORY_BAD_DIR)
+	$(call inventory_case,truncated,$(subst $(INVENTORY_CUT),tests/cases/timing_inventory_truncated.rpt,$(INVENTORY_REPORTS)),\
+	  --threshold $(INVENTORY_THRESHOLD),unparsed line)
+	$(call inventory_case,missing,$(subst $(INVENTORY_CUT),$(INVENTORY_BAD_DIR)/absent.rpt,$(INVENTORY_REPORTS)),\
+	  --threshold $(INVENTORY_THRESHOLD),report .* is missing)
+	$(call inventory_case,empty,$(INVENTORY_REPORTS),--threshold 0.1,no endpoint under 0.100 ns)
+	$(call inventory_case,overlap,$(INVENTORY_REPORTS),--threshold $(INVENTORY_THRESHOLD),matches the families,\
+	  $(PYTHON) tests/cases/timing_inventory_overlap.py)
