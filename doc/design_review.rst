@@ -479,3 +479,97 @@ Each names the run or check that covers it.
      - `scan-sim-final` and `check-final` on the ECO layout
        (`eco-scan-sim-final`, `eco-check-final`) against the chain order
        of the base's scan stage, and their bad cases, in run r20
+
+8. Release 1.5 review
+=====================
+
+Release 1.5 takes READ_DROPPED into the RTL, builds the layout anew and
+adds the 83.3 MHz grade, which it measures but does not close. Cases 39 to
+44 are findings 22 to 27 of the Design Review of the Architecture, and each
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The plan read the report path's budget from the two-rotator table of
+       the specification, section 4.3. With one rotator the commit runs 20
+       steps from its anchor at cycle 34, so the last vector write falls at
+       54 and the buffer is free at 55, against 55.5 at line rate. A fix at
+       the CORDIC input that drops the fill-data bypass costs a cycle (free
+       at 56, 2.68 M reports/s against 2.70 M), and one iteration per cycle
+       costs eight (free at 63, 2.38 M reports/s).
+     - serious
+     - No fix adds a cycle to the report path. The specification, section
+       4.3, gives the one-rotator schedule.
+     - `make buffer-free`, a testbench outside the bench that drives the RTL
+       at line rate at 13.333 and 12.0 ns and printed "anchor 34, last
+       vector write 54, free at 55, line rate 55.5"; `make buffer-free-bad`,
+       in which a copy without the bypass fails at 56; the workload run of
+       the sign-off bench of both configurations
+   * - 40
+     - The plan allowed any retiming within the 12 request cycles. Reading
+       bank 8 word A at E + 1 instead of E + 2 lets a request at E = C - 1
+       read words A and B at the edges at which the commit writes them,
+       while request_conflict blocks only an anchor at C = E + 2.
+     - serious
+     - The port 1 read edges of the specification, section 4.4, stay fixed,
+       and only the logic between them and the beat launch is retimed. A
+       moved read edge moves the commit's write edges and the conflict rule
+       with it, and the bank model is run again.
+     - bank schedule model (`make model`, model/bank_schedule.m); the
+       bench's same-user request and report stream in the findings run on
+       the final RTL
+   * - 41
+     - The plan judged closure at the flow's figures. The flow reads the
+       CORDIC paths 0.3 ns pessimistic, other paths up to 0.05 ns optimistic
+       and the routed clock up to 0.15 ns early. Release 1.0 closed at
+       +0.002 ns in the flow and read -0.034 ns in sign-off.
+     - serious
+     - Closure is judged by sign-off's slack check on the routed database
+       at both periods. The flow keeps a margin per family of paths, and
+       the correlation of flow and sign-off is reported per family.
+     - timing inventory of the release run (`make timing-inventory`), with
+       sign-off and flow slack per family at 13.333 and 12.0 ns; sign-off's
+       slack check of csi_aggregator (75 MHz) and of csi_aggregator_83mhz
+       (timing checks, `make signoff-fast-grade`)
+   * - 42
+     - The family table was taken at 1.333 ns, and it missed report_stale
+       (+1.218 ns, -0.115 ns at 12.0 ns) and the other loads of the buffer
+       select (age +1.392 ns, state_valid +1.405 ns, delta_time
+       +1.557 ns).
+     - serious
+     - The inventory is taken at 1.633 ns (134 endpoints on release 1.3).
+       report_stale is a family of its own, and every load of the buffer
+       select belongs to the CORDIC-input family.
+     - per-family table of the release record at both periods
+       (`make timing-inventory`)
+   * - 43
+     - A locked pending row `*` lets a speed fix that fails the bench,
+       equivalence or gate-level simulation be listed as pending, so
+       sign-off reports OPEN with exit 0 and CI passes.
+     - serious
+     - The lock stays as the convention for speed jobs gives it. The plan
+       forbids any pending row on bench, coverage, mutants, equiv, gatesim
+       or rtl, and the release needs SIGNOFF PASS with an empty pending
+       list.
+     - verdicts of the release run and the committed pending list (release
+       2.0); in release 1.5 signoff/pending lists only the 83.3 MHz grade's
+       timing items
+   * - 44
+     - At 12.0 ns the drop_flags run failed with "no FIFO overflow on lane
+       0, so its flag went untested", because its overflow stimulus drove
+       the lane at a fixed 8.0 ns clock.
+     - serious
+     - Every stimulus that rests on a fixed ratio of lane clock to core
+       clock is derived from the core period. Every run passes at both
+       periods and still proves what it was written for.
+     - sign-off's bench of both configurations in release 1.5, with the
+       overflow counted at both periods; the overflow bad input of
+       tb/bench.mk

@@ -28,11 +28,14 @@ Supply pins                  VPWR and VGND, straps on met5
 
 The origin is the lower left corner of the bounding box.
 
-Release 1.4 is a metal-only change on the release 1.3 layout. It adds bit 2
-of DROP_FLAGS (READ_DROPPED) and reads IDENT 0x43534903, revision 3
-(interface notes, section 4.1). The outline, the pins and every other
-register are as in release 1.3. The new bit is a spare flip-flop that
-clears synchronously (section 4) and stands outside scan (section 10).
+Release 1.5 is built anew from the RTL, with bit 2 of DROP_FLAGS
+(READ_DROPPED) as a register of the register block. It reads IDENT
+0x43534903, revision 3, and its ports and register map are those of release
+1.4 (interface notes, section 4.1). The outline, the pins and the supply grid
+are those of release 1.3, while the placement, clock trees and routing are
+new (section 14). The flag is an ordinary register. It clears
+asynchronously on the core reset (section 4) and is on the scan chains
+(section 10).
 
 2. Pins
 =======
@@ -65,30 +68,22 @@ rx_clk1    west, met3   y 1,282.14, among lane 1     20.0 ns    45 to 55%
 
 The lane clocks are forwarded with their data and stop between bursts. In
 shift mode (test_mode high) every flip-flop runs on core_clk at 40 ns, and
-the lane clock pins are not used.
+the lane clock pins are not used. The 83.3 MHz grade runs core_clk at
+12.0 ns and is not signed off (section 14).
 
 The insertion delays that the top level balances against are carried by the
-timing models as clock tree paths. The clock report of run r18 (commit
-f145f1d, release 1.3) gives them over every sink, in ns, with the kit's
-extraction and the late derate, as follows.
+timing models as clock tree paths. The clock report gives them over every
+sink, with the kit's extraction and the late derate, at ss_100C_1v60 and
+ff_n40C_1v95, for core_clk over the registers and SRAMs and for each lane
+clock over its capture flip-flops and over every sink. The specification's
+targets at ss_100C_1v60 are core insertion within 3.5 ns, core skew within
+0.6 ns, capture skew within 0.5 ns and lane insertion over every sink
+within 3.0 ns. The trees of release 1.5 are built anew, and their insertion
+and skew, with the margins to these targets, are given in the results table
+of the README and in the record of the release run.
 
-==================================  ===============  ===============
-Sinks                               ss_100C_1v60     ff_n40C_1v95
-==================================  ===============  ===============
-core_clk, registers and SRAMs       2.934 to 3.375   1.094 to 1.261
-rx_clk0, capture flip-flops         0.877 to 1.036   0.321 to 0.341
-rx_clk0, every sink                 0.877 to 2.614   0.321 to 0.958
-rx_clk1, capture flip-flops         0.878 to 1.033   0.321 to 0.340
-rx_clk1, every sink                 0.878 to 2.795   0.321 to 1.035
-==================================  ===============  ===============
-
-The specification's targets are met at ss_100C_1v60: core insertion within
-3.5 ns with 0.125 ns to spare, core skew within 0.6 ns with 0.159 ns, and
-lane insertion over every sink within 3.0 ns with 0.205 ns. In release 1.4
-the spare flip-flop of DROP_FLAGS bit 2 is one more core_clk sink, on leaf
-clknet_leaf_28 (25 sinks, worst sink slew 0.167 ns at ss and 0.111 ns at
-tt), and core insertion and skew read 3.376 ns and 0.442 ns. The other 12
-spare flip-flops have tied clocks and are on no tree.
+The three DROP_FLAGS flip-flops are sinks of the core_clk tree like every
+other register. The spare flip-flops have tied clocks and are on no tree.
 
 4. Resets
 =========
@@ -117,12 +112,8 @@ frame's first byte. Once after power-up each lane clock must run with the
 frame bit low for at least four cycles before the first frame. In test mode
 every synchronized reset is replaced by core_rst_n.
 
-Bit 2 of DROP_FLAGS has no reset pin and clears at a rising core_clk edge
-while the core is held in reset, not at once. A core reset of the minimum
-length with core_clk running clears it. With core_clk stopped it keeps its
-value, and it clears at the first edge once core_clk runs, before the core
-leaves reset. In test mode it clears only at a core_clk edge while
-core_rst_n is low. A lane reset leaves it.
+The three bits of DROP_FLAGS clear asynchronously on the core reset, like
+every other register, and a lane reset leaves them as they are.
 
 5. Lane window
 ==============
@@ -133,25 +124,18 @@ edge. Inside the block each bit passes a 2-input mux like the clock mux and
 a delay cell with equal rise and fall, so that both data edges straddle the
 clock edge at the 18 flip-flops of a lane that capture on the two edges.
 
-The capture-margin table of run r18 gives data minus clock over every
-bit, both edges and both data transitions, on the kit's extraction.
-
-=============================  ============  ============
-Figure                         ss_100C_1v60  ff_n40C_1v95
-=============================  ============  ============
-Data minus clock               -0.219 to     -0.064 to
-                               0.235 ns      0.048 ns
-Margin to the 1.0 ns window    0.765 ns      0.936 ns
-Setup slack at the pin         1.833 ns      2.398 ns
-Hold slack at the pin          2.819 ns      2.900 ns
-=============================  ============  ============
+The capture-margin table gives data minus clock over every bit, both edges
+and both data transitions, on the kit's extraction, with the margin to the
+1.0 ns window and the setup and hold slack at the pin, at ss_100C_1v60 and
+ff_n40C_1v95. The lane capture of release 1.5 is placed and routed anew, and
+its figures are given in the results table of the README and in the record
+of the release run.
 
 The timing models carry these windows as setup and hold checks of each
 rx_data and rx_frame pin against both edges of its lane clock, and the view
 check holds them to a capture-margin table made on the views' own
-parasitics. The table of the final layout, bit by bit, is in the lane
-capture margin document. The view check of run r18 held the models' lane
-windows to it within 0.0057 ns.
+parasitics, within 10 ps (section 9). The table of the final layout, bit by
+bit, is in the lane capture margin document.
 
 6. Matrix engine and timing unit
 ================================
@@ -217,9 +201,8 @@ round, so that the top level can reach it from the notch.
 ========
 
 The views are built from the final layout with ``make handoff`` into
-``build/handoff``, and are not kept in the repository. The views of release
-1.4 are built in the same way from the changed layout with ``make
-eco-handoff`` into ``build/read_dropped/handoff``. They are the following.
+``build/handoff``, and are not kept in the repository. They are the
+following.
 
 =================================  =================================================
 File                               Contents
@@ -238,7 +221,11 @@ csi_aggregator.v                   netlist without supply pins
 csi_aggregator_pg.v                netlist with VPWR and VGND
 csi_aggregator_CORNER.spef         parasitics of each corner with the kit's
                                    max, min and nominal rules
-csi_aggregator.sdc                 interface constraints of the functional mode
+csi_aggregator.sdc                 interface constraints of the functional mode,
+                                   75 MHz (core_clk 13.333 ns)
+csi_aggregator_83mhz.sdc           interface constraints of the functional mode,
+                                   83.3 MHz (core_clk 12.0 ns), not signed off
+                                   (section 14)
 csi_aggregator_shift.sdc           interface constraints of the shift mode
 check_views.txt                    the views checked against each other
 =================================  =================================================
@@ -247,10 +234,11 @@ The functional models are written from the functional-mode constraints
 without the driving cell, with the extracted parasitics of their corner. They carry
 the lane windows, the setup and hold of me_req_* and tu_* against core_clk,
 the clock-to-output of me_out_*, pin capacitances, clock insertion, minimum
-pulse widths and minimum periods. The minimum period of each clock is the
-period at which the block was timed (13.333 ns and 20.0 ns), where the
-timer found a shorter one. The reset pins and scan_in carry no checks,
-because their paths end in exceptions that a model cannot hold. The
+pulse widths and minimum periods. The models are written at 75 MHz alone.
+The minimum period of each clock is the period at which the block was timed
+(13.333 ns and 20.0 ns), where the timer found a shorter one. The reset pins
+and scan_in carry no checks, because their paths end in exceptions that a
+model cannot hold. The
 tt_025C_1v80 model uses the kit's typical library and nominal rules, which
 the flow does not time otherwise, and every model rests on the SRAM's
 typical-only view.
@@ -264,7 +252,9 @@ already hold the block's derates.
 The interface constraints are made from the constraint files with every
 value resolved and nothing sourced. They hold the clocks, case analysis,
 driving cell, load, port delays and the exceptions from the reset pins,
-which name the block's own synchronizer registers.
+which name the block's own synchronizer registers. The constraints of the
+two grades are written from the same files, and differ only in the values
+that are shares of the core period (section 14).
 
 The view check compares every pin's direction across the DEF, LEF, models,
 netlists and SPEF files, the abstract's outline and pin shapes with the
@@ -272,12 +262,15 @@ final DEF, its obstructions with the outline, and the models' lane windows
 with a capture-margin table made on the same parasitics, within 10 ps. It
 holds the shift models to the functional models' pins, and their scan port
 figures to a timing run of the block in shift mode on the same parasitics,
-also within 10 ps. It fails on a missing or unread view. ``make
-handoff-bad`` shows it failing on a LEF with one pin moved, on one with a
-direction flipped, and on a shift model that has lost the clock-to-output
-arcs of scan_out[2], has scan_in[0] turned into an output, or has the setup
-of scan_en raised by 50 ps, and the shift-port session stopping on tu_epoch,
-an input whose paths pass through logic. Run r18's build passed both.
+also within 10 ps. It holds the 83.3 MHz grade's constraints to the 75 MHz
+grade's and refuses any difference, in either direction, but in the values
+that are shares of the core period. It fails on a missing or unread view. ``make handoff-bad`` shows it failing on a LEF
+with one pin moved, on one with a direction flipped, on 83.3 MHz constraints
+whose matrix engine output budget is scaled with the period, and on a shift
+model that has lost the clock-to-output arcs of scan_out[2], has scan_in[0]
+turned into an output, or has the setup of scan_en raised by 50 ps, and the
+shift-port session stopping on tu_epoch, an input whose paths pass through
+logic. The results of both in the release run are in its record.
 
 10. Scan shift
 ==============
@@ -302,8 +295,8 @@ so they carry scan_en's setup and hold against both edges of core_clk as
 sign-off times them.
 
 test_mode selects core_clk at every clock mux, makes core_rst_n the direct
-clear of every register (the synchronous clear of DROP_FLAGS bit 2, section
-4) and turns the lane delay stages away from their pins. The test_mode pin
+asynchronous clear of every register and turns the lane delay stages away
+from their pins. The test_mode pin
 therefore carries only its capacitance, and it must stay at 1 throughout
 shift and capture. Without the case analysis the timer
 would take test_mode for a data input, with setup and hold against core_clk
@@ -320,73 +313,51 @@ own, and the late-clocked lane registers through delay cells sized for hold
 (specification, section 7.3).
 
 Sign-off times scan_in, scan_out and scan_en in shift mode at every
-corner, and all three meet their budgets. The top level need not stop
-core_clk to change scan_en. It must deliver scan_en within the budget, like
-any other input of the shift mode. Release 1.2's layout, timed with the
-same constraints, read -2.374 ns of setup slack at ss_100C_1v60 at the
-falling-edge capture flip-flops. On release 1.3 sign-off reads +0.390 ns
-there, the worst setup slack of the shift mode, and the enable pins pass
-hold with +1.207 ns at ss_100C_1v60 and +0.433 ns at ff_n40C_1v95.
+corner against these budgets. The top level need not stop core_clk to
+change scan_en. It must deliver scan_en within the budget, like any other
+input of the shift mode. Release 1.2's layout, timed with the same
+constraints, read -2.374 ns of setup slack at ss_100C_1v60 at the
+falling-edge capture flip-flops, and release 1.3's read +0.390 ns there.
+The slacks of release 1.5, with those of the enable pins' hold at
+ss_100C_1v60 and ff_n40C_1v95, are given in the results table of the README
+and in the record of the release run.
 
-The input checks that the models carry are given below, as the largest
-over the bits and both data transitions. The figures count from the
-core_clk edge at the pin, for a 0.1 ns transition at the pins. The slacks
-come from the timing run of the block that the view check uses, with the
-shift budgets above and the same transitions.
+The shift models carry the setup and hold of scan_in against the rising
+edge of core_clk and those of scan_en against both edges, each as the
+largest over the bits and both data transitions, counted from the core_clk
+edge at the pin for a 0.1 ns transition at the pins. They also carry the
+clock-to-output of scan_out, the minimum period and the minimum pulse widths
+of core_clk. The figures at ss_100C_1v60 and ff_n40C_1v95, with their slacks
+to the shift budgets from the timing run of the block that the view check
+uses, are given in the record of the release run. The view check holds the
+shift models' scan port values at both corners to that timing run within
+10 ps (section 9).
 
-=============  =========  ============  ============  ============  ============
-Check          Edge       Figure at     Figure at     Slack at      Slack at
-                          ss_100C_1v60  ff_n40C_1v95  ss_100C_1v60  ff_n40C_1v95
-=============  =========  ============  ============  ============  ============
-scan_in setup  rising     0.043 ns      -0.049 ns     20.362 ns     22.371 ns
-scan_in hold   rising     1.077 ns      0.433 ns      1.764 ns      0.672 ns
-scan_en setup  rising     3.524 ns      1.263 ns      16.881 ns     21.059 ns
-scan_en setup  falling    -0.295 ns     -0.146 ns     0.700 ns      2.468 ns
-scan_en hold   rising     1.851 ns      0.679 ns      0.990 ns      0.427 ns
-scan_en hold   falling    0.813 ns      0.337 ns      22.028 ns     20.768 ns
-=============  =========  ============  ============  ============  ============
+The timing run's session finds each input's paths from its endpoints, the
+worst path to each for each transition there, and stops if a path from the
+port passes anything but buffers and inverters or if another start reaches
+one of those endpoints with less slack. A search from the port itself did
+not end at ff_n40C_1v95: with a rise transition it was stopped after 35
+minutes in run r16, so that run carried ss figures only, and on a later
+trial on the same layout it ran 28 minutes without a transition and as a
+search through the port 10 minutes, and was stopped each time.
 
-The clock figures and the clock-to-output of scan_out are given below,
-the latter at 20 fF and 0.1 ns of clock transition, with the top level's 5%
-derate applied (section 9).
+The slacks of the timing run are those of the block alone with a 0.1 ns
+transition at the pins and no driving cell, so they can differ slightly
+from sign-off's. On release 1.3 the scan_en hold slack at ff_n40C_1v95 read
++0.427 ns in the timing run against sign-off's +0.433 ns. The minimum
+period of core_clk in the shift models is the shift period, 40.0 ns, where
+the timer found a shorter one. The reset pins, me_req_*, tu_* and me_out_*
+carry their checks and arcs at 40 ns as the shift constraints time them.
+The lane pins carry none, and rx_clk0 and rx_clk1 are not clocks in this
+mode.
 
-===================================  ============  ============
-Figure                               ss_100C_1v60  ff_n40C_1v95
-===================================  ============  ============
-scan_out clock-to-output, late       6.415 ns      2.279 ns
-scan_out clock-to-output, early      4.671 ns      1.663 ns
-Slack to the 16.0 ns output delay    20.380 ns     22.598 ns
-Slack to the 0.0 ns -min delay       1.730 ns      0.457 ns
-core_clk minimum period              40.0 ns       40.0 ns
-core_clk minimum pulse, high         1.565 ns      1.135 ns
-core_clk minimum pulse, low          1.385 ns      1.086 ns
-===================================  ============  ============
-
-The figures come from run r18. Its view check held the shift models' 144
-scan port values at both corners to this timing run within 0.0056 ns. The
-session finds each input's paths from its endpoints, the worst path to each
-for each transition there, and stops if a path from the port passes
-anything but buffers and inverters or if another start reaches one of
-those endpoints with less slack. A search from the port itself did not
-end at ff_n40C_1v95: with a rise transition it was stopped after 35 minutes
-in run r16, so that run carried ss figures only, and on a later trial on the
-same layout it ran 28 minutes without a transition and as a search through
-the port 10 minutes, and was stopped each time. The slacks here are those
-of the block alone with a 0.1 ns transition at the pins and no driving
-cell, so the
-scan_en hold slack at ff_n40C_1v95 (+0.427 ns) differs slightly from
-sign-off's +0.433 ns. The minimum period is the shift period,
-where the timer found 13.676 ns at ss_100C_1v60 and 5.345 ns at
-ff_n40C_1v95. The reset pins, me_req_*, tu_* and me_out_* carry their
-checks and arcs at 40 ns as the shift constraints time them. The lane pins
-carry none, and rx_clk0 and rx_clk1 are not clocks in this mode.
-
-The chains are those of release 1.3, in the same order and of the same
-lengths. Release 1.4 has one flip-flop outside scan, bit 2 of DROP_FLAGS
-(``spare_registers_sdfxtp_2``), whose scan data and scan enable pins are
-tied low. Scan neither loads nor observes it, so pattern generation must
-treat it as uncontrolled and unobserved. Its value reaches the outputs only
-through register reads.
+The eight chains are stitched anew on the release 1.5 placement. Every
+flip-flop of the logic is on one of them, the three bits of DROP_FLAGS
+among them, and none is outside scan. The spare flip-flops hold no function
+and are on no chain. In release 1.4 bit 2 of DROP_FLAGS
+(``spare_registers_sdfxtp_2``) was the one flip-flop outside scan, with its
+scan data and scan enable pins tied low.
 
 The shift models leave out the timing of test_mode, which is static, the
 lane pins, and the derate of their delays, which the top level applies.
@@ -396,30 +367,32 @@ the SRAM's typical-only view.
 11. Sign-off
 ============
 
-Run r20, a ``make signoff`` from a clean checkout of commit 12ca58d, built
-release 1.3 and the release 1.4 ECO on it, and gave SIGNOFF PASS for both
-configurations (30 and 31 checks passed, each record check among them, the
-ECO's frozen check with no cell added, removed, resized or moved). It built
-the views of both layouts and passed their checks and every other project
-check of the target. The release 1.4 views of section 9 come from the ECO
-layout. Their lane windows and capture-margin table equal release 1.3's,
-and their shift-port figures lie within 0.006 ns of those of section 10,
-which come from run r18 of release 1.3 (commit f145f1d). Its final DEF equals
-r20's release 1.3 DEF. The figures of sections 3, 5, 9 and 10 come from
-r18 unless a sentence gives release 1.4's. The earlier releases were
-signed off by run r10 (release 1.0, commit b0bac47), run r12 (release 1.1,
-commit 8742a13), run r14 (release 1.2, the ECO on release 1.1, commit
-d346b1b) and run r18 (release 1.3). The following is left outside the verdict:
+Release 1.5 is signed off at 75 MHz by sign-off's configuration
+``csi_aggregator`` in a ``make signoff`` of its commit, which also runs
+every project check of the target on the final layout and builds the views
+of section 9. The same target runs the lock, design and bench checks of the
+83.3 MHz configuration ``csi_aggregator_83mhz``, whose timing checks run in
+``make signoff-fast-grade`` (section 14). The verdicts and figures of the
+release run are given in the results table of the README and in the record
+of the release run. The earlier releases were signed off by run r10
+(release 1.0, commit b0bac47), run r12 (release 1.1, commit 8742a13), run
+r14 (release 1.2, the ECO on release 1.1, commit d346b1b), run r18 (release
+1.3, commit f145f1d) and run r20 (release 1.4, the ECO on release 1.3,
+commit 12ca58d), and each is built from its own commit. The following is
+left outside the verdict:
 
 - Every figure that involves the SRAMs, including power and IR drop, rests
   on their typical-only view and is an estimate.
 - The DRC deck did not check density, and the SRAMs were checked as black
   boxes.
 - The proof of the final netlist against the RTL rests on random cycles for
-  334 of its 28,640 compare points (28,643 in release 1.4), in the rotator.
-- In release 1.4 the flag's flip-flop is outside scan (section 10), and a
-  step of the flag in the same cycle as a clearing write cannot occur, so
-  no test shows which of the two wins.
+  a part of its compare points, in the rotator. Release 1.3 had 334 of
+  28,640 such points, and the count of release 1.5 is given in the results
+  table of the README.
+- A step of DROP_FLAGS bit 2 in the same cycle as a clearing write cannot
+  occur, because the parser never executes a read and a write in one cycle,
+  so no test shows which of the two wins.
+- The 83.3 MHz grade is measured but not signed off (section 14).
 
 12. Release 1.3
 ===============
@@ -457,8 +430,9 @@ Netlists, models, GDS, SPEF     rebuilt from synthesis on
 ===============
 
 Release 1.4 is the release 1.3 layout with a change in the metal layers
-alone (section 1). Its views are built from the changed layout (section 9).
-Compared with release 1.3, the top level sees the changes below.
+alone, on the spare cells (specification, section 6.7), and is built from
+commit 12ca58d. Its views were built from the changed layout. Compared with
+release 1.3, the top level sees the changes below.
 
 ==============================  ===============================================
 View or item                    Change from release 1.3
@@ -472,11 +446,66 @@ GDS                             wires of the changed nets and their neighbours
                                 on met1 to met4, no cell added, moved or
                                 resized, met5 and the supply grid unchanged
 Netlists                        16 spare cells joined to the logic
-Scan chains                     none; the flag's flip-flop is the one flip-flop
-                                outside scan (section 10)
-Clock tree                      one more sink on a core_clk leaf (section 3)
+Scan chains                     none; the flag's flip-flop
+                                (spare_registers_sdfxtp_2) is the one flip-flop
+                                outside scan, with its scan pins tied low
+Clock tree                      one more sink on leaf clknet_leaf_28, which then
+                                has 25 sinks; core insertion 3.376 ns and skew
+                                0.442 ns at ss_100C_1v60
 Interface constraints           none
 Shift Liberty models            core_rst_n gains falling-edge setup and hold
                                 against core_clk from the flag's synchronous
                                 clear
 ==============================  ===============================================
+
+14. Release 1.5
+===============
+
+Release 1.5 is built anew from the RTL, with READ_DROPPED in the register
+block (section 1). Its placement, clock trees, routing and spares are new,
+while the outline, macro placement, pin placement and supply grid of
+release 1.3 are kept. Compared with release 1.4, the top level sees the
+changes below.
+
+==============================  ===============================================
+View or item                    Change from release 1.4
+==============================  ===============================================
+Register map                    none; bit 2 of DROP_FLAGS clears asynchronously
+                                on the core reset with the other registers,
+                                and IDENT reads 0x43534903 (interface notes,
+                                section 4.1)
+Outline, pins and LEF           none; those of release 1.3
+Supply grid                     none; the met4 and met5 straps of release 1.3
+GDS                             rebuilt from placement on, with met5 and the
+                                supply grid unchanged
+Netlists                        rebuilt from synthesis on
+SPEF and timing models          new, from the new routing; clock insertion,
+                                lane windows and shift-port figures in the
+                                results table of the README and the record of
+                                the release run
+Scan chains                     stitched anew; every flip-flop of the logic on
+                                the eight chains, none outside scan (section
+                                10)
+Clock trees                     built anew; the flag is an ordinary sink
+                                (section 3)
+Interface constraints           csi_aggregator_83mhz.sdc added for the 83.3 MHz
+                                grade (section 9)
+Shift Liberty models            core_rst_n reaches the flag only through its
+                                asynchronous clear, as in release 1.3, so the
+                                falling-edge setup and hold against core_clk
+                                that release 1.4's flag gave it no longer arise
+==============================  ===============================================
+
+The hand-off views carry the interface constraints of both speed grades,
+``csi_aggregator.sdc`` with core_clk at 13.333 ns (75 MHz) and
+``csi_aggregator_83mhz.sdc`` with core_clk at 12.0 ns (83.3 MHz). Both are
+written from the same constraints and differ only in the values that are
+shares of the core period: the clock, the reset and crossing bounds of one
+period, and the 40% budget of the test pins (5.333 ns and 4.8 ns). The
+budgets of the matrix engine and timing unit ports (section 6) and the
+shift constraints at 40 ns are the same in both. The timing models are
+those of 75 MHz alone (section 9).
+
+The 83.3 MHz grade is measured and open in release 1.5. Its lock, design and
+bench checks pass, and its timing is inventoried but not closed, so the
+block is not signed off at 83.3 MHz. Release 2.0 will close it.

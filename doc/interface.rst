@@ -190,9 +190,10 @@ Counters are 16 bits wide, wrap, read zero-extended, and are cleared only by
 core_rst_n. The sum of AGE_LIMIT and ROUND_TRIP must stay below 32768.
 
 The low byte of IDENT is the revision of the block, 1 for release 1.1, 2
-for releases 1.2 and 1.3, and 3 for release 1.4. DROP_FLAGS exists from
-revision 2, and its bit 2 from revision 3. On revision 1 the address is
-unused and reads 0, and on revision 2 bit 2 reads 0. Bits 31:3 read 0.
+for releases 1.2 and 1.3, and 3 for releases 1.4 and 1.5, whose register
+maps are the same. DROP_FLAGS exists from revision 2, and its bit 2 from
+revision 3. On revision 1 the address is unused and reads 0, and on
+revision 2 bit 2 reads 0. Bits 31:3 read 0.
 
 Bits 0 and 1 are set in every cycle in which one of the four drop counters
 of their lane (CRC errors, length errors, type errors, overflows) steps. Bit
@@ -224,15 +225,11 @@ other register read, in the order in which the parser took the reads. The
 only read in the cycle of a step of bit 2 is the dropped read itself, which
 gives no status word.
 
-Bits 0 and 1 are cleared asynchronously by core_rst_n, together with the
-other registers. Bit 2 is cleared synchronously, at a rising edge of core_clk
-while the core is held in reset. A core reset of the minimum length with
-core_clk running clears it. When core_clk is stopped during a core reset,
-bit 2 keeps its value until core_clk runs, and it is cleared at the first
-edge, before the core leaves reset. In test mode core_rst_n clears it only
-at a core_clk edge while core_rst_n is low. A lane reset leaves all three
-bits as they are. Bits 0 and 1 are on the scan chains like the other
-registers. Bit 2 is on no chain, so scan neither loads nor observes it.
+All three bits are cleared asynchronously by core_rst_n, together with the
+other registers, and a lane reset leaves them as they are. They are on the
+scan chains like the other registers. Release 1.4, which reads the same
+revision, cleared bit 2 only at a rising edge of core_clk while the core was
+held in reset, and kept it off the scan chains.
 
 4.2 Status words
 ----------------
@@ -407,9 +404,8 @@ rx_rst1_n     lane 1 and its FIFO, both sides                 4 core_clk
 ============  ==============================================  ==============
 
 A lane reset takes effect through the core clock, so the lane clock need not
-run. Bit 2 of DROP_FLAGS clears at a core_clk edge during core reset rather
-than at once (section 4.1). Requests sampled during core reset are ignored,
-and frames that start during a lane's reset are ignored. A request sampled
-at the third core_clk edge after core_rst_n rises is served. A lane receives a frame that starts
+run. Requests sampled during core reset are ignored, and frames that start
+during a lane's reset are ignored. A request sampled at the third core_clk
+edge after core_rst_n rises is served. A lane receives a frame that starts
 eight core_clk cycles after its reset ends, and its clock may restart with
 that frame's first byte. The outputs are 0 during core reset.

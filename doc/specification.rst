@@ -110,27 +110,14 @@ core_clk cycles is sampled low by the two-stage synchronizer at least twice,
 which holds the lane clear for at least two cycles. The lane clock need not
 run during a lane reset.
 
-The two DROP_FLAGS flip-flops of revision 2 (bits 0 and 1) belong to the
-register block from release 1.3 on. They clear asynchronously on the
-synchronized core reset, together with the other registers, and a lane reset
-leaves them unchanged. Like every other core flip-flop they are replaced by
-scan flip-flops and stitched into the scan chains (section 7.2). In release
-1.2 the ECO built them from flip-flops without a reset pin, which cleared
-synchronously instead.
-
-Bit 2 of DROP_FLAGS (READ_DROPPED) is added by the release 1.4 change on a
-spare flip-flop without a reset pin (section 6.7). It clears synchronously,
-at every rising core_clk edge that samples the register block's synchronized
-core reset low, and a lane reset leaves it unchanged. The synchronized reset
-falls with core_rst_n and rises on the second rising edge after the pin
-rises. For a pulse of the minimum four core_clk cycles with core_clk running
-it therefore stays low over at least five rising edges, and the first of them
-clears bit 2. While core_clk is stopped the bit keeps its value. The
-synchronized reset is still low at the first edge after core_clk restarts,
-even when the pin has risen in the meantime, so the bit is cleared before the
-core leaves reset. In test mode the register block's reset is core_rst_n
-itself, as for every other flip-flop, and bit 2 clears only at a core_clk
-edge while core_rst_n is low.
+The three DROP_FLAGS flip-flops are registers of the register block, bits 0
+and 1 from release 1.3 and bit 2 (READ_DROPPED) from release 1.5. They clear
+asynchronously on the synchronized core reset, together with the other
+registers, and a lane reset leaves them unchanged. Like every other core
+flip-flop they are replaced by scan flip-flops and stitched into the scan
+chains (section 7.2). In release 1.2 the ECO built bits 0 and 1, and in
+release 1.4 bit 2, from flip-flops without a reset pin, which cleared
+synchronously instead (sections 6.6 and 6.7).
 
 The resets and their minimum lengths are listed below.
 
@@ -711,18 +698,19 @@ scan nor reset pins, so they were on no chain and cleared synchronously.
 
 From release 1.3 the function is in the RTL of the register block, and the
 block is built anew from the tree. The flags are scan flip-flops on the
-chains and clear with the other registers (section 2.2). Section 6.5 sizes
-the release 1.3 spares for a change of this size, and release 1.4 is the
-first change mapped onto them (section 6.7).
+chains and clear with the other registers (section 2.2). The spares of
+release 1.3 were sized for a change of this size, and release 1.4 was the
+first change mapped onto them (section 6.7). The layout, fill sites and
+figures of this section are those of release 1.1.
 
 6.7 Release 1.4 change
 ----------------------
 
 Release 1.4 adds bit 2 of DROP_FLAGS (READ_DROPPED) and IDENT revision 3 as
 an ECO on the release 1.3 final database, in the metal layers alone. It is
-the first change mapped onto the spares of section 6.5. The function is
+the first change mapped onto the spares of release 1.3. The function is
 that of the register block's RTL with the release 1.4 patch, and the RTL of
-the tree stays at release 1.3. The mapper reads the release 1.3 final
+the release stays at release 1.3. The mapper reads the release 1.3 final
 netlist and DEF and writes the change file and the mapping record of the
 release 1.4 change. The ECO stage joins 16 spares to their nets as the
 change file gives them, moves the loads named there and routes the changed
@@ -840,6 +828,14 @@ All                             33, 19             107, 91
 Of the 16 spares taken, 14 stand in the registers cluster, one in the status
 cluster and one in relay0. The registers cluster has no buf_8 left.
 
+Release 1.5 takes the function into the RTL of the register block (section
+2.2) and builds the layout anew from it, with new placement, clock trees,
+routing and spares. The spares, taps, clock leaf and figures of this section
+are therefore those of the release 1.3 layout. The mapping scripts stay in
+``eco/`` for the next metal-only change on the new base (``change.tcl``,
+``map_change.py``, ``netlist.py``, ``new_paths.tcl``, ``clock_leaf.tcl`` and
+``patched_design.py``).
+
 7. Clock trees and scan
 =======================
 
@@ -920,13 +916,18 @@ tree a further level when they were built together.
 7.2 Scan
 --------
 
-Every flip-flop is replaced by its scan equivalent after the floorplan
-(release 1.4 takes one spare flip-flop off the chains, section 6.7), and
+Every flip-flop is replaced by its scan equivalent after the floorplan, and
 eight chains are stitched by placement after global placement, all on
-core_clk in shift mode. Each chain begins with two or three pairs of lane
-capture flip-flops, the rising-edge flip-flop of a data bit followed by the
-falling-edge flip-flop of the same bit, and then runs through the rising-edge
-flip-flops in serpentine order. A pair stands in one row, and each of its two
+core_clk in shift mode. Every flip-flop of the logic is on one of the eight
+chains, the three DROP_FLAGS flip-flops among them, and none is outside
+scan. The spare flip-flops of section 6.5 hold no function and are on no
+chain. In release 1.4 the spare flip-flop that carried bit 2 of DROP_FLAGS
+was the one flip-flop outside scan (section 6.7).
+
+Each chain begins with two or three pairs of lane capture flip-flops, the
+rising-edge flip-flop of a data bit followed by the falling-edge flip-flop
+of the same bit, and then runs through the rising-edge flip-flops in
+serpentine order. A pair stands in one row, and each of its two
 steps has half a shift period. No chain starts on a falling-edge flip-flop,
 because scan_in would then have only half a period after its 16 ns budget
 (0.065 ns of setup slack at ss in release 1.0). No chain ends on the first
@@ -1101,7 +1102,17 @@ register change of this size (section 6.6), so the change was not carried
 onto the new layout as an ECO. With the change in the RTL, coverage stands
 at 99.38% of lines and 99.43% of branches.
 
-Release 1.4 leaves the RTL of the tree at release 1.3. Its change is a
-patch that make applies to a copy, carried onto the release 1.3 layout in
-the metal layers (section 6.7). On the patched copy coverage stands at
+Release 1.4 left the RTL of the tree at release 1.3. Its change was a
+patch that make applied to a copy, carried onto the release 1.3 layout in
+the metal layers (section 6.7). On the patched copy coverage stood at
 99.38% of lines and 99.43% of branches.
+
+For release 1.5 the freeze was opened for READ_DROPPED alone (commit
+c607fe4), which puts bit 2 of DROP_FLAGS into the register block's RTL as a
+register beside bits 0 and 1, with IDENT at revision 3 as in release 1.4.
+The reason is given by two items that release 1.4 left open. Its flag was
+the one flip-flop outside scan, and it cleared only with core_clk running
+during the core reset. The layout is built anew from this RTL, while the
+outline, macro placement, pin placement and supply grid of release 1.3 are
+kept. The coverage of this RTL in the release run is given in the results
+table of the README.
