@@ -64,7 +64,8 @@ count from the mean clock arrival at the registers.
 =====================  ======================================================
 Item                   Value
 =====================  ======================================================
-core_clk               13.333 ns, 50% duty
+core_clk               13.333 ns (75 MHz), 50% duty; 12.0 ns (83.3 MHz) for
+                       the faster grade
 rx_clk0, rx_clk1       20.0 ns, 45 to 55% duty, asynchronous to core_clk and
                        to each other, stopped between bursts
 rx_data*, rx_frame*    valid from 3.0 ns before to 3.0 ns after each edge of
@@ -75,6 +76,11 @@ tu_*                   4.7 ns input delay
 scan_*, test_mode      40% of the core_clk period outside the block
 scan shift             core_clk at 40 ns, test_mode and scan_en high
 =====================  ======================================================
+
+The faster grade runs the same block with core_clk at 12.0 ns. The lanes,
+the port budgets in ns, the request latency of 12 core cycles and one vector
+every 16 cycles are the same at both grades. The 83.3 MHz grade is measured
+but not yet signed off (README, results).
 
 A lane clock may stop only after at least four cycles with the frame bit low,
 and it may restart at any phase, with either edge first. Once after power-up

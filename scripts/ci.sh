@@ -42,6 +42,9 @@ mkdir -p build/ci
 step function signoff_step csi_aggregator build/ci/function --only lock,design,bench,coverage,mutants
 step function-83mhz signoff_step csi_aggregator_83mhz build/ci/function_83mhz --only lock,design,bench
 step drop-flags-bad make bench-drop-flags-bad
+step read-dropped-bad make bench-read-dropped-bad
+step overflow-bad make bench-overflow-bad
+step overflow-bad-83mhz make bench-overflow-bad BENCH_DESIGN=design_83mhz.json
 step buffer-free make buffer-free
 step buffer-free-bad make buffer-free-bad
 

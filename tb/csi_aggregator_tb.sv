@@ -98,7 +98,7 @@ module csi_aggregator_tb;
   // --------------------------------------------------------------------------
   // Run settings
   // --------------------------------------------------------------------------
-  real     core_period = 13.333;
+  real     core_period = 0.0;
   string   test_name   = "workload";
   int      seed        = 1;
   real     watchdog_us = 2000.0;
@@ -108,10 +108,11 @@ module csi_aggregator_tb;
   // Core clock
   // --------------------------------------------------------------------------
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
     core_pins.core_clk = 0;
-    #(0.1);
-    forever #(core_period / 2.0) core_pins.core_clk = ~core_pins.core_clk;
+    if ($value$plusargs("period_ns=%f", core_period) && core_period > 0.0) begin
+      #(0.1);
+      forever #(core_period / 2.0) core_pins.core_clk = ~core_pins.core_clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -119,7 +120,11 @@ module csi_aggregator_tb;
   // --------------------------------------------------------------------------
   initial begin
     csi_tests tests;
-    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("ERROR no core_clk period given, the bench needs +period_ns=N");
+      $display("BENCH FAIL");
+      $finish;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));

@@ -11,12 +11,14 @@ package csi_scoreboard_pkg;
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
-  localparam int ROTATORS       = csi_reference::ROTATORS;
-  localparam int BEATS          = 16 / ROTATORS;
-  localparam int SPACING        = 8 * (2 / ROTATORS);
-  localparam int LATENCY        = 12;
-  localparam int RESET_READY    = 8;
-  localparam int ERROR_LIMIT    = 20;
+  localparam int  ROTATORS       = csi_reference::ROTATORS;
+  localparam int  BEATS          = 16 / ROTATORS;
+  localparam int  SPACING        = 8 * (2 / ROTATORS);
+  localparam int  LATENCY        = 12;
+  localparam int  RESET_READY    = 8;
+  localparam int  ERROR_LIMIT    = 20;
+  localparam real LANE_PERIOD    = 20.0;
+  localparam int  LATENCY_CYCLES = 300;
 
   typedef enum int {
     FATE_PENDING,
@@ -210,8 +212,13 @@ package csi_scoreboard_pkg;
       judging = 0;
       core_in_reset = 0;
       core_release_edge = -100;
-      latency_bound = 4000.0;
-      race_window = 300.0;
+
+      // A frame takes effect within LATENCY_CYCLES of its last byte. It is
+      // published up to three lane periods after that byte, and frames of
+      // the two lanes may swap while the parser reads a report's words.
+      latency_bound = LATENCY_CYCLES * core_period;
+      race_window = 3 * LANE_PERIOD + LENGTH_REPORT / 4 * core_period;
+
       trace = $test$plusargs("trace");
       frame_count = 0;
       lane_order[0] = 0;

@@ -133,6 +133,14 @@ package csi_tests_pkg;
       return lanes[lane].running;
     endfunction
 
+    // A good frame is published by the third rising lane edge after its last
+    // byte
+    task wait_published(frame_record frame);
+      while (frame.t_done < 0)
+        lane_edges(frame.lane, 1);
+      lane_rising(frame.lane, 3);
+    endtask
+
     task wait_low_queue(int lane, int bytes);
       while (queued(lane) > bytes)
         lane_edges(lane, 1);
@@ -144,6 +152,60 @@ package csi_tests_pkg;
         @(negedge vif.core_clk);
       lane_rising(lane, 2);
     endtask
+
+    // ------------------------------------------------------------------------
+    // Timing taken from the core period
+    // ------------------------------------------------------------------------
+    localparam real OVERFLOW_LANE_CYCLES = 0.3;
+    localparam int  RESTART_STEPS        = 96;
+    localparam int  RESTART_EDGES        = 160;
+
+    // Random delay of up to the given number of core periods, in steps
+    function real random_cycles(real cycles_max, int steps);
+      return cycles_max * core_period * real'($urandom_range(steps, 0)) / real'(steps);
+    endfunction
+
+    // A report and its two idle bytes take 37 cycles of this lane clock, or
+    // 11.1 core cycles, and the parser reads at most one word per cycle.
+    // Sixteen reports of 18 words sent back to back therefore leave more
+    // than the FIFO's 64 words unread at any core period, so at least one
+    // of them overflows.
+    function real overflow_lane_period();
+      return OVERFLOW_LANE_CYCLES * core_period;
+    endfunction
+
+    // Delay after a falling core edge for a lane clock that restarts low with
+    // a 50% duty cycle, chosen so that its edges keep farthest from the
+    // rising core edges. The search starts a quarter period in and takes the
+    // first best delay.
+    function real clear_restart_delay(real lane_period);
+      real best_delay;
+      real best_clearance;
+      best_delay = 0.0;
+      best_clearance = -1.0;
+      for (int step = 0; step < RESTART_STEPS; step++) begin
+        real delay;
+        real clearance;
+        delay = core_period * (0.25 + real'(step) / real'(RESTART_STEPS));
+        if (delay >= core_period)
+          delay -= core_period;
+        clearance = core_period;
+        for (int n = 0; n < RESTART_EDGES; n++) begin
+          real offset;
+          offset = core_period / 2.0 + delay + lane_period / 4.0 + n * lane_period / 2.0;
+          offset -= core_period * $floor(offset / core_period);
+          if (offset < clearance)
+            clearance = offset;
+          if (core_period - offset < clearance)
+            clearance = core_period - offset;
+        end
+        if (clearance > best_clearance + 0.001) begin
+          best_clearance = clearance;
+          best_delay = delay;
+        end
+      end
+      return best_delay;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Answers and barriers
@@ -542,8 +604,8 @@ package csi_tests_pkg;
       int  committed;
       real kps;
       int  reports;
-      lanes[0].configure(20.0 * (1.0 + 80.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 80.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 60.0e-6), random_duty());
       power_up();
       set_now(65470);
       void'(write(0, ADDR_ROUND_TRIP, 3));
@@ -634,7 +696,7 @@ package csi_tests_pkg;
         bit          first_rising;
         bit          want_rising;
         stop_lane(lane, 4);
-        #(real'($urandom_range(400, 0)) / 10.0);
+        #(random_cycles(3.0, 400));
         first_rising = !lane_pins[lane].rx_clk;
         want_rising = n % 2;
         if (want_rising == first_rising)
@@ -789,8 +851,8 @@ package csi_tests_pkg;
       int users_1[$];
       int restarts[2];
       int bytes_checked;
-      lanes[0].configure(20.0 * (1.0 - 100.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 + 100.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 - 100.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 + 100.0e-6), random_duty());
       power_up();
       set_now(100);
       pick_users(users_0, 16, 0, no_users);
@@ -1018,7 +1080,7 @@ package csi_tests_pkg;
                        fresh_beam((lane == 0) ? users_1[(k + 3) % 8] : users_0[(k + 3) % 8])));
         while (frame.t_done < 0)
           lane_edges(lane, 1);
-        #(k * core_period + real'($urandom_range(130, 0)) / 10.0);
+        #(k * core_period + random_cycles(0.975, 130));
         if (which == 2) begin
           if ($urandom_range(1, 0))
             void'(read(1 - lane, ADDR_IDENT));
@@ -1092,8 +1154,7 @@ package csi_tests_pkg;
       @(negedge vif.core_clk);
       probe = send(0, probe_bytes, "probe report after a core reset");
 
-      // Lane edges then fall at least 1.7 ns from every rising core edge
-      start_lane(0, 3.333);
+      start_lane(0, clear_restart_delay(lanes[0].period_ns));
 
       while (scoreboard.edge_index < released + request_delay + shift - 1)
         @(posedge vif.core_clk);
@@ -1110,17 +1171,20 @@ package csi_tests_pkg;
     // phases, one more than a state read takes.
     task reset_at_state_read(int first_delay, int last_delay);
       bit [31:0] coefficient[BEAMS];
+      int        transfer;
       int        first_seen;
       bit        seen;
       foreach (coefficient[b])
         coefficient[b] = random_coefficient();
       coefficient[0] = polar(20000.0, 0.3);
       probe_bytes = report_bytes(PROBE_USER, 0, 0, coefficient);
-      lanes[0].configure(20.0, 0.5);
+      lanes[0].configure(LANE_PERIOD, 0.5);
 
-      // Edge of the first request that sees the probe after a reset at idle
+      // Edge of the first request that sees the probe after a reset at idle,
+      // searched from 26 cycles after the probe's bytes have passed
+      transfer = int'(LENGTH_REPORT * lanes[0].period_ns / 2.0 / core_period);
       first_seen = -1;
-      for (int delay = PROBE_RESTART + 80; delay < PROBE_RESTART + 160 && first_seen < 0; delay++) begin
+      for (int delay = PROBE_RESTART + transfer + 26; delay < PROBE_RESTART + transfer + 106 && first_seen < 0; delay++) begin
         probe_after_reset(-1, 0, delay, seen);
         if (seen)
           first_seen = delay;
@@ -1137,7 +1201,7 @@ package csi_tests_pkg;
           scoreboard.error($sformatf("request %0d edges after a core reset saw the probe report, which a reset at idle commits later (reset %0d cycles after a report's last byte)",
                                      first_seen - 1 + delay % 5, delay));
       end
-      lanes[0].configure(20.0 * (1.0 + 50.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 50.0e-6), random_duty());
     endtask
 
     // ------------------------------------------------------------------------
@@ -1207,8 +1271,8 @@ package csi_tests_pkg;
     task test_resets();
       int users_0[$];
       int users_1[$];
-      lanes[0].configure(20.0 * (1.0 + 50.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 30.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 50.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 30.0e-6), random_duty());
       power_up(1);
       access_after_reset(0);
       access_after_reset(1);
@@ -1332,6 +1396,40 @@ package csi_tests_pkg;
       barrier(0);
     endtask
 
+    // Every bit of the tracker gains reaches the update from both staging
+    // buffers. Two users' second reports lie 2000 LSB from their first on the
+    // same beam, and the four reports alternate between the users, so that
+    // the two updates fill different buffers. This runs once with both gains
+    // at 0xFFFF and once with both at 0. The bank words then hold the phase
+    // and rate of each update, which the bench compares exactly.
+    task gain_checks();
+      bit [15:0] gains[2] = '{16'hFFFF, 16'h0000};
+      bit [31:0] coefficient[BEAMS];
+      foreach (gains[g]) begin
+        int users[2];
+        users = '{70 + 2 * g, 71 + 2 * g};
+        void'(write(0, ADDR_K_PHASE, gains[g]));
+        void'(write(0, ADDR_K_RATE, gains[g]));
+        barrier(0);
+        foreach (coefficient[b])
+          coefficient[b] = random_coefficient();
+        for (int n = 0; n < 4; n++) begin
+          set_now(now_unwrapped + 3);
+          coefficient[6] = polar(20000.0, 0.2 + (n / 2) * 2000.0 / 65536.0);
+          void'(send(0, report_bytes(users[n % 2], now_unwrapped, 6, coefficient),
+                     $sformatf("report %0d of user %0d with gains 0x%04x", n / 2, users[n % 2], gains[g])));
+          barrier(0);
+          cycles(20);
+        end
+        request_users('{users[0], users[1]});
+        read_bank_state(users[0]);
+        read_bank_state(users[1]);
+      end
+      void'(write(0, ADDR_K_PHASE, RESET_K_PHASE));
+      void'(write(0, ADDR_K_RATE, RESET_K_RATE));
+      barrier(0);
+    endtask
+
     task report_age_checks();
       bit [31:0] coefficient[BEAMS];
       void'(write(0, ADDR_AGE_LIMIT, 100));
@@ -1412,8 +1510,8 @@ package csi_tests_pkg;
       int users[$];
       for (int lane = 0; lane < 2; lane++)
         stop_lane(lane, 4);
-      lanes[0].configure(8.0, 0.5);
-      lanes[1].configure(8.0, 0.5);
+      lanes[0].configure(overflow_lane_period(), 0.5);
+      lanes[1].configure(overflow_lane_period(), 0.5);
       lanes[0].overflow_marking = 1;
       lanes[1].overflow_marking = 1;
       for (int i = 0; i < 16; i++) begin
@@ -1432,8 +1530,8 @@ package csi_tests_pkg;
         stop_lane(lane, 4);
       lanes[0].overflow_marking = 0;
       lanes[1].overflow_marking = 0;
-      lanes[0].configure(20.0, random_duty());
-      lanes[1].configure(20.0, random_duty());
+      lanes[0].configure(LANE_PERIOD, random_duty());
+      lanes[1].configure(LANE_PERIOD, random_duty());
       fork
         start_lane(0, 2.0);
         start_lane(1, 7.0);
@@ -1444,8 +1542,8 @@ package csi_tests_pkg;
     endtask
 
     task test_errors();
-      lanes[0].configure(20.0, random_duty());
-      lanes[1].configure(20.0, random_duty());
+      lanes[0].configure(LANE_PERIOD, random_duty());
+      lanes[1].configure(LANE_PERIOD, random_duty());
       power_up();
       set_now(500);
       $display("bad frames");
@@ -1455,6 +1553,8 @@ package csi_tests_pkg;
       read_all_counters(0);
       $display("registers");
       register_checks();
+      $display("tracker gains");
+      gain_checks();
       $display("stale, future and out-of-order reports");
       report_age_checks();
       settle();
@@ -1490,9 +1590,9 @@ package csi_tests_pkg;
       answered = read(lane, ADDR_K_PHASE, $sformatf("read before a stop on lane %0d", lane));
       lanes[lane].stop_exactly(4);
       stopped = $realtime;
-      scoreboard.require_by(reported, stopped + 800.0);
-      scoreboard.require_by(answered, stopped + 800.0);
-      #(1200.0);
+      scoreboard.require_by(reported, stopped + 60 * core_period);
+      scoreboard.require_by(answered, stopped + 60 * core_period);
+      #(90 * core_period);
       if (!answered.emitted)
         scoreboard.error($sformatf("%s did not reach the core while the lane clock was stopped", answered.label));
       request_users('{user});
@@ -1535,8 +1635,8 @@ package csi_tests_pkg;
       reports = 40 * scale / 100;
       for (int lane = 0; lane < 2; lane++)
         stop_lane(lane, 4);
-      lanes[0].configure(20.0, random_duty());
-      lanes[1].configure(20.0, random_duty());
+      lanes[0].configure(LANE_PERIOD, random_duty());
+      lanes[1].configure(LANE_PERIOD, random_duty());
       start_lane(0, 1.0);
       first_version = scoreboard.versions[user].size();
       engine_users = '{user};
@@ -1553,7 +1653,7 @@ package csi_tests_pkg;
               end
             end
             begin
-              #(370.0);
+              #((LENGTH_REPORT + 2) / 2 * lanes[0].period_ns / 2.0);
               start_lane(1, 0.0);
               for (int n = 0; n < reports; n++) begin
                 wait_low_queue(1, 12);
@@ -1676,8 +1776,8 @@ package csi_tests_pkg;
     endtask
 
     task test_findings();
-      lanes[0].configure(20.0 * (1.0 + 100.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 100.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 100.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 100.0e-6), random_duty());
       power_up();
       set_now(1000);
       $display("finding 1: frame published while the clock stops");
@@ -1744,7 +1844,7 @@ package csi_tests_pkg;
           written = write(0, ADDR_K_PHASE, 32'h1000 + k, $sformatf("write %0d before a lane reset", k));
           while (written.t_done < 0)
             lane_edges(0, 1);
-          #(k * core_period / 2.0 + real'($urandom_range(60, 0)) / 10.0);
+          #(k * core_period / 2.0 + random_cycles(0.45, 60));
           lane_reset_in_traffic(0);
           void'(read(0, ADDR_K_PHASE, "read after a reset during a write"));
           barrier(0);
@@ -1855,17 +1955,23 @@ package csi_tests_pkg;
     endtask
 
     // A report whose serving beam comes last, and so has the longest tracker
-    // time, followed one parser slot later by one whose beam comes first
+    // time, followed one parser slot later by one whose beam comes first.
+    // The second report starts on lane 1 once the first has carried the
+    // bytes of PAIR_CYCLES core cycles, and so ends that much later.
+    localparam int PAIR_CYCLES = 24;
+
     task tracker_time_pair(int count);
       int user;
+      int lead_edges;
       user = 15;
+      lead_edges = int'(PAIR_CYCLES * core_period / (lanes[0].period_ns / 2.0));
       for (int n = 0; n < count; n++) begin
         frame_record long_report;
         set_now(now_unwrapped + 2);
         long_report = report(0, user, now_unwrapped, 15);
         while (!long_report.started)
           lane_edges(0, 1);
-        lane_edges(0, 32);
+        lane_edges(0, lead_edges);
         void'(report(1, user, now_unwrapped, (n % 2 == 0) ? 15 : 0));
         settle();
         request_users('{user});
@@ -1888,9 +1994,10 @@ package csi_tests_pkg;
         barrier(0);
         set_now(now_unwrapped + 5);
         frame = report(0, user, now_unwrapped);
-        while (frame.t_done < 0)
-          lane_edges(0, 1);
-        cycles(12 + round % 16);
+
+        // Epoch counted from the edge that publishes the report
+        wait_published(frame);
+        cycles(8 + round % 16);
         now_unwrapped++;
         ports.epoch(now_unwrapped & 'hFFFF);
         cycles(2);
@@ -1924,8 +2031,8 @@ package csi_tests_pkg;
     endtask
 
     task test_cases();
-      lanes[0].configure(20.0 * (1.0 - 70.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 + 40.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 - 70.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
       power_up();
       set_now(200);
       $display("case 1: change of serving beam");
@@ -2012,7 +2119,7 @@ package csi_tests_pkg;
       clear_flags(lane);
       read_wait(lane, ADDR_COUNTERS + COUNTER_LANE_OVERFLOW + 4 * lane, old_count);
       stop_lane(lane, 4);
-      lanes[lane].configure(8.0, 0.5);
+      lanes[lane].configure(overflow_lane_period(), 0.5);
       lanes[lane].overflow_marking = 1;
       for (int i = 0; i < 16; i++) begin
         users.push_back(160 + 2 * i + lane);
@@ -2022,12 +2129,14 @@ package csi_tests_pkg;
       drain(lane);
       stop_lane(lane, 4);
       lanes[lane].overflow_marking = 0;
-      lanes[lane].configure(20.0, random_duty());
+      lanes[lane].configure(LANE_PERIOD, random_duty());
       start_lane(lane, 2.0);
       settle();
       cycles(300);
       request_users(users);
       read_wait(lane, ADDR_COUNTERS + COUNTER_LANE_OVERFLOW + 4 * lane, new_count);
+      $display("drop flags: %0d of 16 reports lost to FIFO overflow on lane %0d with its clock at %0.2f ns",
+               (new_count - old_count) & 'hFFFF, lane, overflow_lane_period());
       if (new_count == old_count)
         scoreboard.error($sformatf("no FIFO overflow on lane %0d, so its flag went untested", lane));
       expect_flags(lane, 1 << lane, $sformatf("after a FIFO overflow on lane %0d", lane));
@@ -2048,7 +2157,7 @@ package csi_tests_pkg;
         frame = report(0, users[k], now_unwrapped, fresh_beam(users[k]));
         while (frame.t_done < 0)
           lane_edges(0, 1);
-        #((4 + 2 * k) * core_period + real'($urandom_range(60, 0)) / 10.0);
+        #((4 + 2 * k) * core_period + random_cycles(0.45, 60));
         lane_reset_in_traffic(0);
       end
       set_independent(0);
@@ -2146,7 +2255,9 @@ package csi_tests_pkg;
     task drop_timing_trial(int event_lane, int kind, int delay, output bit [31:0] value);
       int          access_lane;
       frame_record access;
+      real         restart_delay;
       access_lane = 1 - event_lane;
+      restart_delay = clear_restart_delay(lanes[event_lane].period_ns);
       fork
         lanes[0].stop_at_level(4, 0);
         lanes[1].stop_at_level(4, 0);
@@ -2164,12 +2275,12 @@ package csi_tests_pkg;
         begin
           repeat (delay < 0 ? -delay : 0)
             @(negedge vif.core_clk);
-          start_lane(access_lane, 3.333);
+          start_lane(access_lane, restart_delay);
         end
         begin
           repeat (delay > 0 ? delay : 0)
             @(negedge vif.core_clk);
-          start_lane(event_lane, 3.333);
+          start_lane(event_lane, restart_delay);
         end
       join
       if (kind == DROP_FLAGS_WRITE) begin
@@ -2197,8 +2308,8 @@ package csi_tests_pkg;
       bit [31:0] value;
       int        flip;
       access_lane = 1 - event_lane;
-      lanes[0].configure(20.0, 0.5);
-      lanes[1].configure(20.0, 0.5);
+      lanes[0].configure(LANE_PERIOD, 0.5);
+      lanes[1].configure(LANE_PERIOD, 0.5);
       settle();
       read_wait(access_lane, ADDR_COUNTERS + COUNTER_LANE_CRC + 4 * event_lane, count);
 
@@ -2234,8 +2345,8 @@ package csi_tests_pkg;
           scoreboard.error($sformatf("DROP_FLAGS clear with the step of lane %0d %s: 0x%08x, expected 0x%08x",
                                      event_lane, step_place(delay - flip), value, expected));
       end
-      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 60.0e-6), random_duty());
     endtask
 
     // ------------------------------------------------------------------------
@@ -2365,8 +2476,8 @@ package csi_tests_pkg;
     endtask
 
     task test_drop_flags();
-      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 60.0e-6), random_duty());
       power_up(1);
       $display("drop flags: first reads after the resets from an unknown start state");
       fork
@@ -2521,21 +2632,23 @@ package csi_tests_pkg;
     // Dropped read against a clearing write
     // ------------------------------------------------------------------------
     // Bit 2 steps on a register read and clears on a register write. The
-    // parser executes one frame at a time and raises a read or a write only
-    // on the last word of its frame, so the two never fall in one cycle, and
-    // the rule that a step wins over a clear in its cycle cannot be reached
-    // for this bit. The sweep below moves a dropped read on one lane against
-    // a clear of bit 2 on the other, both two-word frames ending on the same
-    // lane edge, by whole core cycles. Each delay must show one order or the
-    // other, 0 while the read goes first and 4 from the delay at which the
-    // write does, with exactly one change in between.
+    // register block lets a step win over a clear in its cycle, as for bits
+    // 0 and 1, but the parser executes one frame at a time and raises a read
+    // or a write only on the last word of its frame, so no stimulus puts the
+    // two in one cycle. The sweep below moves a dropped read on one lane
+    // against a clear of bit 2 on the other, both two-word frames ending on
+    // the same lane edge, by whole core cycles. Each delay must show one
+    // order or the other, 0 while the read goes first and 4 from the delay
+    // at which the write does, with exactly one change in between.
     localparam int RACE_FIRST_DELAY = -3;
     localparam int RACE_LAST_DELAY  = 3;
 
     task race_trial(int write_lane, int delay, output bit [31:0] value);
       int          read_lane;
       frame_record dropped;
+      real         restart_delay;
       read_lane = 1 - write_lane;
+      restart_delay = clear_restart_delay(lanes[write_lane].period_ns);
       clear_flags(write_lane);
       engine_users = '{160, 161};
       traffic_running = 1;
@@ -2557,12 +2670,12 @@ package csi_tests_pkg;
             begin
               repeat (delay < 0 ? -delay : 0)
                 @(negedge vif.core_clk);
-              start_lane(write_lane, 3.333);
+              start_lane(write_lane, restart_delay);
             end
             begin
               repeat (delay > 0 ? delay : 0)
                 @(negedge vif.core_clk);
-              start_lane(read_lane, 3.333);
+              start_lane(read_lane, restart_delay);
             end
           join
           drain(0);
@@ -2580,8 +2693,8 @@ package csi_tests_pkg;
     task read_dropped_race(int write_lane);
       bit [31:0] value;
       int        flip;
-      lanes[0].configure(20.0, 0.5);
-      lanes[1].configure(20.0, 0.5);
+      lanes[0].configure(LANE_PERIOD, 0.5);
+      lanes[1].configure(LANE_PERIOD, 0.5);
       settle();
       flip = RACE_LAST_DELAY + 1;
       for (int delay = RACE_FIRST_DELAY; delay <= RACE_LAST_DELAY; delay++) begin
@@ -2599,17 +2712,17 @@ package csi_tests_pkg;
         scoreboard.error($sformatf("clear on lane %0d: the trials did not bracket the change of order (first 0x4 at delay %0d)", write_lane, flip));
       else
         $display("read dropped: the clear on lane %0d goes ahead of the dropped read from delay %0d", write_lane, flip);
-      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 60.0e-6), random_duty());
     endtask
 
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    // The pin is low for exactly the minimum length with core_clk running,
-    // from a falling edge or from just behind a rising edge. The flag has no
-    // asynchronous clear, so only these edges clear it. The first accesses
-    // follow at the lanes' ready time.
+    // The pin is low for exactly the minimum length, from a falling edge or
+    // from just behind a rising edge, and the synchronized core reset clears
+    // bit 2 with bits 0 and 1. The first accesses follow at the lanes' ready
+    // time.
     task read_dropped_core_reset(bit behind_rising);
       frame_record first;
       frame_record ident;
@@ -2716,8 +2829,8 @@ package csi_tests_pkg;
     task test_read_dropped();
       int users_0[$];
       int users_1[$];
-      lanes[0].configure(20.0 * (1.0 + 40.0e-6), random_duty());
-      lanes[1].configure(20.0 * (1.0 - 60.0e-6), random_duty());
+      lanes[0].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD * (1.0 - 60.0e-6), random_duty());
       power_up(1);
       $display("read dropped: first reads after the resets from an unknown start state");
       fork

@@ -45,7 +45,7 @@ package lane_driver_pkg;
     function new(virtual csi_lane_if lane_pins, int index);
       vif = lane_pins;
       lane = index;
-      period_ns = 20.0;
+      period_ns = LANE_PERIOD;
       duty = 0.5;
       hold_ns = 3.0;
       stop_edges = 8;
