@@ -56,7 +56,7 @@ STAGE_INPUTS := flow/libraries.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILE) $(SCA
 include flow/content.mk
 
 .PHONY: all views synth equiv equiv-place floorplan global scan place image check check-bad check-final check-final-bad
-.PHONY: constraints-bad record early clean
+.PHONY: constraints-bad event-spares-bad record early clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,7 +160,8 @@ $(SCAN_DIR)/$(DESIGN_TOP).odb: $(call stamp,scan)
 
 place: $(PLACE_DIR)/$(DESIGN_TOP).def
 
-INPUTS.place := $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/spares.tcl flow/timing_summary.py $(STAGE_INPUTS)
+INPUTS.place := $(SCAN_DIR)/$(DESIGN_TOP).odb flow/place.tcl flow/spares.tcl flow/event_spares.tcl flow/settings/spares.tcl \
+  flow/timing_summary.py $(STAGE_INPUTS)
 
 $(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).odb $(PLACE_DIR)/$(DESIGN_TOP).v $(PLACE_DIR)/spares.txt &: \
   $(call stamp,place)
@@ -233,6 +234,26 @@ constraints-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/flop_unclocked.tcl f
 	grep -q -E '^timing: [0-9]+ unclocked pins of spare cells waived' $(CONSTRAINTS_BAD_DIR)/check.log
 	grep -q '^FLOW-FAIL: unconstrained endpoints or unclocked registers' $(CONSTRAINTS_BAD_DIR)/check.log
 	@echo "constraints-bad: the unclocked counter flop failed the check as expected"
+
+# The place stage checks that every counter event has a spare buffer within
+# its driver's reach. On the placed design with the committed-report spare
+# moved 300 um east, and with the request-dropped event cut off its counter,
+# it must refuse each, after passing the design as it is.
+EVENT_SPARES_BAD_DIR = $(CHECKS_DIR)/event_spares_bad
+
+event-spares-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/event_spare_far.tcl flow/event_spares.tcl \
+  flow/settings/spares.tcl flow/checks.tcl
+	rm -rf $(EVENT_SPARES_BAD_DIR) && mkdir -p $(EVENT_SPARES_BAD_DIR)
+	for case in far cut; do \
+	  EVENT_CASE=$$case LAYOUT=$< REPORT_DIR=$(EVENT_SPARES_BAD_DIR) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	    tests/cases/event_spare_far.tcl > $(EVENT_SPARES_BAD_DIR)/$$case.log 2>&1; \
+	  status=$$?; grep -E '^(event_spare_far|FLOW-FAIL|event)' $(EVENT_SPARES_BAD_DIR)/$$case.log; \
+	  if test $$status -ne 1; then echo "event-spares-bad: $$case ended with $$status, not the refusal"; exit 1; fi; \
+	  grep -q '^event_spare_far: the placed layout passes' $(EVENT_SPARES_BAD_DIR)/$$case.log || exit 1; \
+	done
+	grep -q '^event report_committed: ' $(EVENT_SPARES_BAD_DIR)/far.log
+	grep -q '^FLOW-FAIL: event request_dropped: 0 event nets found' $(EVENT_SPARES_BAD_DIR)/cut.log
+	@echo "event-spares-bad: the moved spare and the cut event failed the check as expected"
 
 record: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) flow/record_run.py --build $(BUILD) --run $(RUN) --table runs/runs.csv

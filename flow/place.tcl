@@ -60,6 +60,9 @@ foreach copy $copies {
 }
 check_placement -verbose
 
+# Legalization moves the event drivers, so their taps are checked again.
+check_event_spares $stage_dir/spare_events.rpt
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

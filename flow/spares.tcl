@@ -3,6 +3,8 @@
 # Spare gates, flops and relay buffers for metal-only changes
 # ----------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/event_spares.tcl
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -123,10 +125,8 @@ foreach {unit prefix mix} $spare_units {
 set channel_bottom {}
 set channel_top {}
 set columns {}
-set bank_columns {}
 foreach bank $vector_banks {
   set box [[$block findInst $bank.u_macro] getBBox]
-  lappend bank_columns [list [$box xMin] [$box xMax]]
   if {[[$block findInst $bank.u_macro] getOrient] eq "R0"} {
     set channel_bottom [expr {$channel_bottom eq {} ? [$box yMax] : max($channel_bottom, [$box yMax])}]
     lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -145,43 +145,10 @@ foreach x [lsort -integer $columns] {
 # Relays between clusters
 # ----------------------------------------------------------------------------
 
-proc path_length {path} {
-  set length 0
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  return $length
-}
-
-proc path_point {path distance} {
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$step > 0 && $distance <= $step} {
-      set share [expr {double($distance) / $step}]
-      return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
-    }
-    set distance [expr {$distance - $step}]
-  }
-  lrange $path end-1 end
-}
-
 # Sites cross the bank rows only in the column channels, and wires pass
 # there or round the strip's ends. The channel of the core clock trunk is
 # left to the trunk.
-set bank_columns [lsort -unique -integer -index 0 $bank_columns]
-set core [$block getCoreArea]
-set crossings [list [expr {([$core xMin] + [lindex $bank_columns 0 0]) / 2}]]
-foreach left [lrange $bank_columns 0 end-1] right [lrange $bank_columns 1 end] {
-  lappend crossings [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
-}
-lappend crossings [expr {([lindex $bank_columns end 1] + [$core xMax]) / 2}]
-lassign [box_centre [$block findBTerm $spare_trunk_port]] port_x
-set trunk_x [lindex $crossings 0]
-foreach x $crossings {
-  if {abs($x - $port_x) < abs($trunk_x - $port_x)} {
-    set trunk_x $x
-  }
-}
+lassign [wire_crossings] crossings trunk_x
 set clearance [expr {round($spare_trunk_clearance * $dbu)}]
 
 # Clusters in the read channel are linked in a line from west to east, and
@@ -230,7 +197,9 @@ set pair_width [expr {[[$db findMaster [lindex $spare_hop_mix 0]] getWidth] \
 set limit [expr {round($spare_hop_reach / $spare_hop_detour * $dbu)}]
 set hops {}
 set relay 0
-foreach {from to path} $links {
+
+proc plan_link {from to path} {
+  global clusters hops relay limit dbu column_channels halo pair_width trunk_x clearance keepouts spare_hop_mix
   set length [path_length $path]
   set count [expr {int(ceil(double($length) / $limit)) - 1}]
   for {set tries 0} {$tries < 4} {incr tries} {
@@ -279,8 +248,12 @@ foreach {from to path} $links {
   }
   foreach near [lrange $stations 0 end-1] far [lrange $stations 1 end] {
     lappend hops [lindex $near 0] [lindex $far 0] \
-      [expr {[lindex $far 2] - [lindex $near 2] + [lindex $near 3] + [lindex $far 3]}]
+      [expr {[lindex $far 2] - [lindex $near 2] + [lindex $near 3] + [lindex $far 3]}] $limit
   }
+}
+
+foreach {from to path} $links {
+  plan_link $from $to $path
 }
 
 # ----------------------------------------------------------------------------
@@ -330,10 +303,37 @@ proc span_free {x0 x1 y0 y1 boxes} {
   return 1
 }
 
-set report [open $stage_dir/spare_clusters.rpt w]
-puts $report [format "%-10s %9s %9s %6s %9s  %s" cluster x_um y_um cells area_um2 place]
-set spares {}
-foreach {cluster centre mix place} $clusters {
+proc spare_pair {master name x y site} {
+  global block tie_master spares
+  set gate [odb::dbInst_create $block $master $name]
+  set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
+  set low  [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm LO] connect $low
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+      [$gate findITerm [$mterm getName]] connect $low
+    }
+  }
+  $gate setLocation $x $y
+  $tie setLocation [expr {$x + [$master getWidth] + $site}] $y
+
+  # The flop is left free to change, as a spare flop held untouchable
+  # stops the tree builder.
+  $tie setDoNotTouch 1
+  $low setDoNotTouch 1
+  if {[$master findMTerm SCD] eq "NULL"} {
+    $gate setDoNotTouch 1
+  }
+  lappend spares $gate $tie
+  list $gate $tie
+}
+
+# Gate and tie pairs go in rows of about the given width around the centre,
+# with a site free on each side of the tie for its padding. In a column
+# channel, where the legalizer may not go, each pair takes the westmost free
+# sites of a row of its own and is fixed at once.
+proc build_cluster {cluster centre mix place} {
+  global db block tie_master site row_step row_span column_channels channel_cells spares halo spare_prefix
   set cells {}
   foreach {master_name count} $mix {
     set master [$db findMaster $master_name]
@@ -351,10 +351,6 @@ foreach {cluster centre mix place} $clusters {
   }
   lassign $centre centre_x centre_y
 
-  # Gate and tie pairs go in rows of about the given width around the
-  # centre, with a site free on each side of the tie for its padding. In a
-  # column channel, where the legalizer may not go, each pair takes the
-  # westmost free sites of a row of its own and is fixed at once.
   set slots {}
   if {$place eq "channel"} {
     foreach channel $column_channels {
@@ -416,21 +412,8 @@ foreach {cluster centre mix place} $clusters {
     }
   }
 
-  set area 0.0
-  set count 0
   foreach {master name} $cells {x y orient} $slots {
-    set gate [odb::dbInst_create $block $master $name]
-    set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
-    set low  [odb::dbNet_create $block ${name}_low]
-    [$tie findITerm LO] connect $low
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-        [$gate findITerm [$mterm getName]] connect $low
-      }
-    }
-    $gate setLocation $x $y
-    $tie setLocation [expr {$x + [$master getWidth] + $site}] $y
-    foreach inst [list $gate $tie] {
+    foreach inst [spare_pair $master $name $x $y $site] {
       if {$orient ne {}} {
         place_in_row $inst $orient
         $inst setPlacementStatus FIRM
@@ -439,29 +422,129 @@ foreach {cluster centre mix place} $clusters {
       } else {
         $inst setPlacementStatus PLACED
       }
-      lappend spares $inst
-      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
-      incr count
-    }
-
-    # The flop is left free to change, as a spare flop held untouchable
-    # stops the tree builder.
-    $tie setDoNotTouch 1
-    $low setDoNotTouch 1
-    if {[$master findMTerm SCD] eq "NULL"} {
-      $gate setDoNotTouch 1
     }
   }
-  puts $report [format "%-10s %9.1f %9.1f %6d %9.1f  %s" $cluster [expr {$centre_x / double($dbu)}] \
+}
+
+# Cells and area of the spares whose names start with a cluster's
+proc cluster_size {cluster} {
+  global spares spare_prefix dbu
+  set count 0
+  set area 0.0
+  foreach inst $spares {
+    if {[regexp "^$spare_prefix${cluster}_\[a-z0-9\]+_\[0-9\]+(_tie)?\$" [$inst getName]]} {
+      incr count
+      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  list $count $area
+}
+
+set spares {}
+foreach {cluster centre mix place} $clusters {
+  build_cluster $cluster $centre $mix $place
+}
+
+# ----------------------------------------------------------------------------
+# Event spares
+# ----------------------------------------------------------------------------
+
+# Events that no spare buffer serves are taken in the order of their path
+# to the spare network, so that a later event can use the relays of an
+# earlier one.
+set hop_limits [hop_limits]
+set search [expr {round($spare_event_search * $dbu)}]
+set far {}
+foreach event [counter_events] {
+  set tap [event_tap $event [spare_buffers]]
+  if {[dict get $tap distance] * $spare_hop_detour + $spare_event_margin <= [dict get $tap reach]} {
+    continue
+  }
+  set at [list [expr {round([dict get $tap x] * $dbu)}] [expr {round([dict get $tap y] * $dbu)}]]
+  lassign [network_path $at] target path
+  lappend far [list [path_length $path] $tap $at]
+}
+
+set events_added {}
+foreach entry [lsort -integer -index 0 $far] {
+  lassign $entry length tap at
+  set name [dict get $tap name]
+  lassign [network_path $at] target path
+  set length [path_length $path]
+  set hop_master [lindex $spare_event_buffers end]
+  foreach candidate $spare_event_buffers {
+    if {$length + $search <= [dict get $hop_limits $candidate] * $dbu} {
+      set hop_master $candidate
+      break
+    }
+  }
+
+  # A driver that cannot take the hop buffer's input with the margin to
+  # spare drives a buf_2 beside it, and the buf_2 the hop buffer.
+  set stages [list $hop_master]
+  set input [pin_capacitance $hop_master A]
+  if {[wire_reach [dict get $tap master] [dict get $tap pin] [expr {[dict get $tap load] + $input}]] < $spare_event_margin} {
+    set stages [lsort -unique [list [lindex $spare_event_buffers 0] $hop_master]]
+  }
+  set point $at
+  foreach master_name $stages {
+    set master [$db findMaster $master_name]
+    regsub {^sky130_fd_sc_hd__buf_} $master_name buf kind
+    set spare ${spare_prefix}event_${name}_${kind}_0
+    set slot [free_span {*}$point [expr {[$master getWidth] + $site + [$tie_master getWidth]}] $keepouts]
+    if {$slot eq {}} {
+      fail "event $name: no free sites for $spare within $spare_event_search um of [[dict get $tap driver] getName]"
+    }
+    lassign $slot x y orient
+    foreach inst [spare_pair $master $spare $x $y $site] {
+      place_in_row $inst $orient
+      $inst setPlacementStatus FIRM
+    }
+    set point [box_centre [$block findInst $spare]]
+  }
+
+  # A buf_2 serves a hop of its own reach. A buf_8 links to the network as
+  # a cluster does, with relays where the path needs them.
+  lassign [network_path $point] target path
+  set length [path_length $path]
+  set hop_limit [expr {round([dict get $hop_limits [$master getName]] * $dbu)}]
+  set first [llength $clusters]
+  if {[$master getName] ne [lindex $spare_hop_mix 0]} {
+    if {$length > $hop_limit} {
+      fail "event $name: $spare stands [format %.1f [expr {$length / double($dbu)}]] um from\
+        [$target getName], beyond its hop of [format %.1f [expr {$hop_limit / double($dbu)}]] um"
+    }
+    lappend hops [spare_cluster $target] event_$name $length $hop_limit
+  } else {
+    plan_link [spare_cluster $target] event_$name $path
+  }
+  foreach {cluster centre mix place} [lrange $clusters $first end] {
+    build_cluster $cluster $centre $mix $place
+  }
+  lappend events_added event_$name $point
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $stage_dir/spare_clusters.rpt w]
+puts $report [format "%-28s %9s %9s %6s %9s  %s" cluster x_um y_um cells area_um2 place]
+foreach {cluster centre mix place} [concat $clusters [concat {*}[lmap {cluster centre} $events_added {list $cluster $centre {} event}]]] {
+  lassign $centre centre_x centre_y
+  lassign [cluster_size $cluster] count area
+  puts $report [format "%-28s %9.1f %9.1f %6d %9.1f  %s" $cluster [expr {$centre_x / double($dbu)}] \
     [expr {$centre_y / double($dbu)}] $count $area $place]
 }
 
 puts $report ""
-puts $report [format "%-10s %-10s %9s %9s" from to hop_um limit_um]
-foreach {near far length} $hops {
-  puts $report [format "%-10s %-10s %9.1f %9.1f" $near $far [expr {$length / double($dbu)}] [expr {$limit / double($dbu)}]]
+puts $report [format "%-28s %-28s %9s %9s" from to hop_um limit_um]
+foreach {near far length hop_limit} $hops {
+  puts $report [format "%-28s %-28s %9.1f %9.1f" $near $far [expr {$length / double($dbu)}] [expr {$hop_limit / double($dbu)}]]
 }
 close $report
+
+check_event_spares $stage_dir/spare_events.rpt
 global_connect
-puts "spares: [llength $spares] cells in [expr {[llength $clusters] / 4}] clusters and relays,\
-  [expr {[llength $hops] / 3}] hops within [format %.0f [expr {$limit / double($dbu)}]] um"
+puts "spares: [llength $spares] cells in [expr {[llength $clusters] / 4}] clusters and relays and beside\
+  [expr {[llength $events_added] / 2}] event drivers, [expr {[llength $hops] / 4}] hops within their limits"

@@ -57,6 +57,7 @@ step scan-shift make scan-sim
 step scan-shift-bad make scan-sim-bad
 step scan-case make scan-sim-case
 step scan-case-bad make scan-sim-case-bad
+step event-spares-bad make event-spares-bad
 step reset make reset-check-place
 step reset-bad make reset-check-bad
 step early signoff_step csi_aggregator build/ci/early --early build/place/csi_aggregator.def
