@@ -452,11 +452,43 @@ foreach {cluster centre mix place} $clusters {
 # Events that no spare buffer serves are taken in the order of their path
 # to the spare network, so that a later event can use the relays of an
 # earlier one.
+# A driver whose net leaves it no reach for a buf_2's input is sized up,
+# since no spare could tap it. Repair sizes it by the same rules later.
+proc stronger_master {master} {
+  global dont_use_cells
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem strength]} {
+    return {}
+  }
+  foreach next {2 4 8} {
+    if {$next <= $strength} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $stem$next]
+    if {$candidate ne "NULL" && [lsearch -glob $dont_use_cells [$candidate getName]] < 0} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
 set hop_limits [hop_limits]
 set search [expr {round($spare_event_search * $dbu)}]
+set tap_input [pin_capacitance [lindex $spare_event_buffers 0] A]
 set far {}
 foreach event [counter_events] {
   set tap [event_tap $event [spare_buffers]]
+  while {[wire_reach [dict get $tap master] [dict get $tap pin] [expr {[dict get $tap load] + $tap_input}]] \
+           < $spare_event_margin} {
+    set driver [dict get $event driver]
+    set stronger [stronger_master [$driver getMaster]]
+    if {$stronger eq {}} {
+      break
+    }
+    puts "spares: event [dict get $event name] driver [$driver getName] sized from [[$driver getMaster] getName]\
+      to [$stronger getName]"
+    $driver swapMaster $stronger
+    set tap [event_tap $event [spare_buffers]]
+  }
   if {[dict get $tap distance] * $spare_hop_detour + $spare_event_margin <= [dict get $tap reach]} {
     continue
   }
