@@ -1,92 +1,64 @@
 .. ----------------------------------------------------------------------------
 .. README.rst
-.. Release 1.4 ECO on the release 1.3 database
+.. Scripts for a metal-only change on the spare cells
 .. ----------------------------------------------------------------------------
 
 ===========
 ECO scripts
 ===========
 
-Release 1.4 adds bit 2 of DROP_FLAGS (READ_DROPPED) and IDENT revision 3 to
-the release 1.3 database in the metal layers alone, on the spare cells
-(design specification, section 6.7). The RTL, model, bench, constraints and
-flow of the tree stay at release 1.3, so make builds the release 1.3 final
-database first. The function change is a patch that make applies to a copy
-of the sources, and the layout change is a script on a copy of the release
-1.3 final database.
+A change to the register map, the parser or the status queue after tape-out
+is made in the metal layers alone, on the spare cells that the placement
+stage leaves beside the logic and beside every counter event's driver
+(design specification, section 6.5). The scripts below are kept for the
+next such change on the release 1.5 base. Releases 1.2 and 1.4 were changes
+of this kind. Their patches, change files, make stages and sign-off
+configurations left the tree with the base they belonged to, and each is
+built from its own commit (README, building earlier releases).
 
 1. Files
 ========
 
-The files of the change are listed below.
+The kept files are listed below.
 
-=========================  ====================================================
-File                       Function
-=========================  ====================================================
-``read_dropped.patch``     the change to a copy of rtl/, model/ and tb/: bit 2
-                           of DROP_FLAGS, IDENT revision 3 and the bench run
-                           ``read_dropped``
-``patched_design.py``      design description of the patched copy
-``source.mk``              patched copy, its bench run and its bad cases
-``map_change.py``          finds the taps of the change in the release 1.3
-                           final netlist by query, assigns each gate a spare,
-                           estimates wire, load and slew at ss of every new
-                           net and of every tapped net, and writes the change
-                           file and the mapping record
-``netlist.py``             Liberty functions and delay tables, gate-level
-                           Verilog and DEF placement for the mapper
-``read_dropped.change``    the change file that the mapper wrote (generated,
-                           committed)
-``read_dropped.tcl``       the ECO stage: checks every tap's driver and every
-                           spare, joins the spares to their nets, moves the
-                           read data loads, reports the change's slew and
-                           slack from placement parasitics, and routes the
-                           changed nets again
-``eco.mk``                 mapping, synthesis of the patched RTL, ECO stage,
-                           final layout, GDS and picture
-``checks.mk``              the project's checks on the ECO layout and their
-                           bad inputs
-``new_paths.tcl``          worst setup or hold paths through a set of cells
-                           at one corner
-=========================  ====================================================
+=======================  ======================================================
+File                     Function
+=======================  ======================================================
+``change.tcl``           ECO stage on a copy of the final database: checks
+                         every tap's driver and every spare against the
+                         placement record, joins the spares to their nets as
+                         a change file gives them, moves loads, reports the
+                         change's slew and slack from placement parasitics,
+                         and routes the changed nets again
+``map_change.py``        finds the taps of a change in the final netlist by
+                         query, assigns each gate a spare, estimates wire,
+                         load and slew at ss of every new and tapped net, and
+                         writes the change file and a mapping record
+``netlist.py``           Liberty functions and delay tables, gate-level
+                         Verilog and DEF placement for the mapper
+``patched_design.py``    design description of a patched copy of the sources
+``new_paths.tcl``        worst setup or hold paths and pin slews through a set
+                         of cells at one corner
+``clock_leaf.tcl``       sinks and slew of one clock leaf at one corner
+=======================  ======================================================
 
-The mapping record is ``runs/read_dropped_mapping.txt``, and the ECO's
-sign-off configuration ``signoff/csi_aggregator_eco.toml`` with its frozen
-table in ``signoff/csi_aggregator_eco.frozen.toml``.
+2. Reuse
+========
 
-2. Running
-==========
+``change.tcl`` reads any change file with ``tap``, ``use``, ``pin`` and
+``cut`` lines, so it serves a new change unchanged. It needs ``CHANGE_FILE``
+and ``SPARE_RECORD`` (the place stage's ``spares.txt``) beside the usual
+stage variables. ``netlist.py``, ``new_paths.tcl``, ``clock_leaf.tcl`` and
+``patched_design.py`` are generic. In ``map_change.py`` the net queries
+(copies through buffers and inverters, functions by truth table, ungated
+clock leaves, the read data head of a queue bit), the spare assignment by
+moves and swaps, the estimates and the reach figures are generic. Its tap
+table ``find_taps``, gate table ``GATES``, load moves ``CUTS`` and the
+request-dropped case describe the release 1.4 change and are rewritten for
+the next one. The mapper estimates wire at 0.175 fF per um, below the
+specification's planning figure of 0.24 fF per um, and its figures lay
+within 0.04 ns of sign-off's on the release 1.4 change.
 
-The mapper runs by hand on the release 1.3 layout (``make eco-map``), since
-its outputs are committed. Every other step runs in ``make signoff``, and
-each can be made alone, as below.
-
-=========================  ====================================================
-Target                     Result
-=========================  ====================================================
-``eco-source``             patched copy in build/read_dropped/source
-``eco-bench``              read_dropped run of the patched bench on the RTL
-``eco-bench-bad``          the same on three broken copies, each of which
-                           must fail with its own message
-``eco-synth``              synthesized patched RTL, for sign-off's equivalence
-                           check
-``read-dropped``           ECO stage in build/read_dropped/eco
-``read-dropped-final``     final DEF, database, netlist, GDS and picture in
-                           build/read_dropped/final
-``eco-checks``             scan shift, reset check, floorplan check, clock
-                           report, capture margin, restart on the netlist,
-                           read_dropped run on the netlist and hand-off views
-                           of the ECO layout
-``eco-checks-bad``         each of those checks on a bad input
-=========================  ====================================================
-
-3. Generic and specific parts
-=============================
-
-``netlist.py`` and ``new_paths.tcl`` are generic. In ``map_change.py`` the
-net queries (copies through buffers and inverters, functions by truth table,
-ungated clock leaves, the read data head of a queue bit), the spare
-assignment by moves and swaps, the estimates and the reach figures are
-generic. The tap table of ``find_taps``, the gate table ``GATES``, the load
-moves ``CUTS`` and the request-dropped case describe the release 1.4 change
-alone. ``read_dropped.tcl`` reads any change file of the same form.
+A new change also needs its patch and bench run in a copy of the sources,
+its make stages, and a sign-off configuration of its own with the same
+limits and a frozen table, as release 1.4 had at commit 12ca58d.
