@@ -469,7 +469,7 @@ proc balance_clock {skew cells level {target {}} {apply 1}} {
     set inst [$block findInst $driver]
     set input [clock_input $inst]
     lassign [pin_point $input] x y
-    set held [expr {[string match core_clock_* $driver] || [string match clock_balance* $driver]}]
+    set held [$inst isDoNotTouch]
     if {$held} {
       unset_dont_touch [get_cells $driver]
     }
