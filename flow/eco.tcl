@@ -129,7 +129,10 @@ proc split_slow_clock_nets {} {
       foreach iterm [$net getITerms] {
         set load [$iterm getInst]
         if {[$iterm isInputSignal] && [dict exists $::gate_leaf_sizes [[$load getMaster] getName]]} {
+          set held [$load isDoNotTouch]
+          $load setDoNotTouch 0
           $load swapMaster [$::db findMaster [dict get $::gate_leaf_sizes [[$load getMaster] getName]]]
+          $load setDoNotTouch $held
           incr count
         }
       }
@@ -157,9 +160,15 @@ proc split_slow_clock_nets {} {
     $clone_net setSigType CLOCK
     [$clone findITerm A] connect [[$driver findITerm A] getNet]
     [$clone findITerm X] connect $clone_net
+    # Clock cells are held from repair, so a held load is let go while it
+    # moves to the new driver.
     foreach load $moved {
+      set inst [[lindex $load 0] getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       [lindex $load 0] disconnect
       [lindex $load 0] connect $clone_net
+      $inst setDoNotTouch $held
     }
     set x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
