@@ -413,7 +413,28 @@ proc clear_point {at} {
       [list [expr {$x1 - $x + $margin}] [expr {$x1 + $margin}] $y] \
       [list [expr {$y - $y0 + $margin}] $x [expr {$y0 - $margin}]] \
       [list [expr {$y1 - $y + $margin}] $x [expr {$y1 + $margin}]]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] move x y
+    set moves [lsort -integer -index 0 $moves]
+
+    # A column channel abuts the halos beside it, so the shortest move out
+    # of one can land in the other. The shortest move that lands clear is
+    # taken first.
+    set chosen [lindex $moves 0]
+    foreach move $moves {
+      lassign $move distance to_x to_y
+      set clear 1
+      foreach box $event_keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$to_x > $bx0 && $to_x < $bx1 && $to_y > $by0 && $to_y < $by1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set chosen $move
+        break
+      }
+    }
+    lassign $chosen move x y
   }
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
