@@ -179,6 +179,35 @@ proc split_slow_clock_nets {} {
   return $count
 }
 
+# The router can stop with a few shorts where the channel under the tracker
+# bank is full, and extraction then keeps no parasitics. The wires of the
+# nets that a violation names are removed and routed again from their
+# guides, a few times at most. With a thousand violations left this made
+# twenty thousand, so only a few are taken.
+proc route_changes {stage_dir} {
+  global bottom_layer top_layer eco_route_retries eco_retry_violations
+  set block [ord::get_db_block]
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  for {set pass 1} {$pass <= $eco_route_retries && [drc_count $stage_dir/drc.rpt] > 0
+                    && [drc_count $stage_dir/drc.rpt] <= $eco_retry_violations} {incr pass} {
+    set channel [open $stage_dir/drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    set count 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "eco: [drc_count $stage_dir/drc.rpt] router violations left, $count of their nets routed again"
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -verbose 1
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Timing of the routed block
 # ----------------------------------------------------------------------------
@@ -220,8 +249,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco round $round: $touched nets routed again"
 
   global_connect
-  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -verbose 1
+  route_changes $stage_dir
   filler_placement $filler_cells
   global_connect
 
@@ -246,8 +274,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   puts "antenna round $round: $touched nets routed again"
   if {$touched > 0} {
     global_connect
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-      -verbose 1
+    route_changes $stage_dir
   }
   filler_placement $filler_cells
   global_connect

@@ -70,6 +70,8 @@ set gate_leaf_sizes     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky1
 set eco_setup_margin    0.06
 set eco_hold_margin     0.05
 set eco_rounds          6
+set eco_route_retries    3
+set eco_retry_violations 100
 set antenna_rounds      3
 
 # ----------------------------------------------------------------------------
