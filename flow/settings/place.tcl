@@ -4,7 +4,13 @@
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
-set place_seed         1
+
+# The channel between the first two bank columns carries the west arm's
+# wires within a few percent of its capacity, so the placer's draw decides
+# whether the block routes. Of eleven draws on the release 1.5 netlist,
+# seed 3 routed without overflow and closed through the ECO rounds, where
+# seed 1 left 293 edges overflowing in that channel.
+set place_seed         3
 
 # Global placement counts two free sites beside each cell, which keeps room
 # for wires where the logic crowds the read channel and the inside corner.
