@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(CTS_INPUTS) flow/settings/route.tcl
 
 export LIB_FAST SHIFT_SDC_FILE RC_MAX RC_MIN
 
-.PHONY: cts route eco pins spares-bad gds final quick image
+.PHONY: cts route eco pins finish spares-bad gds final quick image
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -109,6 +109,24 @@ $(PIN_DIR)/$(DESIGN_TOP).def $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TO
 	$(call antenna_check,$(PIN_DIR)/$(DESIGN_TOP).def,$(PIN_DIR)/final.rpt)
 	grep -q 'ANT-0002\] Found 0 net violations' $(PIN_DIR)/final.log || (cat $(PIN_DIR)/final.rpt; false)
 
+# ----------------------------------------------------------------------------
+# Last repair of limits
+# ----------------------------------------------------------------------------
+
+FINISH_DIR := $(BUILD)/finish
+
+finish: $(FINISH_DIR)/$(DESIGN_TOP).def
+
+INPUTS.finish := $(PIN_DIR)/$(DESIGN_TOP).def $(PIN_DIR)/$(DESIGN_TOP).odb flow/finish.tcl flow/antenna_check.tcl \
+  $(ROUTE_INPUTS)
+
+$(FINISH_DIR)/$(DESIGN_TOP).def $(FINISH_DIR)/$(DESIGN_TOP).odb $(FINISH_DIR)/$(DESIGN_TOP).v &: $(call stamp,finish)
+	rm -rf $(FINISH_DIR) && mkdir -p $(FINISH_DIR)
+	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(PIN_DIR)/$(DESIGN_TOP).odb $(call layout,flow/finish.tcl,$(FINISH_DIR))
+	$(call antenna_check,$(FINISH_DIR)/$(DESIGN_TOP).def,$(FINISH_DIR)/final.rpt)
+	grep -q 'ANT-0002\] Found 0 net violations' $(FINISH_DIR)/final.log || (cat $(FINISH_DIR)/final.rpt; false)
+	cat $(FINISH_DIR)/slack.rpt $(FINISH_DIR)/clocks.rpt
+
 # The ECO checks the spares against the placement's record. A copy of the
 # final layout with one spare moved and one resized must fail that check,
 # after the unchanged layout has passed it.
@@ -130,12 +148,12 @@ spares-bad: $(FINAL_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/spares.txt tests/cases/s
 
 gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
-INPUTS.final := $(PIN_DIR)/$(DESIGN_TOP).def $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TOP).v
+INPUTS.final := $(FINISH_DIR)/$(DESIGN_TOP).def $(FINISH_DIR)/$(DESIGN_TOP).odb $(FINISH_DIR)/$(DESIGN_TOP).v
 
 $(FINAL_DIR)/$(DESIGN_TOP).def: $(call stamp,final)
 	mkdir -p $(FINAL_DIR)
-	cp $(PIN_DIR)/$(DESIGN_TOP).odb $(PIN_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
-	cp $(PIN_DIR)/$(DESIGN_TOP).def $@
+	cp $(FINISH_DIR)/$(DESIGN_TOP).odb $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)
+	cp $(FINISH_DIR)/$(DESIGN_TOP).def $@
 
 INPUTS.gds := $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py $(SRAM_LEF)
 

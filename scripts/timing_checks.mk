@@ -175,16 +175,16 @@ capture-margin-bad: $(TIMING_LAYOUT) $(TIMING_SCRIPTS) tests/cases/delay_stage_f
 # the half-cycle paths at both corners. The first period is the reference
 # at which the threshold applies.
 #
-# The flow's parasitics are the ECO stage's, its last extraction. The final
-# layout adds the buffers of the refused SRAM pins to the ECO's, so a driver
-# or two stay partly annotated with them, and parasitics of another layout
-# leave hundreds. Each session report lists the endpoints up to 1 ns above
+# The flow's parasitics are the finish stage's, its last extraction, of the
+# final layout whenever that stage repaired nothing. Parasitics of another
+# layout leave drivers partly annotated, which the sessions refuse. Each
+# session report lists the endpoints up to 1 ns above
 # the threshold, so that every endpoint of the inventory has a figure in
 # each session.
 INVENTORY_DIR            = $(CHECKS_DIR)/timing_inventory
 INVENTORY_LAYOUT        ?= $(TIMING_LAYOUT)
 INVENTORY_SIGNOFF       ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
-INVENTORY_FLOW          ?= $(BUILD)/eco
+INVENTORY_FLOW          ?= $(BUILD)/finish
 FLOW_PARASITICS.ss_100C_1v60 ?= $(INVENTORY_FLOW)/slow.spef
 FLOW_PARASITICS.ff_n40C_1v95 ?= $(INVENTORY_FLOW)/fast.spef
 INVENTORY_PERIODS       ?= 13.333 12.0
