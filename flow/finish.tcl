@@ -23,6 +23,63 @@ foreach mode {func shift} {
 set_mode func
 
 # ----------------------------------------------------------------------------
+# Detoured nets
+# ----------------------------------------------------------------------------
+
+# Repair buffers in the channel under the tracker bank, 65 um apart, were
+# joined by 3.1 mm of wire where the channel's tracks were full. Any net
+# whose wire is longer than 4 times its pins' half perimeter, and longer
+# than 300 um, is routed again from a new global route.
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+set detour_ratio 4.0
+set detour_floor 300.0
+set dbu [$block getDbUnitsPerMicron]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set length [[$net getWire] getLength]
+  if {$length > $detour_floor * $dbu && $length > $detour_ratio * [half_perimeter $net]} {
+    lappend detoured $net
+  }
+}
+puts "finish: [llength $detoured] detoured nets"
+if {[llength $detoured] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  foreach net $detoured {
+    puts [format "finish: %s, %.0f um of wire for %.0f um between its pins" [$net getName] \
+      [expr {[[$net getWire] getLength] / double($dbu)}] [expr {[half_perimeter $net] / double($dbu)}]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  filler_placement $filler_cells
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Limits on the routed wires
 # ----------------------------------------------------------------------------
 
