@@ -237,7 +237,7 @@ constraints-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/flop_unclocked.tcl f
 
 # The place stage checks that every counter event has a spare buffer within
 # its driver's reach. On the placed design with the committed-report spare
-# moved 300 um east, and with the request-dropped event cut off its counter,
+# moved 300 um away, and with the request-dropped event cut off its counter,
 # it must refuse each, after passing the design as it is.
 EVENT_SPARES_BAD_DIR = $(CHECKS_DIR)/event_spares_bad
 

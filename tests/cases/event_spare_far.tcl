@@ -32,17 +32,36 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 switch $::env(EVENT_CASE) {
   far {
-    # The spare of the committed-report event, north of the banks, moves
-    # 300 um east of its driver.
+    # The spare of the committed-report event moves 300 um from its driver,
+    # east or else west, whichever lands clear of the macros' halos.
     set moved [$block findInst ${spare_prefix}event_report_committed_buf8_0]
     if {$moved eq "NULL"} {
       puts "event_spare_far: no event spare for report_committed"
       exit 2
     }
     lassign [$moved getLocation] x y
+    set target {}
+    foreach {side step} {east 300 west -300} {
+      set to_x [expr {$x + $step * $dbu}]
+      set clear 1
+      foreach halo [macro_halos] {
+        lassign $halo x0 y0 x1 y1
+        if {$to_x > $x0 && $to_x < $x1 && $y > $y0 && $y < $y1} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set target [list $side $to_x]
+        break
+      }
+    }
+    if {$target eq {}} {
+      puts "event_spare_far: no clear place 300 um from the report_committed spare"
+      exit 2
+    }
     $moved setPlacementStatus PLACED
-    $moved setLocation [expr {$x + 300 * $dbu}] $y
-    puts "event_spare_far: [$moved getName] moved 300 um east"
+    $moved setLocation [lindex $target 1] $y
+    puts "event_spare_far: [$moved getName] moved 300 um [lindex $target 0]"
   }
   cut {
     # The counter's first gate loses the request-dropped event, which the
