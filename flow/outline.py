@@ -204,7 +204,13 @@ def main():
     macro_area = len(macro_names) * settings['macro_width'] * settings['macro_height']
     tap_area = areas[settings['tap_master']]
 
-    width, height, notch_x, notch_y = solve_outline(cell_area, tap_area, macro_area, settings)
+    # The outline was fixed at RTL freeze, so a later netlist keeps it and
+    # the utilization only reports what it gives.
+    solved = solve_outline(cell_area, tap_area, macro_area, settings)
+    width, height, notch_x, notch_y = settings['frozen_outline']
+    if (width, height, notch_x, notch_y) != solved:
+        print(f'outline frozen at {width} x {height} um, notch ({notch_x}, {notch_y}), where this netlist would '
+              f'give {solved[0]} x {solved[1]} um')
     macros, south_y, north_y = place_macros(width, height, notch_x, notch_y, settings)
     pins = place_pins(width, height, notch_x, notch_y, macros, south_y, north_y, settings)
 

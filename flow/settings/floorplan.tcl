@@ -10,6 +10,9 @@
 set utilization         0.46
 set utilization_band    {0.44 0.52}
 set aspect_ratio        1.5
+
+# Outline fixed at RTL freeze, width, height and notch corner in um
+set frozen_outline      {3602.72 2404.48 1801.36 1202.24}
 set core_margin_x       5.52
 set core_margin_y       5.44
 set site_name           unithd
