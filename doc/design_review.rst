@@ -571,5 +571,6 @@ names the test or run that covers it.
        clock is derived from the core period. Every run passes at both
        periods and still proves what it was written for.
      - sign-off's bench of both configurations in release 1.5, with the
-       overflow counted at both periods; the overflow bad input of
-       tb/bench.mk
+       overflow counted at both periods (10 frames a lane in the errors
+       run, 7 of 16 reports in drop_flags); ``make bench-overflow-bad``
+       at both grades in CI
