@@ -7,9 +7,10 @@ set place_density      0.60
 
 # The channel between the first two bank columns carries the west arm's
 # wires within a few percent of its capacity, so the placer's draw decides
-# whether the block routes. Of eleven draws on the release 1.5 netlist,
-# seed 3 routed without overflow and closed through the ECO rounds, where
-# seed 1 left 293 edges overflowing in that channel.
+# whether the block routes. Of eleven draws on the release 1.5 netlist, on
+# an outline two sites wider, seed 3 alone routed without overflow and
+# closed through the ECO rounds, where seed 1 left 293 edges overflowing in
+# that channel. On the frozen outline seed 3 leaves 2 edges overflowing.
 set place_seed         3
 
 # Global placement counts two free sites beside each cell, which keeps room
