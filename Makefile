@@ -236,9 +236,10 @@ constraints-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/flop_unclocked.tcl f
 	@echo "constraints-bad: the unclocked counter flop failed the check as expected"
 
 # The place stage checks that every counter event has a spare buffer within
-# its driver's reach. On the placed design with the committed-report spare
-# moved 300 um away, and with the request-dropped event cut off its counter,
-# it must refuse each, after passing the design as it is.
+# its driver's reach. On the placed design with a load of the
+# committed-report event moved 1,500 um away, and with the request-dropped
+# event cut off its counter, it must refuse each, after passing the design
+# as it is.
 EVENT_SPARES_BAD_DIR = $(CHECKS_DIR)/event_spares_bad
 
 event-spares-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/event_spare_far.tcl flow/event_spares.tcl \

@@ -32,36 +32,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 switch $::env(EVENT_CASE) {
   far {
-    # The spare of the committed-report event moves 300 um from its driver,
-    # east or else west, whichever lands clear of the macros' halos.
-    set moved [$block findInst ${spare_prefix}event_report_committed_buf8_0]
-    if {$moved eq "NULL"} {
-      puts "event_spare_far: no event spare for report_committed"
-      exit 2
-    }
-    lassign [$moved getLocation] x y
-    set target {}
-    foreach {side step} {east 300 west -300} {
-      set to_x [expr {$x + $step * $dbu}]
-      set clear 1
-      foreach halo [macro_halos] {
-        lassign $halo x0 y0 x1 y1
-        if {$to_x > $x0 && $to_x < $x1 && $y > $y0 && $y < $y1} {
-          set clear 0
-        }
+    # One load of the committed-report event moves 1,500 um from the
+    # driver, east or else west, so that the net alone takes the driver's
+    # reach and no spare buffer, however near, can tap it.
+    foreach event [counter_events] {
+      if {[dict get $event name] eq "report_committed"} {
+        set net [dict get $event net]
+        set driver [dict get $event driver]
       }
-      if {$clear} {
-        set target [list $side $to_x]
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string first $spare_prefix [$inst getName]] != 0} {
+        set moved $inst
         break
       }
     }
-    if {$target eq {}} {
-      puts "event_spare_far: no clear place 300 um from the report_committed spare"
+    if {$moved eq {}} {
+      puts "event_spare_far: no load of [$net getName] to move"
       exit 2
     }
+    lassign [$moved getLocation] x y
+    set core [$block getCoreArea]
+    set step [expr {1500 * $dbu}]
+    set to_x [expr {$x + $step < [$core xMax] ? $x + $step : $x - $step}]
     $moved setPlacementStatus PLACED
-    $moved setLocation [lindex $target 1] $y
-    puts "event_spare_far: [$moved getName] moved 300 um [lindex $target 0]"
+    $moved setLocation $to_x $y
+    puts "event_spare_far: [$moved getName], a load of [$net getName], moved 1500 um"
   }
   cut {
     # The counter's first gate loses the request-dropped event, which the
