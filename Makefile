@@ -254,7 +254,7 @@ event-spares-bad: $(PLACE_DIR)/$(DESIGN_TOP).def tests/cases/event_spare_far.tcl
 	done
 	grep -q '^event report_committed: ' $(EVENT_SPARES_BAD_DIR)/far.log
 	grep -q '^FLOW-FAIL: event request_dropped: 0 event nets found' $(EVENT_SPARES_BAD_DIR)/cut.log
-	@echo "event-spares-bad: the moved spare and the cut event failed the check as expected"
+	@echo "event-spares-bad: the moved load and the cut event failed the check as expected"
 
 record: $(PLACE_DIR)/$(DESIGN_TOP).def
 	$(PYTHON) flow/record_run.py --build $(BUILD) --run $(RUN) --table runs/runs.csv
