@@ -615,41 +615,52 @@ placement stage stops when a hop exceeds 554 um, and its report lists every
 hop. The floorplan check admits spare buffers and their ties under soft
 blockages, and no other spare cell.
 
-The clusters of the placed layout are listed below. All of them lie in the
-read channel, so no hop crosses a bank row and no relay stands in a column
-channel. With the two relay stations the layout has 214 spare cells of
-1,456 um2, 0.023% of the L core, which are left out of the utilization of
-section 6.1.
+The clusters and relay stations of the release 1.5 layout are listed
+below. Relay2 stands in the channel between the first two bank columns and
+carries the links to the event spares above the upper bank row. With the
+event spares below, the layout has 268 spare cells of 1,933 um2, 0.030% of
+the L core, which are left out of the utilization of section 6.1.
 
 ==========  ==================  =====  ===========================================
 Cluster     Centre (um)         Cells  Place
 ==========  ==================  =====  ===========================================
-registers   1,593.3, 717.1      66     read channel below bank 3, beside the
+registers   1,611.9, 714.9      66     read channel below bank 3, beside the
                                        register logic
-status      2,002.0, 655.5      30     read channel at column 2, among the status
+status      1,958.0, 622.9      30     read channel at column 2, among the status
                                        queue's entries
-parser      980.6, 720.0        30     read channel below bank 1
+parser      914.2, 719.4        30     read channel below bank 1
 channel0    797.0, 599.8        20     read channel, column 0
 channel1    1,560.1, 599.8      20     read channel, column 1
 channel2    2,323.2, 599.8      20     read channel, column 2
 channel3    3,086.4, 599.8      20     read channel, column 3
-relay0      1,330.4, 720.0      4      read channel, between parser and channel1
+relay0      1,296.9, 719.4      4      read channel, between parser and channel1
 relay1      2,704.8, 599.8      4      read channel, between channel2 and channel3
+relay2      1,152.4, 974.8      4      column channel between columns 0 and 1
+relay3      537.9, 724.8        4      read channel, west of column 0
+relay4      230.5, 976.6        4      west end of the strip, lane 0
+relay5      404.0, 1,353.2      4      west arm
+relay6      716.3, 1,350.5      4      west arm, toward the tracker
 ==========  ==================  =====  ===========================================
 
-The hops of the placed layout are listed below.
+The hops between clusters of the release 1.5 layout are listed below. The
+event hops are in the next table.
 
 ==========  ==========  ========
 From        To          Hop (um)
 ==========  ==========  ========
-channel0    parser      303.8
-parser      relay0      349.9
-relay0      channel1    349.9
-channel1    registers   150.5
-registers   status      470.4
-status      channel2    376.9
+channel0    parser      236.8
+parser      relay0      382.7
+relay0      channel1    382.7
+channel1    registers   166.9
+registers   status      438.1
+status      channel2    388.3
 channel2    relay1      381.6
 relay1      channel3    381.6
+relay0      relay2      390.7
+parser      relay3      367.1
+relay3      relay4      550.1
+relay4      relay5      550.1
+relay5      relay6      316.4
 ==========  ==========  ========
 
 A metal-only change can use the flip-flops for a new configuration or
@@ -669,19 +680,80 @@ at its start and at its end, and stops on any difference.
 The spares must reach the events as well as the register logic. A tap
 loads the event's existing driver with the wire to the spare and the spare's
 input, and a single-strength driver far from every cluster cannot take it.
-The next base must therefore place its spares so that every event that the
-register map may need has a spare buffer within its driver's reach at the
-planned slew, counting that added load. The request-dropped event of
-release 1.3 is the example. It is driven by a single-strength flip-flop
-(``sdfrtp_1``) in the assembler, at about x 1,762 um, y 680 um. The design
-review (section 7, case 37) gives 151 um from it to the nearest spare
-(181 um routed) and about 0.80 ns of slew at ss with a tap, against the
-limit of 0.5 ns. The mapping record of the release 1.4 change gives 208 um to the
-nearest spare buffer (``spare_registers_buf8_1``) and 0.853 ns with the
-tap, from 0.218 ns without it. A flag for dropped requests was therefore
-left out of release 1.4.
+In release 1.3 the request-dropped event, driven by an ``sdfrtp_1`` in the
+assembler, was 208 um from the nearest spare buffer and read 0.853 ns at ss
+with a tap (review case 37), so release 1.4 left a dropped-request flag out.
 
-The release 1.4 change is the first mapped onto these spares (section 6.7).
+From release 1.5 the placement stage finds each of the 16 counter events
+from bit 0 of its counter, which takes its own value exclusive-or the
+event, and traces the event back through buffers and inverters to its
+driver. A tap is planned as a hop is, with 0.42 ns at the driver's inputs
+and at most 0.42 ns at its output, on the load of the net as placed, 1.2
+times the Manhattan length to the spare at 0.24 fF per um, and the spare's
+input. The reach of a driver is the wire that it can add at that load. An
+event that no spare buffer serves within its driver's reach, with 20 um
+kept in hand for legalization, gets a spare buffer of its own beside the
+driver, with its own tie, fixed and dont_touch. It is a buf_2 where its hop
+into a cluster or relay buf_8 stays within 162 um, and otherwise a buf_8
+linked to the network as a cluster is, with relay stations where the path
+needs them. A driver that cannot take a buf_8's input drives a buf_2 in
+front of it, and a driver whose net leaves no reach for a buf_2's input is
+sized up one drive step. The stage checks every tap and hop again after
+legalization and repair, and stops when an event is not found, is found
+more than once, or stays out of reach (``make event-spares-bad`` shows a
+load moved 1,500 um away and a cut event refused).
+
+The events of the release 1.5 layout, their drivers and taps at ss are
+listed below, from the place stage's report ``spare_events.rpt``.
+Distances are from the driver to its spare buffer, and the reach is the
+driver's at its present load with the spare's input.
+
+====================  ==========  ================  ==========  ======  ========  =======
+Event                 Driver      Driver (um)       Spare (um)  Slew    With tap  Reach
+                                                                (ns)    (ns)      (um)
+====================  ==========  ================  ==========  ======  ========  =======
+report_committed      and2b_2     1,032.9, 1,347.8  3.0         0.291   0.347     45.5
+report_stale          sdfrtp_1    1,007.2, 1,171.0  3.0         0.164   0.257     58.3
+report_future         sdfrtp_1    1,012.7, 1,217.2  5.7         0.199   0.304     45.6
+report_out_of_order   and3_1      954.7, 1,355.9    3.4         0.199   0.308     37.2
+lane0_crc_error       sdfrtp_1    439.5, 1,026.8    3.4         0.124   0.215     72.8
+lane0_length_error    sdfrtp_1    439.5, 1,040.4    3.4         0.178   0.273     53.3
+lane0_type_error      sdfrtp_1    352.6, 1,054.0    8.4         0.161   0.273     59.4
+lane0_overflow        sdfrtp_1    439.5, 996.9      3.4         0.132   0.225     69.5
+lane1_crc_error       sdfrtp_1    616.6, 686.8      3.0         0.176   0.270     53.8
+lane1_length_error    sdfrtp_2    619.6, 700.4      2.7         0.145   0.196     141.9
+lane1_type_error      sdfrtp_1    620.8, 692.2      6.6         0.200   0.308     45.5
+lane1_overflow        sdfrtp_1    630.4, 684.1      8.9         0.206   0.323     43.2
+request_served        sdfrtp_1    1,860.9, 724.9    3.9         0.275   0.309     41.7
+request_dropped       sdfrtp_1    1,901.0, 646.0    3.4         0.227   0.261     57.5
+read_dropped          nor2_1      1,636.0, 681.4    3.0         0.245   0.304     22.5
+frame_abandoned       sdfrtp_1    1,032.9, 705.8    4.3         0.175   0.273     54.3
+====================  ==========  ================  ==========  ======  ========  =======
+
+Every event has a spare buffer within 9 um of its driver. lane1_type_error
+shares the spare of lane1_length_error, and the other 15 have one of their
+own. The hops from the event spares into the network are listed below.
+
+==========================  ==========  ========  ========
+Event spare                 To          Hop (um)  Limit
+==========================  ==========  ========  ========
+request_dropped (buf_2)     status      59.1      162.3
+read_dropped (buf_2)        registers   58.7      162.3
+frame_abandoned             parser      134.1     554.6
+request_served              status      176.7     554.6
+lane1 events                relay3      110.0 to  554.6
+                                        125.5
+report_stale                relay2      337.1     554.6
+report_future               relay2      375.6     554.6
+lane0 events                relay4      204.8 to  554.6
+                                        273.7
+report_out_of_order         relay6      241.9     554.6
+report_committed            relay6      317.9     554.6
+==========================  ==========  ========  ========
+
+The spare plan does not count how many events a change may tap at once,
+so relay4 serves the four lane 0 events and relay2 two report events. No
+change has been mapped onto the release 1.5 spares.
 
 6.6 Release 1.2 change
 ----------------------
@@ -1114,5 +1186,142 @@ The reason is given by two items that release 1.4 left open. Its flag was
 the one flip-flop outside scan, and it cleared only with core_clk running
 during the core reset. The layout is built anew from this RTL, while the
 outline, macro placement, pin placement and supply grid of release 1.3 are
-kept. The coverage of this RTL in the release run is given in the results
-table of the README.
+kept. Coverage of this RTL stands at 99.38% of lines and 99.43% of
+branches (run r21), and a comment of the parser was corrected with it.
+
+11. Speed grades
+================
+
+11.1 Grades
+-----------
+
+The block has a second grade for the gateway's faster variant, whose clock
+generator runs core_clk at 12.0 ns (83.3 MHz). The lanes, the timing unit,
+the matrix engine's port budgets in ns, the clock-tree targets, the
+outline, supply plan, layers and cell ceiling are those of the 75 MHz
+grade. The request latency stays at 12 core cycles and one vector every 16
+cycles, and the report path's schedule of section 4.3 is unchanged, so the
+report rate at line rate does not depend on the grade. Both grades read the
+same netlist, DEF and GDS and the same constraints, which take the core
+period from the configuration (timing constraints, section 1). Release 1.5
+closes the layout at 13.333 ns and measures the faster grade on it, and
+release 2.0 closes one database at 12.0 ns for both grades.
+
+11.2 Timing inventory
+---------------------
+
+Every functional endpoint with less than 1.633 ns of setup slack at ss and
+13.333 ns, the period's difference of 1.333 ns plus 0.3 ns for the flow's
+offset, is listed by family, with sign-off's and the flow's parasitics at
+both periods (``make timing-inventory``). Paths from falling-edge launches
+lose half of the period's difference, 0.667 ns, of hold slack and are given
+at both periods as well. Section 11.3 gives the figures of the release
+layout and the run that made them.
+
+Each family is fixed at its cause in the RTL or the reset plan. No fix may
+add a cycle to the report path, whose buffer is free at cycle 55 of the
+55.5 that line rate allows, and the port-1 read edges of section 4.4 stay
+where they are. The fixes proposed for release 2.0 are listed below.
+
+=========================  ==============================================  ==========  ===========
+Family                     Fix                                             Report      Request
+                                                                           path        read edges
+=========================  ==============================================  ==========  ===========
+Core reset recovery        a reset synchronizer beside the assembler,      55 cycles   kept
+                           released on core_clk, for its output
+                           registers, with its crossing listed
+Tracker CORDIC             the shift amounts of the next two iterations    55 cycles   kept
+                           registered with the step, so the shifters no
+                           longer wait on the step decode; the same
+                           arithmetic and iteration count
+CORDIC inputs and buffer   a registered copy of engine_buffer beside each  55 cycles   kept
+select                     group of loads (sample_i, sample_q, age,
+                           state_valid, delta_time), the fill-data bypass
+                           kept
+Epoch aligner              the timestamp difference to NOW registered      55 cycles   kept
+                           with the word, its sign taken in the next
+                           cycle, which is before the commit request
+Bank controller sweep      the sweep's age threshold (NOW less AGE_LIMIT)  55 cycles   kept
+                           and the commit step's user compare registered
+                           one idle cycle ahead of their use
+Rotator, predictor and     pipeline registers moved inside the products    55 cycles   kept
+tracker products           and the rotator, between the fixed read edges
+                           and the beat launch, and inside the tracker's
+                           update ahead of the commit request at cycle 33
+Tracker status counters    the event registered once before the counter,   55 cycles   kept
+                           with the counter read rule of the interface
+                           notes, section 5, checked by the bench
+Predictor request base     round_trip_sample's sum registered one cycle    55 cycles   kept
+                           ahead, since the round trip changes only by a
+                           register write
+=========================  ==============================================  ==========  ===========
+
+A fix that moves a read edge must move the commit's write edges and the
+conflict rule with it and run the bank model again (section 4.6), and a fix
+that needs a cycle must first buy it, for example with a third staging
+buffer.
+
+11.3 Inventory of trial s3
+--------------------------
+
+The inventory below was taken on trial s3 (run record, release 1.5), whose
+outline is two sites wider than the frozen one. It is the layout that the
+flow closed on the release 1.5 netlist, so it stands for the release layout
+until that is built. Sign-off's figures use the parasitics of run r21,
+the flow's those of the finish stage. The sign-off timing checks of the
+83.3 MHz grade on the same layout failed only in slack, with -1.028 ns of
+setup at ss and +0.106 ns of hold. Endpoints under 1.633 ns at 13.333 ns
+are counted by family below, with the worst slack of each family in ns.
+
+=======================================  ========  =====  =========  =========  =========  =========
+Family                                   Sign-off  Flow   Sign-off   Sign-off   Flow       Flow
+                                         count     count  13.333 ns  12.0 ns    13.333 ns  12.0 ns
+=======================================  ========  =====  =========  =========  =========  =========
+Core reset recovery                      0         0      -          -          -          -
+Tracker CORDIC                           43        47     +0.500     -0.833     +0.160     -1.173
+CORDIC inputs and buffer select          24        24     +0.305     -1.028     +0.096     -1.237
+Epoch aligner                            0         0      -          -          -          -
+Bank controller sweep                    0         0      -          -          -          -
+Rotator, predictor and tracker products  54        74     +0.597     -0.736     +0.352     -0.981
+Predictor request base                   0         0      -          -          -          -
+Tracker status counters                  1         1      +1.579     +0.245     +1.432     +0.099
+Other                                    92        118    +0.323     -1.010     +0.086     -1.247
+All                                      214       264    +0.305     -1.028     +0.086     -1.247
+=======================================  ========  =====  =========  =========  =========  =========
+
+Every endpoint moves by exactly the period's difference of 1.333 ns. The
+flow reads every family worse than sign-off, by 0.14 to 0.34 ns, and none
+better, unlike the plan's expectation for the families other than the
+CORDIC. On this layout the core reset recovery, the epoch aligner and the
+sweep are above 1.633 ns, and four families that the plan did not name
+appear among the others. They are listed below with their fixes.
+
+=====================================================  =====  =========  ============================================
+Other paths                                            Count  Sign-off   Fix
+                                                              13.333 ns
+=====================================================  =====  =========  ============================================
+register address to the status queue entries           39     +0.323     the read value's mux registered with the
+(u_parser.register_address to u_registers.queue)                         address, which the bank read already waits
+                                                                         for
+bank_read_request to the lane FIFO read words          34     +0.960     a copy of the request per lane beside its
+                                                                         FIFO
+report_stale to the CORDIC's sample_i and sample_q     13     +0.367     part of the CORDIC-input family: the stale
+                                                                         decision registered before the buffer
+                                                                         select
+commit_active to the bank controller's port-0          9      +0.755     the commit's address registered one step
+addresses                                                                ahead, as the sweep's
+CORDIC z to the tracker's drift and error              7      +1.137     part of the CORDIC family
+predictor product to index                             2      +0.663     part of the predictor family
+=====================================================  =====  =========  ============================================
+
+The half-cycle paths, 576 SRAM read-data endpoints launched on the falling
+edge, lose 0.667 ns of hold slack at 12.0 ns and keep more than 5.6 ns at
+both corners.
+
+=============  =========  =========  =========  =========
+Corner         Sign-off   Sign-off   Flow       Flow
+               13.333 ns  12.0 ns    13.333 ns  12.0 ns
+=============  =========  =========  =========  =========
+ff_n40C_1v95   +6.753     +6.086     +6.778     +6.111
+ss_100C_1v60   +6.329     +5.662     +6.397     +5.731
+=============  =========  =========  =========  =========

@@ -51,3 +51,4 @@ l04_pin_buffer,eco,0.45,0.00,0.11,0,0,552064,44579
 r18_release,eco,0.45,0.00,0.11,0,0,552064,44579
 d02_read_dropped_t05,eco,0.45,0.00,0.11,0,0,552072,44580
 r20_release,eco,0.45,0.00,0.11,0,0,552072,44580
+t21_s3,final,0.305,0.00,0.11,0,0,534217,44938

@@ -12,193 +12,180 @@ off at 75 MHz at ss_100C_1v60.
 <img src="doc/layout.png" alt="Final layout" width="600">
 
 The picture shows the final layout of release 1.4 (run r20 of commit
-12ca58d): the eight vector banks in two rows around the read channel, the
-tracker bank in the west arm, the logic (blue) and flip-flops (orange), the
-core clock trunk and branch runs (magenta) and the met4 and met5 supply
-stripes as outlines. The notch is left to the epoch timing unit. Release
-1.4 differs from release 1.3 in the metal layers only, which the picture
-does not resolve.
+12ca58d), the last layout signed off:
+the eight vector banks in two rows around the read channel, the tracker
+bank in the west arm, the logic (blue) and flip-flops (orange), the core
+clock trunk and branch runs (magenta) and the met4 and met5 supply stripes
+as outlines. The notch is left to the epoch timing unit. The release 1.5
+layout is not built yet (below).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 of `csi_aggregator` is commit 12ca58d. It adds bit 2 of
-DROP_FLAGS, READ_DROPPED, which is set when a register read finds the
-status queue full, and reads IDENT 0x43534903, revision 3 (interface
-notes, section 4.1). Nothing else changes at the ports or registers. The
-change is an ECO in the metal layers alone on the release 1.3 final
-database. The RTL, constraints, flow and main sign-off configuration of the
-tree stay at release 1.3, so make rebuilds that database first. The
-function change is `eco/read_dropped.patch`, which make applies to a copy
-of the sources, and the layout change is `eco/read_dropped.tcl`, which
-joins 16 spare cells to the logic as the committed change file
-`eco/read_dropped.change` gives them and routes the changed nets again. No
-cell is added, moved or resized, and no diode is added. The mapping record
-is `runs/read_dropped_mapping.txt`, and the change is described in the
-specification, section 6.7.
+Release 1.5 of `csi_aggregator` is a new base at 75 MHz, in progress.
+Bit 2 of DROP_FLAGS (READ_DROPPED) is an ordinary register of the register
+block, with the asynchronous clear of bits 0 and 1, and on the scan
+chains, so every flip-flop is on a chain. IDENT reads 0x43534903, as in
+release 1.4, and nothing else changes at the ports or registers (interface
+notes, section 4.1). The layout is built anew from this RTL on release
+1.3's outline, macro placement, pin placement and supply grid, with new
+placement, clock trees, routing and spares. The spares now give every
+counter event a spare buffer within its driver's reach (specification,
+section 6.5).
 
-The flag is a spare flip-flop (`spare_registers_sdfxtp_2`) with no reset
-pin. It clears synchronously on the register block's synchronized reset,
-which needs core_clk running during the core reset, while bits 0 and 1
-clear asynchronously. It stays off the scan chains with its scan pins
-tied low, and is the one flip-flop outside scan.
+The block has a second speed grade, `csi_aggregator_83mhz`, with core_clk
+at 12.0 ns and everything else as in the 75 MHz grade. Both configurations
+read the same netlist, DEF, GDS and constraint files, and the core period
+is the only difference between their constraints (`constraints/README.rst`).
+The bench runs at both periods, with every stimulus that rested on a fixed
+ratio of lane to core clock derived from the core period (`tb/README.rst`).
+The 83.3 MHz grade is measured on the 75 MHz layout and open in this
+release. Its timing inventory is in the specification, section 11, and in
+the run record.
 
-Run r20, a `make signoff THREADS=8 SIGNOFF_JOBS=14` of commit 12ca58d from a
-clean checkout (92 minutes), built release 1.3 and the ECO on it and
-gave SIGNOFF PASS for both `csi_aggregator` (30 passed) and
-`csi_aggregator_eco` (31 passed), each with its record check
-passing against `runs/signoff.csv`. The ECO's frozen check passed against
-the release 1.3 DEF with base_layers, placement, clock_tree, ports, pins,
-pin order, outline and met5 kept, cells_added, cells_removed,
-cells_resized and cells_moved all 0, and 385 nets rerouted. Every project
-check passed on both layouts. Run r19, a whole sign-off of the ECO
-configuration with `--record` on the same layout, wrote the ECO's figures
-to `runs/signoff.csv` in place of release 1.2's. The verdict lines are in
-`runs/r20_signoff_summary.txt` and the record of the ECO, with its trials
-and before-and-after tables, in `runs/d02_read_dropped_eco.rst`. Later
-commits change only documents and run records, among them the testbench
-notes that the patch writes into the patched copy.
+The release 1.5 layout is not built yet, so release 1.5 is not signed
+off. The layout that was measured, trial s3 (record `runs/r21_release_1_5.rst`),
+was built by the flow of commit 9f64682 with an outline two sites wider
+than release 1.3's, because the floorplan then derived the outline from the
+netlist's cell area. Commit da584cd freezes the outline at release 1.3's,
+and a layout of the release tree on it has not been finished. The figures
+below are trial s3's and show what the flow reaches on this netlist; they
+are not those of a release.
 
-## Building releases 1.1 to 1.3
+## Building earlier releases
 
 Each release is built from its own commit, for example in a worktree of
 its own (`git worktree add DIR COMMIT`), with `make signoff`.
 
-Release 1.3 is commit f145f1d, run r18. The current tree also builds the
-release 1.3 layout, as the base of release 1.4 (`make final`), and run
-r20's release 1.3 DEF equals r18's.
+| Release | Commit | Run | Form |
+|---|---|---|---|
+| 1.4 | 12ca58d | r20 | metal-only ECO on release 1.3, READ_DROPPED on spares, its own configuration `csi_aggregator_eco` |
+| 1.3 | f145f1d | r18 | new base, scan_en timed in shift, DROP_FLAGS in the RTL |
+| 1.2 | d346b1b | r14 | ECO of 16 new cells on fill sites on release 1.1 |
+| 1.1 | 8742a13 | r12 | base |
 
-Release 1.1 is the tree at commit 8742a13 (run r12). Release 1.2 is commit
-d346b1b (run r14), an ECO of 16 new cells on fill sites on the release 1.1
-layout.
+Release 1.4's `make signoff` rebuilds release 1.3 as its base, then the
+ECO on it. Its configuration, patch and ECO stages left the tree with
+release 1.5, and `eco/` keeps the scripts that the next metal-only change
+can reuse (`eco/README.rst`).
 
 ## Results
 
-The table gives each target of the specification against the measured
-result on release 1.4, from run r20 of commit 12ca58d and the ECO
-configuration `csi_aggregator_eco` unless the row says otherwise. Release
-1.3's figures in r20 equal those of run r18 wherever the change does not
-reach. Figures that rest on the SRAMs' typical-only view are estimates.
+The table gives each target of the specification against trial s3, from
+run r21, a whole `signoff run --record` of `csi_aggregator` on trial s3's
+final layout (SIGNOFF FAIL, 28 passed, goals failed on the die area), and from the project's checks on the same layout. Trial s3's
+outline is two sites wider than the specification's (above). Figures that
+rest on the SRAMs' typical-only view are estimates. Release 1.4's signed-off
+figures are in the README of commit 12ca58d.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Trial s3 | Run |
 |---|---|---|---|
-| Report rate, sustained workload | at least 2,650 k/s | 2,686 k/s | r20 sign-off bench |
-| Request latency | at most 12 cycles | 12 | r20 sign-off bench |
-| Core cycles per vector | 16 with one rotator | 16 | r20 sign-off bench |
-| Coverage, lines / branches, patched design | 90% | 99.38% / 99.43% | r20 sign-off coverage |
-| Mutants caught, all / control, patched design | 85% / 70% | 28 of 30 / 20 of 20 (29 of 30 on release 1.3) | r20 sign-off mutants |
-| Metal-only change against the release 1.3 DEF | base layers, placement, clock tree except the flop, pins, outline, met5 kept | pass; 0 cells added, removed, resized or moved; 385 nets rerouted | r20 sign-off frozen |
-| Setup / hold slack, every mode and corner | not negative | +0.390 / +0.107 ns | r20 sign-off slack |
-| Paths through the spares taken, setup at ss / hold at ff | not negative | +1.498 / +0.385 ns | `eco-new-paths` on r19 parasitics |
-| Slew, capacitance and fanout limits | 0.5 ns slew | pass; nets of the change at most 0.416 ns at ss against 0.42 ns planned | r20 sign-off electrical, `eco-new-paths` |
-| Clock-pin slew at tt, clocks near the mean at ports | 150 ps | pass; the flop's leaf 0.111 ns | r20 sign-off clocks, `eco-clock-leaf` |
-| Core clock insertion, ss | at most 3.5 ns | 3.376 ns (margin 0.124 ns) | r20 clock report |
-| Core clock skew, ss | at most 0.6 ns | 0.442 ns (margin 0.158 ns) | r20 clock report |
-| Lane clock insertion over every sink, ss | at most 3.0 ns | rx_clk0 up to 2.614 ns, rx_clk1 up to 2.795 ns | r20 clock report |
-| Lane clock insertion over every sink, ff | at most 3.0 ns | rx_clk0 up to 0.958 ns, rx_clk1 up to 1.035 ns | r20 clock report |
-| Capture skew, ss | 0.5 ns | 0.159 ns | r20 clock report |
-| Lane window, data minus clock, every bit | within plus or minus 1.0 ns | ss -0.219 to 0.235 ns, ff -0.064 to 0.048 ns | r20 capture margin |
-| Static IR drop | 3% of 1.8 V per rail | 0.071% VPWR (1.28 mV), 0.067% VGND (1.20 mV) (estimate) | r20 sign-off ir |
-| Router violations | none | 0 | r20 ECO stage |
-| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r20 sign-off drc, lvs, antenna |
-| Equivalence and RTL proof of the final netlist | proved | pass (334 of 28,643 points by random cycles) | r20 sign-off equiv, rtl |
-| Gate-level runs of the synthesized and final netlists | pass | 8 runs, read_dropped among them, from four start states each | r20 sign-off gatesim |
-| Power, sign-off workload | - | 130.4 mW (estimate) | r20 sign-off power |
-| Outline, die area of the bounding box | 8,662,600 to 8,662,700 um2 | 8,662,668 um2 (3,602.72 x 2,404.48 um) | r20 sign-off goals |
-| Standard cells, final | about 39,000 placed | 44,580 and 214 spare cells, 16 of them taken | r20 ECO stage |
-| Restart, 100 per lane at random phase, final netlist | every byte accounted for | 100 and 100 restarts, 14,640 bytes | r20 `eco-restart-gate` |
-| read_dropped run on the final netlist | pass | pass | r20 `eco-read-dropped-gate` |
-| Scan shift of the final netlist | every flop in place | 8 of 8 chains, order of release 1.3, the flag's flop off them by name | r20 `eco-scan-sim-final` |
-| Four-state reset check of the final netlist | no unknown control output | 3 of 3, the flag's flop known after reset | r20 `eco-reset-check-final` |
-| Hand-off views of the changed layout | view check | 15 of 15, lane windows and shift ports at ss and ff within 0.0057 ns | r20 `eco-handoff` |
+| Report rate, sustained workload, 13.333 and 12.0 ns | at least 2,650 k/s | 2,686 k/s at both | r21 sign-off bench, 83.3 MHz bench |
+| Staging buffer free again, one rotator | cycle 55 of 55.5 | 55 at both periods | `make buffer-free` |
+| Request latency / cycles per vector | 12 / 16 | 12 / 16 | r21 sign-off bench |
+| Coverage, lines / branches | 90% | 99.38% / 99.43% | r21 sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | r21 sign-off mutants |
+| Setup / hold slack at 75 MHz, every mode and corner | not negative | +0.305 / +0.106 ns | r21 sign-off slack |
+| Setup / hold slack at 83.3 MHz | not negative | -1.028 / +0.106 ns (open) | `make signoff-fast-grade` on s3 |
+| Slew, capacitance and fanout limits | 0.5 ns slew | pass | r21 sign-off electrical |
+| Core clock insertion / skew, ss | 3.5 / 0.6 ns | 3.403 / 0.477 ns | clock report on s3 |
+| Lane clock insertion, ss | at most 3.0 ns | rx_clk0 2.657 ns, rx_clk1 2.745 ns | clock report on s3 |
+| Capture skew, ss | 0.5 ns | 0.158 / 0.156 ns | clock report on s3 |
+| Static IR drop | 3% of 1.8 V per rail | 0.07% VPWR (1.28 mV), 0.07% VGND (1.20 mV) (estimate) | r21 sign-off ir |
+| DRC, LVS, antenna | clean | pass, 0 markers (density not checked) | r21 sign-off drc, lvs, antenna |
+| Equivalence and RTL proof of the final netlist | proved | pass | r21 sign-off equiv, rtl |
+| Gate-level runs, synthesized and final netlists | pass | pass, 16 of 16 items | r21 sign-off gatesim |
+| Power, sign-off workload | - | 130.7 mW (estimate) | r21 sign-off power |
+| Outline, die area | 8,662,600 to 8,662,700 um2 | 8,664,880 um2 (3,603.64 x 2,404.48 um), fails; the frozen outline gives 8,662,668 um2 | r21 sign-off goals |
+| Event taps, every counter event | a spare buffer within reach at 0.42 ns | 16 of 16, worst tap 0.347 ns | place stage spare_events.rpt |
+| Scan shift / reset check of the final netlist | every flop in place / no unknown | 8 of 8 chains, 9,348 flops / 3 of 3 | `scan-sim-final`, `reset-check-final` on s3 |
+| Floorplan check of the final layout | pass | 6 of 7, one logic cell in a column channel | `check-final` on s3 |
+| Restart, 100 per lane, RTL and final netlist | every byte accounted for | 100 and 100, 14,640 bytes | `restart`, `restart-gate` on s3 |
+| Tracker mutant | proved equivalent | proved | `tracker-proof` |
 
 ## Signed off and open
 
-Release 1.4 and its base, release 1.3, are signed off by sign-off (SIGNOFF
-PASS for both configurations in run r20), and run r20's `make signoff`
-passed every project check on both layouts. These items are open:
+Nothing of release 1.5 is signed off. Release 1.4 (commit 12ca58d, run r20)
+is the last signed-off release. These items are open:
 
-- Bit 2's rule that a step wins over a clearing write in the same cycle
-  cannot be reached, since the parser never executes a read and a write in
-  one cycle, and no test covers it. A copy of the RTL in which the clear
-  wins passes the bench (`tb/README.rst` of the patched copy, section 5).
-- The flag's flip-flop is outside scan, so scan tests neither control nor
-  observe it, and it clears only with core_clk running during the core
-  reset (interface notes, section 4.1, integration notes, section 10).
-- The mapping estimates wire at 0.175 fF/um, below the specification's
-  0.24 fF/um, and its figures lay within 0.04 ns of sign-off's on the nets
-  of the change. The flow's own extraction read the tapped bank-read net at
-  0.440 ns, over the 0.42 ns plan, where sign-off reads 0.416 ns.
-- A dropped-request flag was left out, because its event's single-strength
-  driver has no spare buffer within reach, and the specification, section
-  6.5, states the rule for the next base. No spare buffer in a column
-  channel has been used, since every cluster of this placement lies in the
-  read channel.
-- The shift-port session finds an input's paths from its endpoints, since
-  a search from the port did not end at ff_n40C_1v95 (run r16 and trials).
-  Why it did not end was not found.
-- Power, IR drop and every path through an SRAM rest on the SRAM's
-  typical-only view and are estimates. The DRC deck did not check density.
-- The proof of the final netlist against the RTL rests on 20,000 random
-  cycles for 334 of its compare points, in the rotator.
-- The falling-edge scan_en run is the block's worst setup path, +0.390 ns
-  at ss in sign-off, while the flow's own extraction read +0.603 ns on it.
-- The bench allows a drop behind a read on the same lane to be counted
-  before the read, since no port shows when the parser executes the read
-  (`tb/README.rst`, section 5).
-- The FIFO row 58 mutant survives on both designs with a written argument
-  in `tb/README.rst`. The tracker mutant survives on release 1.3 and is
-  proved equivalent by `make tracker-proof`, and sign-off proved it itself
-  on the patched design.
+- The release layout. The outline is now frozen at release 1.3's, and the
+  layout of the release tree on it must be built, signed off with
+  `--record`, and then built and signed off again by one `make signoff`
+  from a clean checkout. runs/signoff.csv still holds release 1.3's
+  figures, so the record check fails until then.
+- Routability. The channel between the first two bank columns carries the
+  west arm's wires within a few percent of its capacity. Of eleven draws
+  of the placer's seed on this netlist, only s3 routed and closed through
+  the ECO, which makes the placement seed a setting that holds by luck.
+  Reducing the wires across the upper bank row (the report stage's copies
+  of the configuration values, read by the tracker) is the fix that the
+  record proposes.
+- The event spares' planning is fragile on some draws: on s9 no free site
+  lay within 40 um of a driver, and on seed 1 with the frozen outline the
+  check after legalization found report_out_of_order's tap at 0.474 ns.
+- Trial s3's final layout has one logic cell in a column channel, which
+  the floorplan check refuses, and its die area is outside the goal.
+- The 83.3 MHz grade is open. Its lock, design and bench checks pass; its
+  timing fails slack at 12.0 ns (`signoff/pending`), and its inventory is
+  in the specification, section 11.3.
+- The hand-off views were not built on trial s3, and the capture-margin
+  table was not compared with the document, since the layout is not the
+  release's.
+- Carried over from release 1.4: the ff shift-port search that did not
+  end, estimates that rest on the SRAM's typical-only view, DRC density
+  not checked, the RTL proof points that rest on random cycles, the bench's
+  drop-behind-read weakness and the FIFO row 58 survivor
+  (`tb/README.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench, coverage, mutants), the
-lock, design and bench checks of the patched release 1.4 sources, the
-DROP_FLAGS bench cases, the flow through detailed placement, the floorplan check, the equivalence proof
-of the placed netlist, the scan shift and reset simulations with their bad
-inputs, the scan shift of a small hand-built chain case, and the early
-sign-off run on the placed DEF. It ends with a line `N passed, N failed`.
+checks of the sign-off command for the 75 MHz grade (lock, design, bench,
+coverage, mutants) and the lock, design and bench checks of the 83.3 MHz
+grade, the bench's bad inputs (DROP_FLAGS and READ_DROPPED cases, and a
+copy without the FIFO overflow at both grades), the buffer-free test and
+its bad input, the flow through detailed placement, the floorplan check,
+the event spares' bad inputs, the equivalence proof of the placed netlist,
+the scan shift and reset simulations with their bad inputs, the scan shift
+of a small hand-built chain case, and the early sign-off run on the placed
+DEF. It ends with a line `N passed, N failed`.
 
-`make signoff` builds the release 1.3 layout from the checkout to GDS,
-patches a copy of the sources (`make eco-source`), synthesizes the patched
-RTL for the equivalence check (`make eco-synth`), applies the ECO to a copy
-of the release 1.3 final database (`make read-dropped-final`), and runs the
-whole sign-off of `signoff/csi_aggregator.toml` and
-`signoff/csi_aggregator_eco.toml` side by side, each record check comparing
-its figures with `runs/signoff.csv`. It then runs the project's own checks
-on the release 1.3 layout: scan shift and the four-state reset check of
-the placed and of the final netlist, the floorplan check of the final
-layout, the clock report and the capture-margin table, the restart run on
-the RTL and on the final netlist, the proof of the tracker mutant, and
-`make handoff`, which builds and checks the views in `build/handoff`. On
-the ECO layout, `make eco-checks` runs the same checks of the final netlist
-and layout, the read_dropped run on the final netlist, and the views in
-`build/read_dropped/handoff`, which are the views of release 1.4.
-The capture-margin table is compared with `doc/capture_margin.rst`
-(`make capture-margin-doc` rewrites it), so the target leaves the checkout
-clean. After a change that moves the figures, `make signoff-record` runs
-both sign-offs with `--record`, and the new `runs/signoff.csv` is
-committed. The layout repeats exactly from the same commit at 5, 6 and 8
-threads, and the ECO stage at 8.
+`make signoff` builds the layout from the checkout to GDS and runs the
+whole sign-off of `signoff/csi_aggregator.toml`, whose record check
+compares its figures with `runs/signoff.csv`, beside the lock, design and
+bench checks of `signoff/csi_aggregator_83mhz.toml`, which reads the same
+files. It then runs the project's own checks on the layout: scan shift and
+the four-state reset check of the placed and of the final netlist, the
+floorplan check of the final layout, the clock report and the
+capture-margin table, the restart run on the RTL and on the final netlist,
+the proof of the tracker mutant, and `make handoff`, which builds and
+checks the views in `build/handoff`, with the interface constraints of
+both grades. The capture-margin table is compared with
+`doc/capture_margin.rst` (`make capture-margin-doc` rewrites it), so the
+target leaves the checkout clean. After a change that moves the figures,
+`make signoff-record` runs the sign-off with `--record`, and the new
+`runs/signoff.csv` is committed.
 
-The ECO's mapping runs by hand (`make eco-map`), since its change file and
-record are committed. `make eco-bench` and `eco-bench-bad` run the patched
-bench, `make eco-checks-bad` the bad inputs of the checks on the ECO layout,
-and `make eco-new-paths` and `eco-clock-leaf` report the change's paths,
-slews and clock leaf on sign-off's parasitics (`eco/README.rst`).
+`make signoff-fast-grade` runs the timing checks of the 83.3 MHz grade on
+the same layout into `build/signoff/csi_aggregator_83mhz_timing`, and `make
+timing-inventory` lists every endpoint under 1.633 ns of setup slack by
+family, with sign-off's and the flow's parasitics at both periods. Both
+need a finished sign-off of the 75 MHz grade, whose parasitics they read.
 
 Other targets are `make place` (synthesis to detailed placement), `make
 final` (clock trees, routing, ECO, GDS and picture), `make image` (the
 picture into `doc/layout.png`), `make pin-table`, `make model` (the Murphi
-models, which need the Debian package rumur), and the bad-input cases of
-every check (`clock-report-bad`, `capture-margin-bad`, `handoff-bad`,
-`restart-bad`, `restart-gate-bad`, `tracker-proof-bad`, `scan-sim-bad`,
-`scan-sim-final-bad`, `scan-sim-case-bad`, `reset-check-bad`,
-`reset-check-final-bad`, `check-bad`, `check-final-bad`, `spares-bad`,
-`constraints-bad`). `build/` should
-be a link to a folder outside the checkout. Each stage keeps a digest of
-the files that it reads under `build/stamps/`, and is redone when their
+models, which need the Debian package rumur), `make buffer-free`, the
+bench's single runs (`bench-drop-flags`, `bench-read-dropped`, with
+`BENCH_DESIGN=design_83mhz.json` for the faster grade), and the bad-input
+cases of every check (`bench-drop-flags-bad`, `bench-read-dropped-bad`,
+`bench-overflow-bad`, `buffer-free-bad`, `event-spares-bad`,
+`timing-inventory-bad`, `clock-report-bad`, `capture-margin-bad`,
+`handoff-bad`, `restart-bad`, `restart-gate-bad`, `tracker-proof-bad`,
+`scan-sim-bad`, `scan-sim-final-bad`, `scan-sim-case-bad`,
+`reset-check-bad`, `reset-check-final-bad`, `check-bad`, `check-final-bad`,
+`spares-bad`, `constraints-bad`). `build/` should be a link to a folder
+outside the checkout. Each stage keeps a digest of the files that it reads
+and of the core period under `build/stamps/`, and is redone when their
 content changes, not their dates.
 
 The scan shift, the reset check and the floorplan check also run on the
@@ -235,7 +222,7 @@ from a whole `signoff run` of each configuration counts as signed off.
 - `constraints/README.rst`: modes and timing exceptions with reasons.
 - `tb/README.rst`: the testbench, its runs, figures and surviving mutants.
 - `model/README.rst`: the Murphi models and what they leave out.
-- `eco/README.rst`: the release 1.4 patch, mapping, ECO stage and checks.
+- `eco/README.rst`: the scripts kept for a metal-only change on the spares.
 - `runs/`: the run table and a record of each run that decided something,
   `runs/d02_read_dropped_eco.rst` and `runs/read_dropped_mapping.txt` for
   the release 1.4 ECO, and `runs/d01_drop_flags_eco.rst` for release 1.2's.
