@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/capture_delay.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/falling_reset_synchronizer.sv",
     "rtl/bit_synchronizer.sv",
     "rtl/crc16.sv",
     "rtl/lane_capture.sv",

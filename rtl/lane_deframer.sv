@@ -5,6 +5,7 @@
 module lane_deframer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        newer_released,
   input  logic [7:0]  older_data,
   input  logic        older_frame,
   input  logic [7:0]  newer_data,
@@ -60,8 +61,11 @@ module lane_deframer (
   logic odd_run;
   logic odd_tail;
 
+  // A frame starts on the newer byte only once newer_released shows that
+  // this byte was sampled after the clear. Before, it may hold a value
+  // loaded before the clear or before the clock first ran.
   assign start_older = !previous_frame && older_frame;
-  assign start_newer = !older_frame && newer_frame;
+  assign start_newer = !older_frame && newer_frame && newer_released;
   assign start_held  = start_newer && lookahead_frame;
   assign aligned_run = active && !odd_start;
   assign odd_run     = active && odd_start;

@@ -79,6 +79,20 @@ module lane_receiver (
     .reset_n       (lane_reset_n)
   );
 
+  // Rises at the third rising edge after the first falling edge that follows
+  // the clear, the edge at which the deframer first sees that falling-edge
+  // sample. Until then the newer byte may hold a value loaded before the
+  // clear or before the clock first ran, and it starts no frame.
+  logic newer_released;
+
+  falling_reset_synchronizer newer_reset_sync (
+    .clock         (lane_clock),
+    .async_reset_n (lane_clear_n),
+    .test_mode     (test_mode),
+    .test_reset_n  (core_rst_pin_n),
+    .reset_n       (newer_released)
+  );
+
   // --------------------------------------------------------------------------
   // Capture and deframer
   // --------------------------------------------------------------------------
@@ -112,6 +126,7 @@ module lane_receiver (
   lane_deframer deframer (
     .clock           (lane_clock),
     .reset_n         (lane_reset_n),
+    .newer_released  (newer_released),
     .older_data      (older_data),
     .older_frame     (older_frame),
     .newer_data      (newer_data),

@@ -13,4 +13,4 @@ set chain_band           120.0
 set scan_out_gate        sky130_fd_sc_hd__and2_2
 set scan_out_gate_reach  20.0
 set test_mode_port       test_mode
-set synchronizer_cells   {bit_synchronizer reset_synchronizer}
+set synchronizer_cells   {bit_synchronizer reset_synchronizer falling_reset_synchronizer}
