@@ -201,13 +201,14 @@ set_false_path -hold \
     -to [get_cells u_lane?.fifo.read_word*]
 
 # Lane clear, core to lane. lane_clear_n is a core_clk register that
-# clears the lane's reset synchronizer, which releases it on the lane
-# clock. Both stages are cleared, so both are endpoints.
+# clears the lane's two reset synchronizers, which release it on the lane
+# clock, the second from a falling edge. Every stage is cleared, so every
+# stage is an endpoint.
 set_max_delay -ignore_clock_latency $core_period \
     -from [get_cells u_lane?.reset_control.lane_clear_n*] \
-    -to [get_cells u_lane?.lane_reset_sync.stage*]
+    -to [get_cells {u_lane?.lane_reset_sync.stage* u_lane?.newer_reset_sync.*stage*}]
 
 # No hold check on the lane clear, whose release is resynchronized
 set_false_path -hold \
     -from [get_cells u_lane?.reset_control.lane_clear_n*] \
-    -to [get_cells u_lane?.lane_reset_sync.stage*]
+    -to [get_cells {u_lane?.lane_reset_sync.stage* u_lane?.newer_reset_sync.*stage*}]

@@ -75,7 +75,7 @@ reason = "FIFO words, lane to core. A word is written no later than the lane edg
 scheme = "reset"
 from   = ["u_lane*.reset_control.lane_clear_n*"]
 modes  = ["func"]
-reason = "Core register that clears a lane asynchronously. The lane's reset synchronizer releases the clear on the lane clock."
+reason = "Core register that clears a lane asynchronously. The lane's two reset synchronizers release the clear on the lane clock, one on its rising edges and one from a falling edge."
 
 # ----------------------------------------------------------------------------
 # Scan
