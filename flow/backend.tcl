@@ -488,6 +488,13 @@ proc balance_clock {skew cells level {target {}} {apply 1}} {
 # Routing figures
 # ----------------------------------------------------------------------------
 
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc overflow_count {report} {
   if {![file exists $report]} {
     return 0

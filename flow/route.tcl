@@ -52,8 +52,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stage_d
 # Global routing checks
 # ----------------------------------------------------------------------------
 
-# All nets are routed afresh, as the repairs above left local patches.
+# All nets are routed afresh, as the repairs above left local patches. The
+# markers of an earlier route stay in the database and would be written into
+# this route's report, so they go with the old report.
 file delete $stage_dir/congestion.rpt
+clear_route_markers
 global_route -allow_congestion -critical_nets_percentage $critical_net_share \
   -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
