@@ -302,7 +302,7 @@ FAST_GRADE       := $(DESIGN_TOP)_$(FAST_GRADE_NAME)
 FAST_GRADE_OUT   := $(SIGNOFF_DIR)/$(FAST_GRADE)_function
 FAST_GRADE_CHECKS = lock,design,bench
 SIGNOFF_CHECKS   := scan-sim scan-sim-final reset-check-place reset-check-final check-final clock-report capture-margin \
-  restart restart-gate tracker-proof handoff
+  restart restart-gate bench-lane-start tracker-proof handoff
 SIGNOFF_INPUTS   := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/layout.png
 
 .PHONY: signoff signoff-record signoff-fast-grade

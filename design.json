@@ -89,7 +89,8 @@
       "+test=findings",
       "+test=cases",
       "+test=drop_flags",
-      "+test=read_dropped"
+      "+test=read_dropped",
+      "+test=lane_start"
     ]
   },
   "spec": "doc/specification.rst",

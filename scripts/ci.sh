@@ -43,6 +43,8 @@ step function signoff_step csi_aggregator build/ci/function --only lock,design,b
 step function-83mhz signoff_step csi_aggregator_83mhz build/ci/function_83mhz --only lock,design,bench
 step drop-flags-bad make bench-drop-flags-bad
 step read-dropped-bad make bench-read-dropped-bad
+step lane-start make bench-lane-start
+step lane-start-bad make bench-lane-start-bad
 step overflow-bad make bench-overflow-bad
 step overflow-bad-83mhz make bench-overflow-bad BENCH_DESIGN=design_83mhz.json
 step buffer-free make buffer-free

@@ -28,6 +28,9 @@ ERRORS_ARGS    := +test=errors +seed=1
 READ_ARGS      := +test=read_dropped +seed=1
 READ_DIR        = $(BENCH_DIR)/read_dropped
 OVERFLOW_DIR    = $(BENCH_DIR)/overflow
+START_ARGS     := +test=lane_start +seed=1
+START_DIR       = $(BENCH_DIR)/lane_start
+START_PRESET   := tb/capture_preset.sv
 
 # Each case must fail with its own message
 DROP_BAD_CASES          := same_cycle ident
@@ -38,6 +41,12 @@ READ_MESSAGE.ident      := ^ERROR .*: identifier: register 0x00 reads 0x43534902
 READ_MESSAGE.reset      := ^ERROR .*: first read after a core reset of four cycles from a falling edge: register 0x0b reads 0x00000004, expected 0x00000000$$
 READ_MESSAGE.clear      := ^ERROR .*: after writing 3: register 0x0b reads 0x00000000, expected 0x00000004$$
 
+# The lane_start run passes only with the six presets applied
+START_LINE                    := ^lane start: capture flops of lane [01] preset to rise 0x0[0-9a-f]{2}, fall 0x1[0-9a-f]{2}$$
+START_BAD_CASES               := no_release_gate first_edge_mask
+START_MESSAGE.no_release_gate := ^ERROR .*: lane 1 idle from power-up: register 0x0b reads 0x00000002, expected 0x00000000$$
+START_MESSAGE.first_edge_mask := ^ERROR .*: lane 0 idle high through its reset: no answer to the read of IDENT$$
+
 # The overflow lane clock kept at the specified period, which both
 # overflow checks must refuse
 OVERFLOW_PATCH          := tests/cases/drop_flags_no_overflow.patch
@@ -46,6 +55,7 @@ OVERFLOW_MESSAGE.errors := ^ERROR .*: no FIFO overflow on lane 0, so the overflo
 
 .PHONY: restart restart-bad restart-gate restart-gate-bad tracker-proof tracker-proof-bad
 .PHONY: bench-drop-flags bench-drop-flags-bad bench-read-dropped bench-read-dropped-bad bench-overflow-bad
+.PHONY: bench-lane-start bench-lane-start-bad
 
 # A pass needs a zero exit, BENCH PASS with no error and the closing line
 # of the restart run.
@@ -106,11 +116,11 @@ restart-gate-bad: $(GATE_BENCH) scripts/tie_pin.py
 # ----------------------------------------------------------------------------
 
 # A pass needs a zero exit, BENCH PASS with no error, and the count of
-# closing lines given.
-# $(call expect_bench_pass,dir,plusargs,line,count)
+# closing lines given. Files given last are compiled after the bench.
+# $(call expect_bench_pass,dir,plusargs,line,count[,files])
 define expect_bench_pass
 	rm -rf $(1) && mkdir -p $(1)
-	$(call file_list,$(1)/files.f,$(DESIGN_FILES),$(BENCH_FILES))
+	$(call file_list,$(1)/files.f,$(DESIGN_FILES),$(BENCH_FILES) $(5))
 	$(call simulate,$(1)/files.f,$(BENCH_TOP),$(1)/sim.log,$(2) $(PERIOD_ARG)); \
 	status=$$?; $(call sim_messages,$(1)/sim.log); \
 	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(1)/sim.log \
@@ -120,12 +130,12 @@ endef
 
 # A copy of rtl/, model/ and tb/ with one case of tests/cases applied, which
 # the run must fail with the case's message rather than the watchdog.
-# $(call expect_bench_failure,dir,patch,plusargs,message,target)
+# $(call expect_bench_failure,dir,patch,plusargs,message,target[,files])
 define expect_bench_failure
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r rtl model tb $(1)/
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(2))
-	$(call file_list,$(1)/files.f,$(addprefix $(1)/,$(DESIGN_FILES)),$(addprefix $(1)/,$(BENCH_FILES)))
+	$(call file_list,$(1)/files.f,$(addprefix $(1)/,$(DESIGN_FILES)),$(addprefix $(1)/,$(BENCH_FILES) $(6)))
 	$(call simulate,$(1)/files.f,$(BENCH_TOP),$(1)/sim.log,$(3) $(PERIOD_ARG)); \
 	$(call sim_messages,$(1)/sim.log) | grep -E '^(ERROR|BENCH)' | head -5; \
 	if grep -q '^BENCH FAIL$$' $(1)/sim.log && ! grep -q 'watchdog expired' $(1)/sim.log \
@@ -164,6 +174,22 @@ bench-read-dropped-bad: $(DESIGN_FILES) $(BENCH_FILES) $(foreach case,$(READ_BAD
 bench-overflow-bad: $(DESIGN_FILES) $(BENCH_FILES) $(OVERFLOW_PATCH)
 	$(call expect_bench_failure,$(OVERFLOW_DIR)/drop_flags,$(OVERFLOW_PATCH),$(DROP_ARGS),$(OVERFLOW_MESSAGE.drop),$@)
 	$(call expect_bench_failure,$(OVERFLOW_DIR)/errors,$(OVERFLOW_PATCH),$(ERRORS_ARGS),$(OVERFLOW_MESSAGE.errors),$@)
+
+# ----------------------------------------------------------------------------
+# Lane start run
+# ----------------------------------------------------------------------------
+
+# The capture flops are preset before each of the six starts, which the
+# sign-off's runs of lane_start cannot do.
+bench-lane-start: $(DESIGN_FILES) $(BENCH_FILES) $(START_PRESET)
+	$(call expect_bench_pass,$(START_DIR)/rtl,$(START_ARGS),$(START_LINE),6,$(START_PRESET))
+
+# $(call start_bad_case,case)
+start_bad_case = $(call expect_bench_failure,$(START_DIR)/$(1),tests/cases/lane_start_$(1).patch,$(START_ARGS),$(START_MESSAGE.$(1)),bench-lane-start-bad,$(START_PRESET))
+
+bench-lane-start-bad: $(DESIGN_FILES) $(BENCH_FILES) $(START_PRESET) $(foreach case,$(START_BAD_CASES),tests/cases/lane_start_$(case).patch)
+	$(call start_bad_case,no_release_gate)
+	$(call start_bad_case,first_edge_mask)
 
 # ----------------------------------------------------------------------------
 # Tracker mutant

@@ -12,4 +12,10 @@ interface csi_lane_if;
 
   // Class code triggers this after writing pins, see the testbench top
   event changed;
+
+  // Capture flop start values for capture_preset.sv
+  logic [8:0] preset_rise;
+  logic [8:0] preset_fall;
+  int         presets_applied;
+  event       preset;
 endinterface

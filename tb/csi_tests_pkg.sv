@@ -68,6 +68,7 @@ package csi_tests_pkg;
         "cases":    test_cases();
         "drop_flags": test_drop_flags();
         "read_dropped": test_read_dropped();
+        "lane_start": test_lane_start();
         default: scoreboard.error($sformatf("unknown test %s", test_name));
       endcase
       finish();
@@ -2860,6 +2861,117 @@ package csi_tests_pkg;
       read_dropped_reset_in_traffic(2, users_0, users_1);
       settle();
       read_all_counters(0);
+    endtask
+
+    // ========================================================================
+    // Lane start after the resets
+    // ========================================================================
+    // Capture flops loaded before the lane clear, with frame bit 0 in
+    // rise_capture and 1 in fall_capture, hold a frame start for the
+    // deframer's first active edge when the clock restarts with a rising
+    // edge. Only power-up or scan shift leaves that state, so
+    // capture_preset.sv loads it where the make targets compile it in.
+    // Elsewhere the flops keep the simulator's start values or the idle
+    // level of the last stop.
+    task preset_capture(int lane, bit [7:0] stray);
+      int applied;
+      @(negedge vif.core_clk);
+      applied = lane_pins[lane].presets_applied;
+      lane_pins[lane].preset_rise = {1'b0, 8'($urandom)};
+      lane_pins[lane].preset_fall = {1'b1, stray};
+      -> lane_pins[lane].preset;
+      @(negedge vif.core_clk);
+      if (lane_pins[lane].presets_applied != applied)
+        $display("lane start: capture flops of lane %0d preset to rise 0x%03x, fall 0x%03x", lane,
+                 lane_pins[lane].preset_rise, lane_pins[lane].preset_fall);
+      else
+        $display("lane start: capture flops of lane %0d not preset", lane);
+    endtask
+
+    // A one-byte frame of this byte is a type error, of 1 to 3 a length error
+    function bit [7:0] stray_byte(bit length_error);
+      bit [7:0] value;
+      if (length_error)
+        return $urandom_range(TYPE_READ, TYPE_REPORT);
+      do
+        value = $urandom_range(255, 0);
+      while (value >= TYPE_REPORT && value <= TYPE_READ);
+      return value;
+    endfunction
+
+    // The clock stays stopped for 20 to 300 cycles after the release and
+    // restarts at a random phase of core_clk. The first frame is the IDENT
+    // read, after four to eight idle cycles, or on the first edge.
+    // The other lane then reads the lane's drop counters, DROP_FLAGS and
+    // every counter, which must all be 0.
+    task restart_after_clear(int lane, bit framed_first_edge, string what);
+      frame_record ident;
+      int          other;
+      other = 1 - lane;
+      cycles($urandom_range(300, 20));
+      if (!framed_first_edge)
+        lanes[lane].idle(2 * $urandom_range(8, 4));
+      ident = read(lane, ADDR_IDENT, $sformatf("identifier, %s", what));
+      start_lane(lane, random_cycles(1.0, 40));
+      wait_answer(ident);
+      if (!ident.emitted)
+        scoreboard.error($sformatf("%s: no answer to the read of IDENT", what));
+      else if (ident.observed != IDENT_VALUE)
+        scoreboard.error($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x", what, ADDR_IDENT,
+                                   ident.observed, IDENT_VALUE));
+      expect_register(other, ADDR_COUNTERS + COUNTER_LANE_TYPE + 4 * lane, 0, what);
+      expect_register(other, ADDR_COUNTERS + COUNTER_LANE_LENGTH + 4 * lane, 0, what);
+      expect_flags(other, 0, what);
+      read_all_counters(other);
+    endtask
+
+    // Lane 1 held low from time zero, lane 0 running through the resets
+    task lane_start_power_up();
+      string what;
+      what = "lane 1 idle from power-up";
+      $display("lane start: %s", what);
+      fork
+        all_resets($urandom_range(12, 4));
+        start_lane(0, real'($urandom_range(200, 0)) / 10.0);
+        preset_capture(1, stray_byte(0));
+      join
+      restart_after_clear(1, 0, what);
+    endtask
+
+    // A stop at the given level, then all resets or the lane reset alone
+    task lane_start_stopped(int lane, bit level, bit core, bit length_error);
+      string what;
+      string level_name;
+      string reset_name;
+      level_name = "low";
+      if (level)
+        level_name = "high";
+      reset_name = "its reset";
+      if (core)
+        reset_name = "all resets";
+      what = $sformatf("lane %0d idle %s through %s", lane, level_name, reset_name);
+      $display("lane start: %s", what);
+      lanes[lane].stop_at_level(4 + $urandom_range(4, 0), level);
+      preset_capture(lane, stray_byte(length_error));
+      if (core)
+        all_resets($urandom_range(12, 4));
+      else
+        lane_reset(lane, $urandom_range(12, 4));
+      restart_after_clear(lane, level, what);
+    endtask
+
+    // The stray byte would give a type error in three starts and a length
+    // error in the other three. A clock that restarts high takes the IDENT read's first
+    // byte on its first edge, which the lane must receive.
+    task test_lane_start();
+      lanes[0].configure(LANE_PERIOD * (1.0 + 40.0e-6), random_duty());
+      lanes[1].configure(LANE_PERIOD, random_duty());
+      lane_start_power_up();
+      lane_start_stopped(0, 0, 1, 1);
+      lane_start_stopped(1, 0, 0, 1);
+      lane_start_stopped(0, 0, 0, 0);
+      lane_start_stopped(0, 1, 0, 0);
+      lane_start_stopped(1, 1, 1, 1);
     endtask
 
     task finish();
