@@ -79,10 +79,11 @@ module lane_receiver (
     .reset_n       (lane_reset_n)
   );
 
-  // Rises at the third rising edge after the first falling edge that follows
-  // the clear, the edge at which the deframer first sees that falling-edge
-  // sample. Until then the newer byte may hold a value loaded before the
-  // clear or before the clock first ran, and it starts no frame.
+  // Rises at the second rising edge after the first falling edge that
+  // follows the clear, so that the deframer first sees it high together
+  // with that falling-edge sample. Until then the newer byte may hold a
+  // value loaded before the clear or before the clock first ran, and it
+  // starts no frame.
   logic newer_released;
 
   falling_reset_synchronizer newer_reset_sync (
