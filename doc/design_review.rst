@@ -157,8 +157,8 @@ specification, and each has a directed test.
        then saw the frame bit already high and ignored the frame.
      - serious
      - Two stages without reset ahead of the deframer hold the idle level
-       across a stop, so the deframer sees the rising frame bit. Idle lane
-       clocks are required once after power-up.
+       across a stop, so the deframer sees the rising frame bit. Their
+       power-up values never start a frame (case 45).
      - cases run: core reset while the clock is stopped, then a register
        write on the first edges after restart; resets run: resets while a
        lane clock is stopped
@@ -485,8 +485,9 @@ Each names the run or check that covers it.
 
 Release 1.5 takes READ_DROPPED into the RTL, builds the layout anew and
 adds the 83.3 MHz grade, which it measures but does not close. Cases 39 to
-44 are findings 22 to 27 of the Design Review of the Architecture, and each
-names the test or run that covers it.
+44 are findings 22 to 27 of the Design Review of the Architecture, and case
+45 concerns the lane receiver's start after power-up. Each names the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +575,22 @@ names the test or run that covers it.
        overflow counted at both periods (10 frames a lane in the errors
        run, 7 of 16 reports in drop_flags); ``make bench-overflow-bad``
        at both grades in CI
+   * - 45
+     - A lane clock that first ran after the resets were released left the
+       power-up values of the capture flip-flops in the two stages at the
+       deframer's first active edge. With frame bit 0 in the older byte and
+       1 in the newer, the deframer took a frame start from them and
+       counted the one-byte frame as a type or length error, with the
+       lane's DROP_FLAGS bit. The same held after scan test and after a
+       lane reset given while the clock had not yet run.
+     - serious
+     - A falling-edge reset synchronizer, newer_reset_sync, cleared by the
+       lane clear together with lane_reset_sync, gates a frame start on the
+       newer byte until the deframer sees a falling-edge sample taken after
+       the clear (specification, section 2.2). The older byte needs no
+       gate, because previous_frame reads high after reset.
+     - `+test=lane_start`, run by `make bench-lane-start`, which starts a
+       lane clock after the resets with the capture flip-flops preset and
+       reads the lane's drop counters and DROP_FLAGS; its bad input
+       `make bench-lane-start-bad`, the same run on a deframer without the
+       gate

@@ -108,9 +108,12 @@ synchronizer. The core leaves reset on the second core_clk edge after
 core_rst_n rises, and a request sampled at the third edge is served. The
 outputs are 0 during core reset. A lane receives a frame that starts eight
 core_clk cycles after its reset ends, and its clock may restart with that
-frame's first byte. Once after power-up each lane clock must run with the
-frame bit low for at least four cycles before the first frame. In test mode
-every synchronized reset is replaced by core_rst_n.
+frame's first byte. A lane clock may first run before or after the resets
+are released and needs no idle cycles before the first frame. After
+power-up and after scan test, a frame whose first byte comes at the very
+first edge of a lane clock may be ignored, and it is never counted
+(interface notes, section 9). In test mode every synchronized reset is
+replaced by core_rst_n.
 
 The three bits of DROP_FLAGS clear asynchronously on the core reset, like
 every other register, and a lane reset leaves them as they are.
@@ -141,7 +144,7 @@ bit, is in the lane capture margin document.
 ================================
 
 A request is sampled when me_req_valid is high at a core_clk edge E. Its
-first beat is launched by edge E + 12, and the 15 further beats by the
+first beat is launched at edge E + 12, and the 15 further beats at the
 consecutive edges, with me_out_last on the sixteenth. The block is built with
 one rotator, so requests must be at least 16 edges apart. A request closer
 than that to the previous accepted request is dropped and counted in

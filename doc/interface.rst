@@ -83,9 +83,8 @@ every 16 cycles are the same at both grades. The 83.3 MHz grade is measured
 but not yet signed off (README, results).
 
 A lane clock may stop only after at least four cycles with the frame bit low,
-and it may restart at any phase, with either edge first. Once after power-up
-the lane clock must run with the frame bit low for at least four cycles before
-the first frame.
+and it may restart at any phase, with either edge first. Its first start
+after power-up is given in section 9.
 
 3. Frames
 =========
@@ -113,7 +112,9 @@ Register read   6      0x03, address, read tag (bit 7 zero), reserved, CRC (2)
 ==============  =====  ======================================================
 
 Coefficients are signed 16-bit I and Q values. A report's serving beam is the
-beam whose coefficient gives the measured phase.
+beam whose coefficient gives the measured phase. Bits 7:4 of the serving-beam
+byte and the reserved bytes of reports and register reads are ignored, except
+by the CRC.
 
 3.2 Dropped frames
 ------------------
@@ -130,6 +131,10 @@ Length error   a length other than that of the type, including odd lengths
                and frames longer than 72 bytes
 CRC error      the CRC does not match
 =============  ================================================================
+
+Only the first 72 bytes of a frame are stored, so a longer frame is an
+overflow only when the FIFO had no room for one of its first 18 words, and
+otherwise a type or length error.
 
 After any reset, a lane starts a frame only on a low-to-high change of the
 frame bit. A frame already under way when a reset ends is ignored and not
@@ -162,7 +167,7 @@ Address  Name                  Access  Reset       Contents
                                                    superframes
 0x08     BANK_ADDRESS          RW      0x00000000  [12:9] bank 0 to 8,
                                                    [8:0] word address
-0x09     BANK_DATA             RO      0x00000000  the bank word at BANK_ADDRESS
+0x09     BANK_DATA             RO      none        the bank word at BANK_ADDRESS
                                                    when read (bank above 8: 0)
 0x0A     NOW                   RO      0x00000000  [15:0] current superframe
                                                    count
@@ -193,7 +198,19 @@ Address  Name                  Access  Reset       Contents
 =======  ====================  ======  ==========  ===============================
 
 Counters are 16 bits wide, wrap, read zero-extended, and are cleared only by
-core_rst_n. The sum of AGE_LIMIT and ROUND_TRIP must stay below 32768.
+core_rst_n. A request sampled at edge E is counted in REQUESTS_SERVED or
+REQUESTS_DROPPED at edge E + 2. The sum of AGE_LIMIT and ROUND_TRIP must stay
+below 32768.
+
+BANK_DATA reads the banks that hold the vectors and the tracker state. Of
+the vector banks 0 to 7, bank b holds user u's coefficient of beam b in word
+2u and that of beam b + 8 in word 2u + 1, unrotated, with I in bits 31:16
+and Q in bits 15:0. Bank 8 word 2u holds user u's rate (31:16) and t_last
+(15:0), and word 2u + 1 its phase (31:16), offset (15:4) and beam (3:0). The
+valid bits are flip-flops outside the banks. No reset clears the banks, so
+BANK_DATA has no reset value. A read after a core reset shows the word
+written before the reset, and a word never written since power-up reads an
+undefined value.
 
 The low byte of IDENT is the revision of the block, 1 for release 1.1, 2
 for releases 1.2 and 1.3, and 3 for releases 1.4 and 1.5, whose register
@@ -253,9 +270,10 @@ me_out_data[63:0]  {24'h000000, address[7:0], data[31:0]}
 =================  ========================================================
 
 Status words wait in a four-entry queue in the order in which the parser took
-the reads, and leave only in cycles without a beat. A register read that finds
-the queue full is dropped, so that a lane is never held for the output bus.
-It is counted in READS_DROPPED and sets bit 2 of DROP_FLAGS.
+the reads. The status word at the head of the queue leaves at the first edge
+that launches no beat. A register read that finds the queue full is dropped,
+so that a lane is never held for the output bus. It is counted in
+READS_DROPPED and sets bit 2 of DROP_FLAGS.
 
 5. Superframe count
 ===================
@@ -323,9 +341,10 @@ arithmetic, and the results keep their low 16 bits.
 ----------
 
 A request is sampled when me_req_valid is high at edge E. Its first beat is
-launched by edge E + 12, and the following beats by consecutive edges. The
-block is built with one rotator (ROTATORS = 1). With two rotators a vector has 8 beats, and requests must be at least 8 edges
-apart. With one rotator it has 16 beats, and requests must be 16 edges apart.
+launched at edge E + 12, and the following beats at consecutive edges. The
+block is built with one rotator (ROTATORS = 1). With two rotators a vector
+has 8 beats, and requests must be at least 8 edges apart. With one rotator it
+has 16 beats, and requests must be 16 edges apart.
 A request closer than that to the previous accepted request is dropped,
 produces nothing, and is counted in REQUESTS_DROPPED.
 
@@ -349,8 +368,9 @@ When me_out_valid is low, the other outputs are 0.
 7.3 Rotation
 ------------
 
-NOW and ROUND_TRIP are taken at edge E. The coefficients are 0 if the user's
-valid bit is clear or NOW - t_last lies outside 0 to AGE_LIMIT. Otherwise:
+NOW and ROUND_TRIP are taken as they were before edge E, so a strobe sampled
+at E is not seen. The coefficients are 0 if the user's valid bit is clear or
+NOW - t_last lies outside 0 to AGE_LIMIT. Otherwise:
 
 - dt = NOW - t_last + ROUND_TRIP, in 16 bits
 - angle = offset x 16 + ((rate x dt + 8) >>> 4), in 16 bits
@@ -373,24 +393,33 @@ by the rules below.
    starting from the state that the previous one committed.
 3. Across lanes the order is the parser's, alternating by frame. Which of two
    reports that reach the core at about the same time on different lanes is
-   taken first is free. A report older than the user's last accepted
-   timestamp is dropped, whichever lane it came on.
+   taken first is free. When both lanes have a frame after reset, lane 0 goes
+   first, and a report that waits for a staging buffer is not overtaken by a
+   frame of the other lane. A report older than the user's last accepted
+   timestamp is dropped, whichever lane it came on, while the stored state is
+   usable. Otherwise the report is handled as case 1 of section 6.2.
 4. A user whose state is older than AGE_LIMIT is invalidated by a sweep over
    all users, unless a fresh report for that user is committed after the
-   sweep read its state, in which case the user stays valid.
+   sweep read its state, in which case the user stays valid. The sweep visits
+   every user within 2,048 core_clk cycles, whatever the load.
 5. A register write takes effect for every report whose first word the
    parser reads after the write's last word, and for every request sampled
    after the write. A register read returns the configuration registers as
    every earlier register write left them. Counters and BANK_DATA show every
    report committed before the read executes. Up to two earlier reports may
    still be in the staging buffers or the tracker, and whether the read sees
-   their commit is free.
+   their commit is free. REPORTS_COMMITTED steps at the commit's anchor edge,
+   and BANK_DATA shows each word of the commit from its write edge
+   (specification, section 4.4).
 6. Beats have priority on the output bus. Status words leave only in cycles
    without a beat.
 7. A lane reset discards every frame of that lane that the parser has not
    finished reading, including good frames that wait in the packet FIFO. A
    frame that the parser is reading from that lane is abandoned without any
-   register access or commit, and counted in FRAMES_ABANDONED.
+   register access or commit, and counted in FRAMES_ABANDONED. A stale or
+   future report is counted when its first word is read, so one that is
+   abandoned later is counted in REPORTS_STALE or REPORTS_FUTURE and in
+   FRAMES_ABANDONED.
 
 9. Resets
 =========
@@ -410,8 +439,18 @@ rx_rst1_n     lane 1 and its FIFO, both sides                 4 core_clk
 ============  ==============================================  ==============
 
 A lane reset takes effect through the core clock, so the lane clock need not
-run. Requests sampled during core reset are ignored, and frames that start
-during a lane's reset are ignored. A request sampled at the third core_clk
-edge after core_rst_n rises is served. A lane receives a frame that starts
-eight core_clk cycles after its reset ends, and its clock may restart with
-that frame's first byte. The outputs are 0 during core reset.
+run. Requests and epoch strobes sampled during core reset or at the first two
+core_clk edges after core_rst_n rises are ignored, and a request sampled at
+the third edge is served. Frames that start during a lane's reset are
+ignored. A lane receives a frame that starts eight core_clk cycles after its
+reset ends, and its clock may restart with that frame's first byte, with
+either edge first. The outputs are 0 during core reset.
+
+A lane clock may first run before or after the resets are released, and no
+idle cycles are needed before the first frame. Bytes that a lane held from
+before its clock first ran, or from before a reset given while its clock was
+stopped, never start a frame, step a counter or set a DROP_FLAGS bit. After
+power-up and after scan test those bytes are unknown, so a frame whose first
+byte comes at the very first edge of the lane clock may be ignored. Such a
+frame is never counted. Every frame from the clock's second edge on is
+received.

@@ -55,8 +55,8 @@ Memory banks (9)      sram_512x32                         core_clk    macro and 
 ====================  ==================================  ==========  ============================================
 
 Clock gates, clock muxes and synchronizers are instantiated only through the
-wrappers ``clock_gate``, ``clock_mux``, ``reset_synchronizer`` and
-``bit_synchronizer``.
+wrappers ``clock_gate``, ``clock_mux``, ``reset_synchronizer``,
+``falling_reset_synchronizer`` and ``bit_synchronizer``.
 
 2. Clocks, modes and resets
 ===========================
@@ -97,9 +97,12 @@ the lane asynchronously (deframer, FIFO write side, published frame count, drop
 counters) and the FIFO read side is cleared. After the synchronized reset
 releases, the clear releases one cycle later and the abort stays high three
 more cycles, so that the read side sees the cleared frame count before it
-reads again. The lane side leaves reset through a ``reset_synchronizer`` on
-the second rising edge of its clock. core_rst_n starts the same sequence for
-both lanes. In test mode every synchronized reset is replaced by core_rst_n.
+reads again. The lane side leaves reset through a ``reset_synchronizer``
+(lane_reset_sync) on the second rising edge of its clock. The same clear
+also clears a ``falling_reset_synchronizer`` (newer_reset_sync), which gates
+frame starts on the newer byte (below). core_rst_n starts the same sequence for
+both lanes. In test mode every synchronized reset, newer_reset_sync's output
+among them, is replaced by core_rst_n.
 
 This sequence keeps an asynchronous clear away from everything that the core
 samples. The parser stops before the FIFO's head word and frame count change,
@@ -133,13 +136,34 @@ rx_rst1_n   lane 1, FIFO 1 write and read side                 4 core_clk
 =========== =================================================  ===============
 
 The capture flip-flops and the two stages behind them have no reset. They hold
-the idle level across a clock stop. When a lane reset ends while the lane
-clock is stopped, the lane leaves reset on the second edge after the restart,
-and by then the first bytes of a new frame would be lost if the deframer took
-them directly. With the two stages, the deframer still sees the frame bit low
-before the frame, so the frame is received. For the same reason, the lane
-clock must run with the frame bit low for at least four cycles once after
-power-up.
+the idle level across a clock stop, which comes only after four idle cycles.
+When a lane reset ends while the lane clock is stopped, the lane leaves reset
+on the second rising edge after the restart, and by then the first bytes of a
+new frame would be lost if the deframer took them directly. With the two
+stages, the deframer still sees the frame bit low before the frame, so a
+frame whose first byte comes at the first edge of the restart is received,
+with either edge first.
+
+Without a reset, the stages can also hold bytes loaded before the lane clock
+first ran, or before a clear that they did not see because the clock was
+stopped. Such a byte must not start a frame. The older byte cannot, because
+the deframer compares it with the newer frame bit of the previous pair, which
+reads high after reset. A start on the newer byte waits for
+newer_reset_sync, whose first stage is clocked on the falling edge of the
+lane clock and its other two on rising edges. Its output rises at the second
+rising edge after the first falling edge that follows the release of the
+clear, so the deframer first sees it high at the third. That is exactly the
+edge at which the deframer first sees a falling-edge sample taken after the
+clear. At a restart with the falling edge first, that edge also takes the
+frame's first byte, so the frame is still received. Bytes held from before
+the clock ran or before the clear therefore never start a frame, step a
+counter or set a DROP_FLAGS bit.
+
+After power-up and after scan test the stages hold unknown values. A frame
+whose first byte comes at the very first edge of the lane clock may then be
+ignored, because the frame bit that it is compared with is one of those
+values. It is never counted. Every frame from the clock's second edge on is
+received, so the lane clock needs no idle cycles before the first frame.
 
 3. Lane receiver
 ================
@@ -160,13 +184,16 @@ duty). A second stage follows.
 ------------
 
 The deframer handles one pair of bytes per lane cycle. It starts a frame on a
-low-to-high change of the frame bit at either byte of a pair, and uses the
-first stage's older frame bit to see the end of a frame whose last byte is the
-newer byte of a pair in the same cycle. It packs four bytes into a 33-bit
-word, first byte in bits 31:24, with bit 32 marking the frame's last word. The
-CRC is computed two bytes per cycle over every byte, the received CRC
-included, and a residue of zero means a good frame. Frame checks and the order
-of the drop counters are given in the interface document.
+low-to-high change of the frame bit at either byte of a pair. The older byte
+is compared with the previous pair's newer byte, whose frame bit reads high
+after reset, and a start on the newer byte also waits for newer_reset_sync
+(section 2.2). The deframer uses the first stage's older frame bit to see the
+end of a frame whose last byte is the newer byte of a pair in the same cycle.
+It packs four bytes into a 33-bit word, first byte in bits 31:24, with bit 32
+marking the frame's last word. The CRC is computed two bytes per cycle over
+every byte, the received CRC included, and a residue of zero means a good
+frame. Frame checks and the order of the drop counters are given in the
+interface document.
 
 3.3 Packet FIFO
 ---------------
@@ -249,8 +276,8 @@ an all-zero coefficient gives the angle 0.
 The arctangent table is A[i] = round(atan(2^-i) / (2 pi) x 2^20), that is
 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
 20, 10 and 5. Two iterations run per cycle, so an angle takes 11 cycles from
-the coefficient's write into the staging buffer. Over 400,000 random
-coefficients the angle lies within 1.27 LSB of the exact atan2.
+the coefficient's write into the staging buffer. The angle lies within
+1.56 LSB of the exact atan2 for every coefficient.
 
 4.3 Throughput
 --------------
@@ -340,8 +367,9 @@ edge C writes at the edges below.
 ==========================  =======================  =======================
 Word                        Request read             Commit write
 ==========================  =======================  =======================
-bank 8 word A, valid bit    E + 2                    C
-bank 8 word B               E + 3                    C + 1
+bank 8 word A (2u)          E + 2                    C
+valid bit (flip-flops)      E + 2                    C
+bank 8 word B (2u + 1)      E + 3                    C + 1
 bank b, word 2u (beam b)    E + 7 + floor(b / 2)     C + 5 + floor(b / 2)
 bank b, word 2u+1 (b + 8)   E + 11 + floor(b / 2)    C + 9 + floor(b / 2)
 ==========================  =======================  =======================
@@ -366,9 +394,11 @@ In cycles in which port 0 of bank 8 is otherwise idle, the sweep reads word A
 of the next user. If the user is valid and NOW - t_last lies outside 0 to
 AGE_LIMIT, its valid bit is cleared two cycles later. The clear is cancelled
 when a commit wrote that user's word A after the sweep's read, and a commit's
-set wins over a clear at the same edge. The sweep visits all 256 users within
-a few thousand cycles, far within half the timestamp range, so wrap-around
-never inverts a comparison of a valid user.
+set wins over a clear at the same edge. Commits, state reads and BANK_DATA
+reads leave the sweep most cycles even at line rate, so it visits every user
+within the bound of the interface document, section 8, rule 4. That is far
+within half the timestamp range, so wrap-around never inverts a comparison of
+a valid user.
 
 4.6 Model checking
 ------------------
