@@ -13,8 +13,9 @@ stage leaves beside the logic and beside every counter event's driver
 (design specification, section 6.5). The scripts below are kept for the
 next such change on the release 1.5 base. Releases 1.2 and 1.4 were changes
 of this kind. Their patches, change files, make stages and sign-off
-configurations left the tree with the base they belonged to, and each is
-built from its own commit (README, building earlier releases).
+configurations are kept in folders of their own (section 3), outside the
+build and CI, and each runs only at its own commit (README, building
+earlier releases).
 
 1. Files
 ========
@@ -62,3 +63,27 @@ within 0.04 ns of sign-off's on the release 1.4 change.
 A new change also needs its patch and bench run in a copy of the sources,
 its make stages, and a sign-off configuration of its own with the same
 limits and a frozen table, as release 1.4 had at commit 12ca58d.
+
+3. Earlier changes
+==================
+
+The folders below hold the change-specific files of the two metal-only
+releases, as they stood at the commit that built each release. Their paths
+inside the files are those of that commit, so each runs only there, with
+``make signoff`` in a worktree of the commit. The current layout needs
+none of them.
+
+================  =======  =======  ===========================================
+Folder            Release  Commit   Files
+================  =======  =======  ===========================================
+``release_1_4/``  1.4      12ca58d  READ_DROPPED on spares: read_dropped.patch,
+                                    .change and .tcl, make stages eco.mk,
+                                    checks.mk and source.mk, configuration
+                                    csi_aggregator_eco.toml with its frozen
+                                    table
+``release_1_2/``  1.2      d346b1b  DROP_FLAGS on fill sites: drop_flags.patch,
+                                    .change and .tcl, make stages eco.mk,
+                                    checks.mk and source.mk, configuration
+                                    csi_aggregator_eco.toml with its frozen
+                                    table
+================  =======  =======  ===========================================
