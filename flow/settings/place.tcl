@@ -5,13 +5,12 @@
 
 set place_density      0.60
 
-# The channel between the first two bank columns carries the west arm's
-# wires within a few percent of its capacity, so the placer's draw decides
-# whether the block routes. Of eleven draws on the release 1.5 netlist, on
-# an outline two sites wider, seed 3 alone routed without overflow and
-# closed through the ECO rounds, where seed 1 left 293 edges overflowing in
-# that channel. On the frozen outline seed 3 leaves 2 edges overflowing.
-set place_seed         3
+# The channel between the first two bank columns and the notch corner
+# carry the west arm's wires within a few percent of their capacity, so
+# the placer's draw decides whether the block routes. Of 21 draws of the
+# release netlist on the frozen outline, seeds 9, 13 and 18 routed globally
+# without overflow, and seed 18 alone met setup there (+0.715 ns at ss).
+set place_seed         18
 
 # Global placement counts two free sites beside each cell, which keeps room
 # for wires where the logic crowds the read channel and the inside corner.

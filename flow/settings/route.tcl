@@ -16,7 +16,12 @@ set layer_adjustments   {met1 0.00 met2 0.00 met3 0.00 met4 0.00}
 # channel mouths and leaves an overflowing edge there, so the nets are
 # routed by congestion alone and timing is repaired on the result.
 set critical_net_share  0
-set route_setup_limit   -0.10
+
+# The fresh global route at the end of the stage leads nets round the
+# channels, and its estimate read the worst setup path up to 0.5 ns below
+# the same path after detailed routing and extraction. A draw within
+# 0.2 ns of setup there is routed, and the ECO repairs the rest.
+set route_setup_limit   -0.20
 set route_hold_limit    0.0
 
 # Sign-off's extraction read routed slews up to 25% above the estimates on
