@@ -365,10 +365,13 @@ foreach net $branch_nets {
     -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
 }
 
-# The lane trees follow in a call of their own.
-set lane_nets [lmap net [dict values $lane_clock_nets] {$net getName}]
-clock_tree_synthesis -clk_nets $lane_nets -buf_list $tree_buffers -max_skew $tree_max_skew \
-  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
+# The lane trees follow, each in a call of its own as well. Built
+# together, lane 1's tree came out 0.38 ns later than alone (3.16 ns at ss,
+# over the limit of 3.0), with lane 0's unchanged.
+foreach net [dict values $lane_clock_nets] {
+  clock_tree_synthesis -clk_nets [list [$net getName]] -buf_list $tree_buffers -max_skew $tree_max_skew \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span -apply_ndr none
+}
 
 # A pass on the hub net sizes the branch trees as one. The delay buffers
 # that it puts ahead of the branch drivers are taken out again: the branch
