@@ -647,29 +647,33 @@ blockages, and no other spare cell.
 
 The clusters and relay stations of the release 1.5 layout are listed
 below. Relay2 stands in the channel between the first two bank columns and
-carries the links to the event spares above the upper bank row. With the
-event spares below, the layout has 268 spare cells of 1,933 um2, 0.030% of
-the L core, which are left out of the utilization of section 6.1.
+carries the links from relay0 to the report_stale and report_future spares,
+which stand in the west arm below the tracker bank. Relays 3 to 6 carry the
+link round the west end of the strip past the lane 0 events to the
+report_out_of_order and report_committed spares, west of the tracker bank.
+With the event spares below, the layout has 270 spare cells of 1,962 um2,
+0.031% of the L core, which are left out of the utilization of section 6.1.
 
 ==========  ==================  =====  ===========================================
 Cluster     Centre (um)         Cells  Place
 ==========  ==================  =====  ===========================================
-registers   1,611.9, 714.9      66     read channel below bank 3, beside the
+registers   1,001.9, 718.0      66     read channel below bank 1, beside the
                                        register logic
-status      1,958.0, 622.9      30     read channel at column 2, among the status
+status      2,030.8, 630.8      30     read channel at column 2, among the status
                                        queue's entries
-parser      914.2, 719.4        30     read channel below bank 1
+parser      812.2, 722.0        30     read channel below bank 1
 channel0    797.0, 599.8        20     read channel, column 0
 channel1    1,560.1, 599.8      20     read channel, column 1
 channel2    2,323.2, 599.8      20     read channel, column 2
 channel3    3,086.4, 599.8      20     read channel, column 3
-relay0      1,296.9, 719.4      4      read channel, between parser and channel1
+relay0      1,340.1, 718.0      4      read channel below bank 3, between
+                                       registers and channel1
 relay1      2,704.8, 599.8      4      read channel, between channel2 and channel3
-relay2      1,152.4, 974.8      4      column channel between columns 0 and 1
-relay3      537.9, 724.8        4      read channel, west of column 0
-relay4      230.5, 976.6        4      west end of the strip, lane 0
-relay5      404.0, 1,353.2      4      west arm
-relay6      716.3, 1,350.5      4      west arm, toward the tracker
+relay2      1,152.4, 933.8      4      column channel between columns 0 and 1
+relay3      440.2, 696.7        4      west end of the strip, lane 1
+relay4      438.8, 1,074.4      4      west end of the strip, lane 0
+relay5      575.8, 1,315.1      4      west arm
+relay6      757.3, 1,410.3      4      west arm, toward the tracker
 ==========  ==================  =====  ===========================================
 
 The hops between clusters of the release 1.5 layout are listed below. The
@@ -678,19 +682,19 @@ event hops are in the next table.
 ==========  ==========  ========
 From        To          Hop (um)
 ==========  ==========  ========
-channel0    parser      236.8
-parser      relay0      382.7
-relay0      channel1    382.7
-channel1    registers   166.9
-registers   status      438.1
-status      channel2    388.3
+channel0    parser      137.4
+parser      registers   193.7
+registers   relay0      338.2
+relay0      channel1    338.2
+channel1    status      501.7
+status      channel2    323.4
 channel2    relay1      381.6
 relay1      channel3    381.6
-relay0      relay2      390.7
-parser      relay3      367.1
-relay3      relay4      550.1
-relay4      relay5      550.1
-relay5      relay6      316.4
+relay0      relay2      394.2
+channel0    relay3      441.6
+relay3      relay4      377.7
+relay4      relay5      377.7
+relay5      relay6      278.1
 ==========  ==========  ========
 
 A metal-only change can use the flip-flops for a new configuration or
@@ -742,48 +746,55 @@ driver's at its present load with the spare's input.
 Event                 Driver      Driver (um)       Spare (um)  Slew    With tap  Reach
                                                                 (ns)    (ns)      (um)
 ====================  ==========  ================  ==========  ======  ========  =======
-report_committed      and2b_2     1,032.9, 1,347.8  3.0         0.291   0.347     45.5
-report_stale          sdfrtp_1    1,007.2, 1,171.0  3.0         0.164   0.257     58.3
-report_future         sdfrtp_1    1,012.7, 1,217.2  5.7         0.199   0.304     45.6
-report_out_of_order   and3_1      954.7, 1,355.9    3.4         0.199   0.308     37.2
-lane0_crc_error       sdfrtp_1    439.5, 1,026.8    3.4         0.124   0.215     72.8
-lane0_length_error    sdfrtp_1    439.5, 1,040.4    3.4         0.178   0.273     53.3
-lane0_type_error      sdfrtp_1    352.6, 1,054.0    8.4         0.161   0.273     59.4
-lane0_overflow        sdfrtp_1    439.5, 996.9      3.4         0.132   0.225     69.5
-lane1_crc_error       sdfrtp_1    616.6, 686.8      3.0         0.176   0.270     53.8
-lane1_length_error    sdfrtp_2    619.6, 700.4      2.7         0.145   0.196     141.9
-lane1_type_error      sdfrtp_1    620.8, 692.2      6.6         0.200   0.308     45.5
-lane1_overflow        sdfrtp_1    630.4, 684.1      8.9         0.206   0.323     43.2
-request_served        sdfrtp_1    1,860.9, 724.9    3.9         0.275   0.309     41.7
-request_dropped       sdfrtp_1    1,901.0, 646.0    3.4         0.227   0.261     57.5
-read_dropped          nor2_1      1,636.0, 681.4    3.0         0.245   0.304     22.5
-frame_abandoned       sdfrtp_1    1,032.9, 705.8    4.3         0.175   0.273     54.3
+report_committed      nand2_2     1,041.2, 1,407.6  8.0         0.333   0.361     43.9
+report_stale          sdfrtp_1    1,090.0, 1,219.9  6.6         0.122   0.223     74.0
+report_future         sdfrtp_2    1,088.4, 1,211.8  6.9         0.305   0.365     42.3
+report_out_of_order   nand4_1     959.3, 1,317.8    4.8         0.200   0.279     28.3
+lane0_crc_error       sdfrtp_1    439.5, 1,146.5    3.4         0.107   0.191     81.2
+lane0_length_error    sdfrtp_1    453.3, 1,195.4    6.6         0.124   0.227     72.8
+lane0_type_error      sdfrtp_1    439.5, 1,135.6    3.4         0.149   0.243     63.5
+lane0_overflow        sdfrtp_1    427.6, 1,154.6    8.9         0.124   0.234     72.9
+lane1_crc_error       sdfrtp_1    675.5, 689.5      6.2         0.151   0.254     62.9
+lane1_length_error    sdfrtp_1    670.5, 697.7      3.9         0.138   0.233     67.2
+lane1_type_error      sdfrtp_1    618.9, 684.1      4.3         0.124   0.218     72.8
+lane1_overflow        sdfrtp_1    648.4, 681.4      6.6         0.254   0.363     27.0
+request_served        sdfrtp_1    1,240.4, 670.5    3.4         0.244   0.342     30.3
+request_dropped       sdfrtp_2    1,136.2, 539.9    6.4         0.238   0.297     83.8
+read_dropped          and4_2      1,121.5, 670.5    3.6         0.260   0.317     64.0
+frame_abandoned       sdfrtp_1    660.3, 724.9      2.9         0.240   0.336     31.8
 ====================  ==========  ================  ==========  ======  ========  =======
 
-Every event has a spare buffer within 9 um of its driver. lane1_type_error
-shares the spare of lane1_length_error, and the other 15 have one of their
-own. The hops from the event spares into the network are listed below.
+Every event has a spare buffer of its own within 9 um of its driver, and
+the worst tap is report_future's at 0.365 ns. The spare of each event is a
+buf_8, except that the drivers of report_committed and report_out_of_order
+drive a buf_2 in front of their buf_8, and their distances are to the buf_2.
+The hops from the event spares into the network are listed below.
 
-==========================  ==========  ========  ========
-Event spare                 To          Hop (um)  Limit
-==========================  ==========  ========  ========
-request_dropped (buf_2)     status      59.1      162.3
-read_dropped (buf_2)        registers   58.7      162.3
-frame_abandoned             parser      134.1     554.6
-request_served              status      176.7     554.6
-lane1 events                relay3      110.0 to  554.6
-                                        125.5
-report_stale                relay2      337.1     554.6
-report_future               relay2      375.6     554.6
-lane0 events                relay4      204.8 to  554.6
-                                        273.7
-report_out_of_order         relay6      241.9     554.6
-report_committed            relay6      317.9     554.6
-==========================  ==========  ========  ========
+============================  ==========  ========  ========
+Event spare                   To          Hop (um)  Limit
+============================  ==========  ========  ========
+request_served                relay0      142.3     554.6
+read_dropped                  registers   163.4     554.6
+request_dropped               registers   298.7     554.6
+frame_abandoned               parser      143.0     554.6
+lane1_crc_error               parser      166.9     554.6
+lane1_length_error            parser      159.2     554.6
+lane1_overflow                parser      194.8     554.6
+lane1_type_error              relay3      195.8     554.6
+report_stale                  relay2      340.4     554.6
+report_future                 relay2      347.3     554.6
+lane0 events                  relay4      68.0 to   554.6
+                                          137.1
+report_out_of_order (buf_2)   own buf_8   3.6       162.3
+report_out_of_order (buf_8)   relay6      293.0     554.6
+report_committed (buf_2)      own buf_8   5.9       162.3
+report_committed (buf_8)      relay6      279.7     554.6
+============================  ==========  ========  ========
 
 The spare plan does not count how many events a change may tap at once,
-so relay4 serves the four lane 0 events and relay2 two report events. No
-change has been mapped onto the release 1.5 spares.
+so relay4 and the parser cluster serve four events each, and the registers
+cluster, relay2 and relay6 two each. No change has been mapped onto the
+release 1.5 spares.
 
 6.6 Release 1.2 change
 ----------------------
@@ -995,8 +1006,9 @@ FIFO write side, 2,261 registers behind 64 row clock gates and spread over
 about 500 by 600 um. Placement puts a lane's logic up to 620 um from its
 clock pin (lane 1), so this branch is a run of ``buf_16`` cells from the mux
 to a root at the centroid of the branch's sinks, in stages of at most
-1,000 um like the core runs, and the tree below the root is built in a call
-of its own. A root at the pin, as before, spent two heavily loaded tree
+1,000 um like the core runs, and the tree below each lane's root is built
+in a call of its own. Built together, the two lane trees gave one of them
+0.38 ns more insertion. A root at the pin, as before, spent two heavily loaded tree
 levels on that distance. The clock mux is sized up to ``mux2_8``, which
 rises 0.1 ns sooner at its load at ss.
 
@@ -1028,9 +1040,11 @@ was the one flip-flop outside scan (section 6.7).
 
 Each chain begins with two or three pairs of lane capture flip-flops, the
 rising-edge flip-flop of a data bit followed by the falling-edge flip-flop
-of the same bit, and then runs through the rising-edge flip-flops in
-serpentine order. A pair stands in one row, and each of its two
-steps has half a shift period. No chain starts on a falling-edge flip-flop,
+of the same bit, and then runs through the other flip-flops in serpentine
+order. A pair stands in one row, and each of its two steps has half a shift
+period. The first stage of each lane's ``newer_reset_sync`` is the only
+other falling-edge flip-flop (a ``sdfrtn`` cell), and the stitch places it
+after a rising-edge flip-flop in the same way. No chain starts on a falling-edge flip-flop,
 because scan_in would then have only half a period after its 16 ns budget
 (0.065 ns of setup slack at ss in release 1.0). No chain ends on the first
 stage of a synchronizer. Each
@@ -1095,6 +1109,14 @@ at these pins, and five in stages of 400 um gave +0.66 ns, because at this
 length a ``buf_16``'s own delay outweighs that of the wire it saves. The
 network that placement's repair had built on the same placement gave
 -2.47 ns.
+
+The first stage of each lane's ``newer_reset_sync`` (section 2.2) is also
+a falling-edge flip-flop, but a ``sdfrtn`` cell with its own inverted
+clock pin, not clocked through an inverter, so the network puts it in its
+lane's branch behind the delay cell. It captures 20 ns after the launching
+edge like the capture flip-flops, and in the release 1.5 layout it sets the
+worst shift-mode figures at ss, +0.125 ns of setup from scan_en and
++0.085 ns of recovery from core_rst_n (run r22).
 
 The falling-edge flip-flops keep scan_en. Their scan enable could take
 test_mode instead, which meets any budget, but they would then shift in
@@ -1216,8 +1238,10 @@ The reason is given by two items that release 1.4 left open. Its flag was
 the one flip-flop outside scan, and it cleared only with core_clk running
 during the core reset. The layout is built anew from this RTL, while the
 outline, macro placement, pin placement and supply grid of release 1.3 are
-kept. Coverage of this RTL stands at 99.38% of lines and 99.43% of
-branches (run r21), and a comment of the parser was corrected with it.
+kept. A comment of the parser was corrected with it. The freeze was
+opened once more in release 1.5 for the lane start (commit c89c4f6), which
+adds newer_reset_sync to each lane receiver (section 2.2). Coverage of the
+release RTL stands at 99.38% of lines and 99.44% of branches (run r22).
 
 11. Speed grades
 ================
@@ -1291,67 +1315,94 @@ conflict rule with it and run the bank model again (section 4.6), and a fix
 that needs a cycle must first buy it, for example with a third staging
 buffer.
 
-11.3 Inventory of trial s3
---------------------------
+11.3 Inventory of the release layout
+------------------------------------
 
-The inventory below was taken on trial s3 (run record, release 1.5), whose
-outline is two sites wider than the frozen one. It is the layout that the
-flow closed on the release 1.5 netlist, so it stands for the release layout
-until that is built. Sign-off's figures use the parasitics of run r21,
-the flow's those of the finish stage. The sign-off timing checks of the
-83.3 MHz grade on the same layout failed only in slack, with -1.028 ns of
-setup at ss and +0.106 ns of hold. Endpoints under 1.633 ns at 13.333 ns
-are counted by family below, with the worst slack of each family in ns.
+The inventory below was taken on the final layout of release 1.5 (run
+record, release 1.5 layout). Sign-off's figures use the parasitics of run
+r22, the whole sign-off run of that layout, and the flow's those of the
+finish stage. At 13.333 ns the layout has +0.705 ns of functional setup
+slack at ss in sign-off. The sign-off timing checks of the 83.3 MHz grade
+on the same layout (``make signoff-fast-grade``) failed only in slack, with
+-0.628 ns of functional setup slack at ss and +0.101 ns of hold, the latter
+in shift mode at ff. At ss, 24 of 19,315 endpoints fail setup by 6.006 ns
+in all, and the worst path runs from commit_done in the bank controller to
+sample_i of the tracker's CORDIC. Both setup figures belong to the worst
+endpoint of the inventory. Endpoints under 1.633 ns at 13.333 ns are
+counted by family below with each set of parasitics. The slacks, in ns, are
+the worst of the family's endpoints that are under 1.633 ns with either
+set.
 
 =======================================  ========  =====  =========  =========  =========  =========
 Family                                   Sign-off  Flow   Sign-off   Sign-off   Flow       Flow
                                          count     count  13.333 ns  12.0 ns    13.333 ns  12.0 ns
 =======================================  ========  =====  =========  =========  =========  =========
 Core reset recovery                      0         0      -          -          -          -
-Tracker CORDIC                           43        47     +0.500     -0.833     +0.160     -1.173
-CORDIC inputs and buffer select          24        24     +0.305     -1.028     +0.096     -1.237
-Epoch aligner                            0         0      -          -          -          -
-Bank controller sweep                    0         0      -          -          -          -
-Rotator, predictor and tracker products  54        74     +0.597     -0.736     +0.352     -0.981
+Tracker CORDIC                           8         20     +1.177     -0.156     +0.848     -0.485
+CORDIC inputs and buffer select          0         2      +1.778     +0.445     +1.593     +0.260
+Epoch aligner                            1         1      +1.223     -0.110     +1.004     -0.329
+Bank controller sweep                    1         2      +1.440     +0.107     +1.248     -0.086
+Rotator, predictor and tracker products  17        37     +0.888     -0.445     +0.633     -0.700
 Predictor request base                   0         0      -          -          -          -
-Tracker status counters                  1         1      +1.579     +0.245     +1.432     +0.099
-Other                                    92        118    +0.323     -1.010     +0.086     -1.247
-All                                      214       264    +0.305     -1.028     +0.086     -1.247
+Tracker status counters                  0         0      -          -          -          -
+Other                                    40        50     +0.705     -0.628     +0.534     -0.799
+All                                      67        112    +0.705     -0.628     +0.534     -0.799
 =======================================  ========  =====  =========  =========  =========  =========
 
-Every endpoint moves by exactly the period's difference of 1.333 ns. The
-flow reads every family worse than sign-off, by 0.14 to 0.34 ns, and none
-better, unlike the plan's expectation for the families other than the
-CORDIC. On this layout the core reset recovery, the epoch aligner and the
-sweep are above 1.633 ns, and four families that the plan did not name
-appear among the others. They are listed below with their fixes.
+Every endpoint moves by 1.332 to 1.334 ns between the periods, which is the
+period's difference of 1.333 ns within the rounding of the figures. The
+flow reads every endpoint worse than sign-off and none better, by 0.292 to
+0.346 ns in the tracker CORDIC, 0.185 to 0.212 ns at the CORDIC inputs,
+0.219 ns in the epoch aligner, 0.189 to 0.193 ns in the sweep, 0.166 to
+0.343 ns in the products and 0.046 to 0.329 ns in the other paths. In the
+CORDIC, the products and the other paths the difference can exceed the
+0.3 ns that the bound allows for the flow's offset. On this layout the core
+reset recovery, the predictor request base and the tracker status counters
+are above 1.633 ns with both sets of parasitics, and the CORDIC inputs and
+buffer select with sign-off's alone.
 
-=====================================================  =====  =========  ============================================
-Other paths                                            Count  Sign-off   Fix
-                                                              13.333 ns
-=====================================================  =====  =========  ============================================
-register address to the status queue entries           39     +0.323     the read value's mux registered with the
-(u_parser.register_address to u_registers.queue)                         address, which the bank read already waits
-                                                                         for
-bank_read_request to the lane FIFO read words          34     +0.960     a copy of the request per lane beside its
-                                                                         FIFO
-report_stale to the CORDIC's sample_i and sample_q     13     +0.367     part of the CORDIC-input family: the stale
-                                                                         decision registered before the buffer
-                                                                         select
-commit_active to the bank controller's port-0          9      +0.755     the commit's address registered one step
-addresses                                                                ahead, as the sweep's
-CORDIC z to the tracker's drift and error              7      +1.137     part of the CORDIC family
-predictor product to index                             2      +0.663     part of the predictor family
-=====================================================  =====  =========  ============================================
+The other paths are grouped below by start and end. Count gives the
+group's endpoints under 1.633 ns with either set of parasitics, and the
+slacks are the group's worst, in ns. Six of the eight groups belong by
+their cause to a named family. The lane FIFO read words, the predictor
+index, bank 8's port-0 address and report_future keep positive slack at
+12.0 ns with both sets of parasitics.
+
+=====================================================  =====  =========  =========  ============================================
+Other paths                                            Count  Sign-off   Flow       Fix
+                                                              13.333 ns  12.0 ns
+=====================================================  =====  =========  =========  ============================================
+commit_done to the CORDIC's sample_i and sample_q      17     +0.705     -0.799     part of the CORDIC-input family: commit_done
+(u_bank_controller.commit_done to u_tracker.cordic)                                 left out of the angle request, because a
+                                                                                    committed buffer already has its angle
+engine_state to the CORDIC's sample_i and sample_q     14     +0.996     -0.522     part of the CORDIC-input family: the drop
+(u_tracker.engine_state[2], through the drop)                                       registered with late in the check step, so
+                                                                                    the angle request waits on registers only
+angle_done to the tracker's error, drift and           8      +1.252     -0.276     part of the products family, in the
+offset_base (u_tracker.angle_done[0])                                               tracker's update
+fill_buffer to the lane FIFO read words                6      +1.622     +0.100     fill_ready registered in the report stage
+(u_stage.fill_buffer to u_lane0.fifo, u_lane1.fifo)                                 from the next buffer state, with a copy per
+                                                                                    lane beside its FIFO, as for the register
+                                                                                    read request
+predictor product to index                             2      +1.503     +0.023     part of the predictor family
+sampled_valid to bank 8's port-0 address               1      +1.424     +0.045     the request's conflict with the commit user
+(u_assembler to u_bank_controller.port0_address)                                    registered as the request is sampled,
+                                                                                    against the next commit_user, so
+                                                                                    commit_start waits on registers only
+CORDIC x to x (u_tracker.cordic.x[10] to x[14])        1      +1.510     -0.152     part of the CORDIC family
+word_data to report_future                             1      +1.690     +0.140     part of the epoch aligner family
+(u_parser to u_epoch.report_future)
+=====================================================  =====  =========  =========  ============================================
 
 The half-cycle paths, 576 SRAM read-data endpoints launched on the falling
-edge, lose 0.667 ns of hold slack at 12.0 ns and keep more than 5.6 ns at
-both corners.
+edge, lose 0.666 to 0.667 ns of hold slack at 12.0 ns, half the period's
+difference, and keep at least 5.500 ns at both corners. The worst endpoint
+at both corners is read_data0[31] of bank 8.
 
 =============  =========  =========  =========  =========
 Corner         Sign-off   Sign-off   Flow       Flow
                13.333 ns  12.0 ns    13.333 ns  12.0 ns
 =============  =========  =========  =========  =========
-ff_n40C_1v95   +6.753     +6.086     +6.778     +6.111
-ss_100C_1v60   +6.329     +5.662     +6.397     +5.731
+ff_n40C_1v95   +6.686     +6.020     +6.687     +6.021
+ss_100C_1v60   +6.167     +5.500     +6.182     +5.515
 =============  =========  =========  =========  =========

@@ -6,9 +6,9 @@ block's RTL, derives the bench's stimuli from the core period, adds the
 83.3 MHz grade's configuration, and builds the layout anew from the new
 RTL on release 1.3's outline, macros, pins and supply grid. Trials t21 are
 layouts of the new netlist, each to global routing or to the final
-database. Run r21 is the whole ``signoff run --record`` of the release
-layout, and run r22 the ``make signoff`` of the release commit from a
-clean checkout.
+database. Run r21 is the whole ``signoff run --record`` of trial s3. The
+release layout was built afterwards (record
+``runs/r22_release_layout.rst``).
 
 1. Function
 -----------

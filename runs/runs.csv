@@ -52,3 +52,4 @@ r18_release,eco,0.45,0.00,0.11,0,0,552064,44579
 d02_read_dropped_t05,eco,0.45,0.00,0.11,0,0,552072,44580
 r20_release,eco,0.45,0.00,0.11,0,0,552072,44580
 t21_s3,final,0.305,0.00,0.11,0,0,534217,44938
+r22_release,final,0.085,0.00,0.10,0,0,565210,44685
