@@ -33,7 +33,10 @@ Release 1.5 is built anew from the RTL, with bit 2 of DROP_FLAGS
 0x43534903, revision 3, and its ports and register map are those of release
 1.4 (interface notes, section 4.1). The outline, the pins and the supply grid
 are those of release 1.3, while the placement, clock trees and routing are
-new (section 14). The flag is an ordinary register. It clears
+new (section 14). A lane takes no frame start from bytes that its capture
+stages held from before its clock first ran or before a clear, so a lane
+clock may first run after the resets (section 4). The flag is an ordinary
+register. It clears
 asynchronously on the core reset (section 4) and is on the scan chains
 (section 10).
 
@@ -494,9 +497,15 @@ Clock trees                     built anew; the flag is an ordinary sink
 Interface constraints           csi_aggregator_83mhz.sdc added for the 83.3 MHz
                                 grade (section 9)
 Shift Liberty models            core_rst_n reaches the flag only through its
-                                asynchronous clear, as in release 1.3, so the
-                                falling-edge setup and hold against core_clk
-                                that release 1.4's flag gave it no longer arise
+                                asynchronous clear, as in release 1.3. It
+                                clears the falling-edge first stage of each
+                                lane's newer_reset_sync in test mode, so it
+                                has setup and hold against both edges of
+                                core_clk
+Lane receiver                   a frame start on the newer byte waits for
+                                newer_reset_sync, so a lane clock may first
+                                run after the resets (interface notes,
+                                section 9)
 ==============================  ===============================================
 
 The hand-off views carry the interface constraints of both speed grades,
